@@ -1,0 +1,824 @@
+snowfall-mvc interface
+======================
+
+This document gives what is seen at the ports and registers of ``mvc_top`` and
+``mvc_head``. You can verify the design from it together with the
+specification (*snowfall-mvc specification*). Numbers are decimal unless they
+carry a ``0x`` prefix. Bit 0 is the least significant bit.
+
+Data formats
+------------
+
+Pixel
+~~~~~
+
+A pixel is 30 bits: ``{R[9:0], G[9:0], B[9:0]}`` with R in bits 29 to 20 and B
+in bits 9 to 0.
+
+Ring word and ingress beat
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One ingress beat carries one ring word of four lanes. Lane ``k`` is
+``tdata[32k+31:32k]``. Bits 29 to 0 of a lane are a pixel and bits 31 and 30
+are reserved, are sent as zero and are ignored. Pixel ``j`` of a window line
+is lane ``j mod 4`` of beat ``floor(j / 4)`` of that line. A window line of
+``width`` pixels is ``ceil(width / 4)`` beats long. Lanes past the end of the
+line in its last beat are ignored.
+
+Video word
+~~~~~~~~~~
+
+``videoH_data[119:0]`` holds four pixels. Lane ``k`` is
+``data[30k+29:30k]``, and lane 0 is the leftmost pixel. In HD mode lanes 0 and
+1 carry pixels and lanes 2 and 3 are zero.
+
+Window descriptor
+~~~~~~~~~~~~~~~~~
+
+A descriptor is one 64-bit word. Window ``w`` (0 to 63) belongs to head
+``floor(w / 16)`` and is entry ``w mod 16`` of that head.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 12:0
+     - x0
+     - first column of the window, in pixels from the start of active video
+   * - 25:13
+     - width
+     - width in pixels; zero means the window is not shown
+   * - 37:26
+     - y0
+     - first line of the window
+   * - 49:38
+     - height
+     - height in lines; zero means the window is not shown
+   * - 53:50
+     - layer
+     - priority; the highest layer is shown, and on equal layers the lower
+       window number wins
+   * - 57:54
+     - ring
+     - ring (0 to 15) that carries the window's lines
+   * - 58
+     - enable
+     - the window is shown and its ring is consumed only while this is 1
+   * - 63:59
+     - reserved
+     - write zero
+
+A window covers columns ``x0`` to ``x0 + width - 1`` and lines ``y0`` to
+``y0 + height - 1``. Columns at or past ``h_active`` are clipped: the ring
+still carries the whole line and the head consumes it. Software keeps
+``y0 + height <= v_active``. Windows that name one ring must not overlap in
+columns on any line. If they do, the order of their data in the ring is
+undefined and so is their picture.
+
+Attribute word (label store word 0 of a window)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 7:0
+     - alpha
+     - overlay alpha of the border and the level bar (0 transparent, 255
+       opaque)
+   * - 11:8
+     - border
+     - border width in pixels, 0 to 15
+   * - 13:12
+     - tally
+     - 0 none, 1 red, 2 green, 3 amber; a tally colours the border
+   * - 14
+     - label_en
+     - draw the glyph label
+   * - 15
+     - meter_en
+     - draw the audio level bar
+   * - 23:16
+     - level
+     - audio level, 0 to 255
+   * - 31:24
+     - reserved
+     - write zero
+
+Label store words 1 to 3 of a window hold its twelve characters, four to a
+word, character ``4(n-1)+k`` in bits ``8k+7:8k`` of word ``n``. Bits 6:0 of a
+character give the glyph; bit 7 is ignored. Window ``w`` owns label store
+words ``4w`` to ``4w+3``.
+
+Font word
+~~~~~~~~~
+
+Font word ``16g + r`` holds row ``r`` of glyph ``g``. Bits ``2p+1:2p`` of its
+32 data bits are the coverage of pixel ``p`` of the row (0 is the leftmost).
+The store adds seven check bits of a single-error-correcting,
+double-error-detecting code (bits 38 to 32 of the stored word).
+
+Fixed colours
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - R, G, B
+   * - tally 1 (red)
+     - 1023, 0, 0
+   * - tally 2 (green)
+     - 0, 1023, 0
+   * - tally 3 (amber)
+     - 1023, 768, 0
+   * - label
+     - 1023, 1023, 1023
+   * - lit level bar
+     - 0, 1023, 0
+
+``mvc_top`` ports
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - core_clk
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - vclk_uhd
+     - in
+     - 1
+     -
+     - video clock for 2160p60, 148.5 MHz
+   * - vclk_hd
+     - in
+     - 1
+     -
+     - video clock for 1080p60, 74.25 MHz
+   * - apb_clk
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz
+   * - xbus_clk
+     - in
+     - 1
+     -
+     - frame-store pass-through clock, 1.1 GHz
+   * - scan_clk
+     - in
+     - 1
+     -
+     - scan shift clock, 100 MHz
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - apb_rst_n
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - video_rst_n
+     - in
+     - 1
+     - async
+     - video reset of every head, active low
+   * - ingress_tdata
+     - in
+     - 128
+     - core_clk
+     - AXI4-Stream data, one ring word
+   * - ingress_tvalid
+     - in
+     - 1
+     - core_clk
+     - AXI4-Stream valid
+   * - ingress_tready
+     - out
+     - 1
+     - core_clk
+     - AXI4-Stream ready, registered
+   * - ingress_tlast
+     - in
+     - 1
+     - core_clk
+     - last beat of a window line
+   * - ingress_tdest
+     - in
+     - 4
+     - core_clk
+     - ring number
+   * - ingress_tuser
+     - in
+     - 1
+     - core_clk
+     - first beat of a frame on this ring
+   * - ingress_ring_ready
+     - out
+     - 16
+     - core_clk
+     - bit r: ring r has room for at least 8 beats
+   * - videoH_data (H = 0 to 3)
+     - out
+     - 120
+     - head H's video clock
+     - four pixels
+   * - videoH_de
+     - out
+     - 1
+     - head H's video clock
+     - data enable
+   * - videoH_hs
+     - out
+     - 1
+     - head H's video clock
+     - horizontal sync, active high
+   * - videoH_vs
+     - out
+     - 1
+     - head H's video clock
+     - vertical sync, active high
+   * - apb_psel, apb_penable, apb_pwrite
+     - in
+     - 1
+     - apb_clk
+     - APB4 control
+   * - apb_paddr
+     - in
+     - 16
+     - apb_clk
+     - byte address; bits 1:0 are ignored
+   * - apb_pwdata
+     - in
+     - 32
+     - apb_clk
+     - write data
+   * - apb_pstrb
+     - in
+     - 4
+     - apb_clk
+     - write strobes; a write with any strobe low is dropped with PSLVERR
+   * - apb_pprot
+     - in
+     - 3
+     - apb_clk
+     - ignored
+   * - apb_prdata
+     - out
+     - 32
+     - apb_clk
+     - read data
+   * - apb_pready
+     - out
+     - 1
+     - apb_clk
+     - ready
+   * - apb_pslverr
+     - out
+     - 1
+     - apb_clk
+     - error
+   * - xbus_in
+     - in
+     - 512
+     - xbus_clk
+     - frame-store bus from the west
+   * - xbus_out
+     - out
+     - 512
+     - xbus_clk
+     - the same bus two xbus_clk cycles later, to the east
+   * - scan_in
+     - in
+     - 20
+     - scan_clk
+     - scan chain inputs: 0 to 3 the top's, 4 to 19 the heads' (head H
+       takes 4H+4 to 4H+7)
+   * - scan_out
+     - out
+     - 20
+     - scan_clk
+     - scan chain outputs, numbered as scan_in
+   * - scan_en
+     - in
+     - 1
+     - static
+     - scan shift enable
+   * - test_mode
+     - in
+     - 1
+     - static
+     - selects scan_clk at every clock root
+
+Ingress
+~~~~~~~
+
+A beat is accepted in a core_clk cycle with ``tvalid`` and ``tready`` both 1.
+``tready`` is 0 while the core logic is in reset and for the first 2 cycles
+after the core reset ends, and is otherwise 1. The ingress writes beat data to
+ring ``tdest`` at the ring's write position and advances it by one word. The
+scaler array sends to ring ``r`` only while ``ingress_ring_ready[r]`` is 1; a
+beat sent to a ring with no free word is dropped and sets
+``STATUS.ring_overflow``. ``tlast`` is not needed for ring addressing, since
+every window line has a known length, and is ignored. ``tuser`` on a beat marks
+it as the start of a frame on that ring. Every ring is empty after a core reset.
+
+A ring word is free once the head that owns the ring has released it. The
+ingress counts free words from the owning head's read position, given by the
+ring allocation register.
+
+``mvc_head`` ports
+------------------
+
+All head ports except clocks, resets and static test inputs are registered on
+both sides of the boundary. Signals named ``_valid`` or ``_pulse`` are
+single-cycle events.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - core_clk, vclk_uhd, vclk_hd, scan_clk
+     - in
+     - 1
+     - raw clocks from the top
+   * - core_rst_n, video_rst_n
+     - in
+     - 1
+     - raw asynchronous resets, active low
+   * - test_mode, scan_en
+     - in
+     - 1
+     - static test inputs
+   * - scan_in, scan_out
+     - in, out
+     - 4
+     - scan chains
+   * - video_data, video_de, video_hs, video_vs
+     - out
+     - 120, 1, 1, 1
+     - video output on the muxed video clock
+   * - lb_req_valid
+     - out
+     - 1
+     - a line-buffer read request
+   * - lb_req_ring
+     - out
+     - 4
+     - ring of the request
+   * - lb_req_addr
+     - out
+     - 7
+     - word address in the ring
+   * - lb_req_tag
+     - out
+     - 4
+     - return-buffer slot of the request
+   * - lb_req_credit
+     - in
+     - 1
+     - pulse: the top has taken one request from its queue for this head
+   * - lb_rsp_valid
+     - in
+     - 1
+     - a returned word
+   * - lb_rsp_tag
+     - in
+     - 4
+     - slot of the returned word
+   * - lb_rsp_data
+     - in
+     - 128
+     - the ring word
+   * - ring_wr_ptr
+     - in
+     - 16 x 12
+     - write position of each ring (words written, modulo 4096)
+   * - ring_sof_ptr
+     - in
+     - 16 x 12
+     - position of the latest start-of-frame beat of each ring
+   * - ring_sof_count
+     - in
+     - 16 x 2
+     - number of start-of-frame beats written to each ring, modulo 4
+   * - ring_rd_ptr
+     - out
+     - 16 x 12
+     - this head's release position of each ring (modulo 4096)
+   * - list_req_valid
+     - out
+     - 1
+     - request to build the list of a line
+   * - list_req_line
+     - out
+     - 12
+     - line number to build
+   * - list_wr_valid
+     - in
+     - 1
+     - one span entry
+   * - list_wr_entry
+     - in
+     - 76
+     - the entry, in the format below
+   * - list_done_valid
+     - in
+     - 1
+     - the list of the requested line is complete
+   * - list_done_count
+     - in
+     - 5
+     - number of entries written
+   * - list_ring_skip
+     - in
+     - 16 x 12
+     - words of dropped windows after the last kept window of each ring,
+       valid with list_done_valid
+   * - list_idle
+     - out
+     - 1
+     - the head's core side is stopped, in reset or waiting for a frame start
+   * - font_req_valid
+     - out
+     - 1
+     - font read request, held until granted
+   * - font_req_addr
+     - out
+     - 11
+     - font word address
+   * - font_req_grant
+     - in
+     - 1
+     - pulse: the request was taken
+   * - font_rsp_valid
+     - in
+     - 1
+     - font data returned
+   * - font_rsp_data
+     - in
+     - 32
+     - corrected font data
+   * - font_rsp_error
+     - in
+     - 1
+     - the word had an uncorrectable error
+   * - label_req_valid
+     - out
+     - 1
+     - label store read request, held until granted
+   * - label_req_addr
+     - out
+     - 8
+     - label store address
+   * - label_req_grant
+     - in
+     - 1
+     - pulse: the request was taken
+   * - label_rsp_valid
+     - in
+     - 1
+     - label data returned
+   * - label_rsp_data
+     - in
+     - 32
+     - label store word
+   * - reg_req_valid
+     - in
+     - 1
+     - register access from the hub
+   * - reg_req_write
+     - in
+     - 1
+     - 1 for a write
+   * - reg_req_addr
+     - in
+     - 6
+     - word address in the head's register block
+   * - reg_req_wdata
+     - in
+     - 32
+     - write data
+   * - reg_rsp_valid
+     - out
+     - 1
+     - the access is complete
+   * - reg_rsp_rdata
+     - out
+     - 32
+     - read data
+
+Span entry (``list_wr_entry``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 12:0
+     - x0
+     - first column
+   * - 25:13
+     - width
+     - width in pixels, at least 1
+   * - 37:26
+     - row
+     - line of the window being built (line minus y0)
+   * - 49:38
+     - height
+     - the window's height
+   * - 53:50
+     - layer
+     - the window's layer
+   * - 57:54
+     - ring
+     - the window's ring
+   * - 61:58
+     - index
+     - the window's entry in its head (0 to 15)
+   * - 62
+     - run
+     - this entry starts in the same column as the entry before it
+   * - 63
+     - reserved
+     - zero
+   * - 75:64
+     - skip
+     - words of windows on the same ring that the builder dropped and that
+       lie between this entry and the kept window before it on the ring (or
+       the start of the line)
+
+The builder sends entries in order of ``x0``, and in window order where
+``x0`` is equal.
+
+Line-buffer requests
+~~~~~~~~~~~~~~~~~~~~
+
+A head holds 4 request credits after reset and spends one per request. The
+top returns one with ``lb_req_credit`` when it takes the request from its
+queue. The word of a request is returned once, with its tag, from 9 cycles
+after the request leaves the head's boundary register without contention.
+Returns to one head can come out of request order. A head never has two
+requests out with one tag.
+
+Register access
+~~~~~~~~~~~~~~~
+
+The hub sends at most one access at a time and waits for ``reg_rsp_valid``.
+The head answers every access within 4 cycles. A write to a read-only register
+is ignored, and a read of an unused address returns zero.
+
+Registers
+---------
+
+Every register is 32 bits. Unused bits read as zero. A write takes effect at
+once unless its row says otherwise. A read or write outside the map completes
+with PSLVERR, and reads zero.
+
+Global registers
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - function
+   * - 0x0000
+     - ID
+     - RO
+     - 0x4D564301
+     - identification
+   * - 0x0004
+     - RING_ALLOC
+     - RW
+     - 0xFA50FA50
+     - bits 2r+1:2r give the head that owns ring r
+   * - 0x0008
+     - COMMIT
+     - WO
+     - 0
+     - bit H requests a commit of head H's written windows
+   * - 0x000C
+     - STATUS
+     - RO/W1C
+     - 0
+     - bits 3:0 commit pending per head (RO); bits 7:4 span overflow per head
+       (W1C); bit 8 ring overflow (W1C); bit 9 font uncorrectable error
+       (W1C); bit 10 font corrected error (W1C)
+   * - 0x0010
+     - ECC_INJECT
+     - RW
+     - 0
+     - bits 5:0 and 13:8 two bit positions (0 to 38) of a font word; bits 6
+       and 14 enable each; every APB font write while enabled stores the word
+       with those bits inverted
+   * - 0x0014
+     - WINDOW_VALID
+     - RO
+     - 0
+     - reserved for software; reads zero
+
+Descriptors
+~~~~~~~~~~~
+
+Window ``w`` has a low word at ``0x0200 + 8w`` and a high word at
+``0x0204 + 8w``. Both are write-only and read as zero. A low-word write is held
+in the APB side. The high-word write then writes the whole 64-bit descriptor
+to the window's spare copy and marks the window written. A high-word write
+that does not directly follow a low-word write of the same window completes
+with PSLVERR and is dropped. Any descriptor write to a head whose commit is
+pending completes with PSLVERR and is dropped, and so does a descriptor write
+while the APB side is synchronising after a reset.
+
+A commit of head H takes effect when the builder starts head H's list for
+line 0, so the first line of the next frame is built from the new layout. A
+commit to a head that is stopped, in reset or waiting for a frame start takes
+effect at once. On effect, every written window of head H swaps to its new
+copy and becomes valid, and the pending bit clears. A window that has never
+been committed is not shown and its ring is not consumed.
+
+Label store and font
+~~~~~~~~~~~~~~~~~~~~
+
+Label store word ``a`` (0 to 255) is at ``0x0400 + 4a``, and font word ``a``
+(0 to 2047) at ``0x2000 + 4a``. Both are read-write. An APB access waits
+behind head reads on the shared store and completes when it is served (see
+the specification for the bound). A font read returns the corrected data, and
+an uncorrectable word returns its stored data bits and sets
+``STATUS`` bit 9.
+
+Head registers
+~~~~~~~~~~~~~~
+
+Head ``H`` has its block at ``0x1000 + 0x100 H``, word address ``n`` at
+``0x1000 + 0x100 H + 4n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - function
+   * - 0x00
+     - CONTROL
+     - RW
+     - 0
+     - bit 0 raster_enable; bit 1 hd (select vclk_hd); bit 2 fifo_bypass
+       (the core side's words are discarded and the FIFO is never full)
+   * - 0x04
+     - H_ACTIVE
+     - RW
+     - 3840
+     - active pixels per line, a multiple of 4, 16 to 4096
+   * - 0x08
+     - H_FRONT
+     - RW
+     - 176
+     - horizontal front porch in pixels
+   * - 0x0C
+     - H_SYNC
+     - RW
+     - 88
+     - horizontal sync width in pixels
+   * - 0x10
+     - H_BACK
+     - RW
+     - 296
+     - horizontal back porch in pixels
+   * - 0x14
+     - V_ACTIVE
+     - RW
+     - 2160
+     - active lines per frame, 2 to 4095
+   * - 0x18
+     - V_FRONT
+     - RW
+     - 8
+     - vertical front porch in lines
+   * - 0x1C
+     - V_SYNC
+     - RW
+     - 10
+     - vertical sync width in lines
+   * - 0x20
+     - V_BACK
+     - RW
+     - 72
+     - vertical back porch in lines
+   * - 0x24
+     - BACKGROUND
+     - RW
+     - 0
+     - pixel shown where no window covers
+   * - 0x28
+     - BORDER_COLOR
+     - RW
+     - 0x3FFFFFFF
+     - border colour of windows without a tally
+   * - 0x2C
+     - HEAD_STATUS
+     - RO/W1C
+     - 0
+     - bit 0 underflow (W1C); bit 1 running (RO); bit 2 switching (RO)
+   * - 0x30
+     - LINE_CYCLES
+     - RO
+     - 0
+     - line figure of the last completed line
+   * - 0x34
+     - LINE_CYCLES_MAX
+     - RO, write clears
+     - 0
+     - largest line figure since cleared
+   * - 0x38
+     - FRAME_COUNT
+     - RO
+     - 0
+     - frames started by the core side, modulo 2^32
+
+The horizontal and vertical timing registers are static: write them only
+while raster_enable is 0. In HD mode the horizontal values are multiples of
+2, in UHD mode multiples of 4. The defaults are 2160p60 (CTA-861 VIC 97).
+For 1080p60 (VIC 16) set 1920, 88, 44, 148 and 1080, 4, 5, 36.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests
+     - outcome
+   * - line-buffer bank
+     - ingress write and head reads in one cycle
+     - the write is served; heads wait in round-robin order
+   * - font and label store
+     - head reads and an APB access
+     - heads are served round-robin; APB is served in a cycle with no head
+       request, and at the latest after 8 head grants in a row
+   * - descriptor table
+     - APB write and builder read of one word
+     - cannot happen: APB writes only spare copies and is refused while the
+       head's commit is pending. The table model returns the old word.
+   * - descriptor window
+     - APB write during a pending commit
+     - PSLVERR, dropped
+   * - one ring
+     - two windows
+     - allowed when they never overlap in columns on a line
+   * - any port
+     - an access in the first cycle after its reset ends
+     - ingress: tready is 0 for two cycles, then beats are accepted. APB: the
+       access waits with PREADY low until the register hub is synchronised, then
+       completes. Heads: register accesses complete normally.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+     - what it keeps
+   * - core_rst_n
+     - ingress, rings, builder, font and label server, every head's core side,
+       the core side of the register hub, window valid and front-select bits,
+       and through each crossing's own synchroniser the APB side of the hub and
+       each head's video side
+     - SRAM contents
+   * - apb_rst_n
+     - APB slave, ring allocation, ECC_INJECT, dirty bits, held low word,
+       pending commits (dropped) and the hub handshake on both sides
+     - window valid and front-select bits (the APB side reads them back
+       before it accepts a descriptor write), head registers, rings
+   * - video_rst_n
+     - each head's raster and the read side of its output FIFO, and through
+       the FIFO's own synchroniser its write side; the head's core side then
+       waits for the next frame start
+     - everything else

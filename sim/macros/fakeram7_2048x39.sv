@@ -1,0 +1,23 @@
+// Simulation model of the fakeram7_2048x39 macro
+module fakeram7_2048x39 (
+  output logic [38:0] rd_out,
+  input  logic [10:0]  addr_in,
+  input  logic        we_in,
+  input  logic [38:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [38:0] mem [0:2047];
+
+  // Read the old word, write the new one; no output change without an access
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
