@@ -807,16 +807,17 @@ Resets
      - what it clears
      - what it keeps
    * - core_rst_n
-     - ingress, rings, builder, font and label server, every head's core side,
-       the core side of the register hub, window valid and front-select bits,
+     - ingress, rings, builder, font and label server, every head's core side
+       and registers, the global registers, window valid and front-select bits,
        and through each crossing's own synchroniser the APB side of the hub and
        each head's video side
      - SRAM contents
    * - apb_rst_n
-     - APB slave, ring allocation, ECC_INJECT, dirty bits, held low word,
-       pending commits (dropped) and the hub handshake on both sides
+     - APB slave, written bits, held low word, pending commits (dropped) and
+       the hub handshake on both sides
      - window valid and front-select bits (the APB side reads them back
-       before it accepts a descriptor write), head registers, rings
+       before it accepts a descriptor write), global and head registers,
+       rings
    * - video_rst_n
      - each head's raster and the read side of its output FIFO, and through
        the FIFO's own synchroniser its write side; the head's core side then
