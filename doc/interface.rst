@@ -487,7 +487,8 @@ single-cycle events.
    * - label_req_addr
      - out
      - 8
-     - label store address
+     - bits 5:2 the entry index and bits 1:0 the word of the window; bits
+       7:6 are zero, and the server adds 64 times the head's number
    * - label_req_grant
      - in
      - 1
