@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below is a failing case that they
+worked through the plan, with the fix that the plan and the specification
+took and the bench run or layout run that covers it. Bench runs are named by
+their ``+test=`` argument. Cases R14 to R19 came from a second reading of the
+plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Sixteen rings with one window each carry 16 windows in all, so a 4x4
+       mosaic on head 0 leaves heads 1 to 3 with nothing.
+     - serious
+     - A descriptor names a ring of its head, and a ring carries every window
+       line of its windows on each line in column order. Windows on one ring
+       never overlap in columns. Rings are given to heads by ``RING_ALLOC``,
+       four each by default.
+     - ``mosaic``: a 4x4 mosaic on all four heads at once
+   * - R2
+     - A pending commit held PREADY until the next frame start. At bring-up
+       the commit waits for a raster enable that itself stalls, and APB
+       deadlocks.
+     - serious
+     - A commit never stalls APB. ``STATUS`` shows it pending, descriptor
+       writes to that head get PSLVERR and are dropped, and a commit to a
+       stopped or reset head applies at once.
+     - ``commit``: commit before raster enable, and a write during a pending
+       commit
+   * - R3
+     - After a bank swap the back bank holds the layout of two commits ago,
+       so moving one window brings back old positions of the other fifteen.
+     - serious
+     - A front-select bit and a valid bit per window. APB writes the spare
+       copy of a window and the commit flips only written windows.
+     - ``commit``: partial update of one window, checked against the model
+   * - R4
+     - The builder prepares line 0 of the next frame from the old layout, so
+       after a commit every new window is one line late.
+     - serious
+     - The commit takes effect when the builder starts the head's list for
+       line 0.
+     - ``commit``: layout change with line 0 of the next frame checked
+   * - R5
+     - A label read and a font read through the shared server take about 20
+       cycles against a 9-cycle run-ahead, so glyphs lose pixels or stall the
+       walker (about 4,400 cycles a line for a labelled 4x4 mosaic).
+     - serious
+     - Attribute and label words are read into the overlay's back buffer when
+       the list is loaded, and font rows are requested one glyph ahead from
+       the walker's stream.
+     - ``mosaic``: labelled 4x4 mosaic, pixels checked and the line figure
+       printed
+   * - R6
+     - With alpha 255 a white overlay over black gives 1019, so nothing is
+       ever opaque.
+     - minor
+     - Blend with the 9-bit ``a' = a + a[7]``.
+     - ``overlay``: alpha 0 and 255 over black and white, against the model
+   * - R7
+     - Four full-screen heads bound to rings 0 to 3 load banks 0 and 1 at
+       0.94 accesses a cycle, and a losing write stalls all 16 rings.
+     - minor
+     - Head ``H`` owns the rings of banks ``H`` and ``H+4`` by default, and
+       ingress writes have fixed priority at every bank.
+     - ``workload`` with the default allocation; ``mosaic`` with two busy
+       windows in one bank
+   * - R8
+     - A reset of one domain alone leaves the two ends of a crossing
+       disagreeing.
+     - serious
+     - Both ends of every crossing are reset by either domain's reset, each
+       through its own synchroniser. After a core or video reset the core
+       side waits for the next frame start.
+     - ``resets``: each reset alone in mid-traffic, with an access in the
+       first cycle after release
+   * - R9
+     - Two windows that start in one column are activated a cycle apart or
+       never.
+     - serious
+     - Entries of equal start column form a run that activates together, and
+       the pointer jumps past it. The builder drops zero-width windows.
+     - ``starts``: windows sharing columns 0 and 1920, and a zero-width
+       window
+   * - R10
+     - A dropped or hidden window is never read, so its ring fills and the
+       source stalls for the rest of the frame.
+     - serious
+     - A ring advances one window line for every window on it that covers
+       the line. The head releases words as the walker passes them, and the
+       builder passes the words of dropped windows as skips.
+     - ``starts``: a fully hidden window over several lines. A line with
+       more windows than ``SPAN_ENTRIES`` cannot occur while
+       ``SPAN_ENTRIES`` is 16.
+   * - R11
+     - The font (166.6 um, M1 to M4 blocked) and a 30 um frame-store strip do
+       not fit a 290 um die over 100 um heads.
+     - serious
+     - The die height is set by the west column stack.
+     - floorplan run with the project's floorplan check
+   * - R12
+     - The core_clk budgets spent the 100 ps skew twice, and top-to-head
+       pairs missed hold at FF by about 30 ps.
+     - serious
+     - Windows of 270 within 10 ps to head pins, 280 within 30 ps in the
+       head, 550 within 40 ps at top flops and SRAM pins.
+     - the project's skew script on the routed levels (not yet run)
+   * - R13
+     - About 1,342 SRAM inputs need 50 ps of hold each, and the plan neither
+       counted the hold cells nor bounded the SRAM clock pins.
+     - minor
+     - About 3,500 hold and clock cells are counted in the top, and each SRAM
+       clock pin is hung on the register tree.
+     - placed and routed top (not yet run)
+   * - R14
+     - A window hidden for more than 512 pixels and then shown again hangs
+       the head, because its unread words fill the ring.
+     - serious
+     - Words of every active window are released as the walker passes them,
+       shown or hidden, and late words are written to free positions.
+     - ``starts``: a full-width window under a higher window over columns 0
+       to 1919
+   * - R15
+     - The scaler array cannot tell in which frame a committed layout starts,
+       so a window can be shown at the old scale.
+     - serious
+     - None yet. The rule that the scaler array follows the committed layout
+       from the frame in which it takes effect cannot be met without a port
+       that announces it.
+     - open
+   * - R16
+     - The builder released a dropped window's line while earlier data of
+       the ring was still in use.
+     - serious
+     - The builder passes dropped windows' words as skips in ring order, and
+       the head releases them only when it reaches them.
+     - ``starts`` (needs ``SPAN_ENTRIES`` below 16 to show)
+   * - R17
+     - An APB reset alone switched running heads to old or never-written
+       descriptors.
+     - serious
+     - Front selects and valid bits are on the core side and survive an APB
+       reset. The APB side reads the selects back before it accepts a
+       descriptor write.
+     - ``resets``: APB reset alone, with the picture checked
+   * - R18
+     - Updating one 32-bit half of a descriptor brought back an old value in
+       the other half.
+     - serious
+     - The low half is held on the APB side and all 64 bits are written with
+       the high half. A high half without its low half gets PSLVERR.
+     - ``registers``
+   * - R19
+     - The line figure could pass with a slow fetch path, because a full FIFO
+       hides the stall.
+     - serious
+     - A second throughput run sets ``fifo_bypass``, so no cycle is
+       subtracted.
+     - ``throughput``
