@@ -1,0 +1,7 @@
+# Top drivers and loads
+
+# Drive every input as the limits ask
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
+# Load every output
+set_load 5 [all_outputs]

@@ -1,0 +1,16 @@
+# Top, UHD mode
+
+set constraints [file dirname [info script]]
+source $constraints/clocks.sdc
+source $constraints/variation.sdc
+
+# Functional clocks at every root, not the scan clock
+set_case_analysis 0 [get_ports test_mode]
+# Capture through the flops' data pins, not the scan chain
+set_case_analysis 0 [get_ports scan_en]
+
+source $constraints/environment.sdc
+
+# Ports, with the video outputs on vclk_uhd
+set video_clock vclk_uhd
+source $constraints/ports.sdc

@@ -1,0 +1,86 @@
+# mvc_head sign-off
+
+include = "signoff/mvc_head.limits.toml"
+design = "designs/mvc_head.json"
+
+[files]
+synth = "build/mvc_head/synth.v"
+def = "build/mvc_head/final.def"
+gds = "build/mvc_head/final.gds"
+
+# Modes
+[[mode]]
+name = "uhd"
+sdc = ["constraints/mvc_head/uhd.sdc"]
+
+[[mode]]
+name = "hd"
+sdc = ["constraints/mvc_head/hd.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mvc_head/shift.sdc"]
+
+# Port budgets of the partition, registered on both sides of the boundary
+[[timing.port]]
+name = ["lb_*", "ring_*", "list_*", "font_*", "label_*", "reg_*", "scan_in*", "scan_out*"]
+modes = ["uhd", "hd"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["video_*"]
+modes = ["uhd", "hd"]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
+
+# Crossings
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "video_rst_n"]
+modes = ["shift"]
+reason = "in shift mode every flop runs on scan_clk and the resets are held off by the tester"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "video_rst_n"]
+reason = "asserted asynchronously and released through a two-stage reset synchroniser in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.wr_gray", "u_fifo.rd_gray"]
+reason = "Gray pointers of the output FIFO, one bit changes per word"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_sync_frame_start.src_toggle", "u_ctrl.u_sync_underflow.src_toggle"]
+reason = "toggles of the frame-start and underflow pulse synchronisers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocks.u_mux.select_held", "u_clocks.u_mux.enable_uhd", "u_clocks.u_mux.enable_hd"]
+reason = "select and leg enables of the glitch-free video clock mux"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_row*"]
+reason = "output FIFO words, read only once the synchronised write pointer shows them written"
+
+# Power comes in over the head's M6 straps, which are its block pins, so no sources are listed.

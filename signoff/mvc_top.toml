@@ -1,0 +1,99 @@
+# mvc_top sign-off
+
+include = "signoff/mvc_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/mvc_top/synth.v"
+def = "build/mvc_top/final.def"
+gds = "build/mvc_top/final.gds"
+
+[vars]
+head_views = "build/mvc_head"
+
+# Modes
+[[mode]]
+name = "uhd"
+sdc = ["constraints/mvc_top/uhd.sdc"]
+
+[[mode]]
+name = "hd"
+sdc = ["constraints/mvc_top/hd.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mvc_top/shift.sdc"]
+
+# Scan chains in the functional modes, timed like the ingress
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["uhd", "hd"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+# Every data port in shift mode, on scan_clk
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# SRAMs of the kit
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# The kit's model of the descriptor table has other ports, so the project's own stands in.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.sv"]
+
+# The head, hardened once and placed four times
+[[macro]]
+name = "mvc_head"
+lef = "$head_views/mvc_head.lef"
+gds = "build/mvc_head/final.gds"
+lib = { slow = "$head_views/mvc_head_ss.lib", fast = "$head_views/mvc_head_ff.lib", typical = "$head_views/mvc_head_tt.lib" }
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
+
+# Crossings
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_rst_n", "video_rst_n"]
+modes = ["shift"]
+reason = "in shift mode every flop runs on scan_clk and the resets are held off by the tester"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n", "video_rst_n"]
+reason = "asserted asynchronously and released through a two-stage reset synchroniser in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_hub.u_apb.xfer_req", "u_apb_hub.u_core.xfer_ack"]
+reason = "four-phase handshake of the register hub, request and acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_hub.u_apb.*", "u_apb_hub.u_core.*"]
+reason = "hub data, held while the request or the acknowledge is up"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_hub.g_commit_done*"]
+reason = "commit-done pulse synchronisers from the core side to the APB side"
+
+# Power is fed from the M9 bumps, every 50 um for each rail; the points follow the die outline.
+[power]
+mode = "uhd"
