@@ -1,6 +1,6 @@
 // Video head partition
 module mvc_head #(
-  parameter int SPAN_ENTRIES = 16
+  parameter int SPAN_ENTRIES = mvc_pkg::SPAN_ENTRIES
 ) (
   input  logic         core_clk,
   input  logic         vclk_uhd,

@@ -207,7 +207,9 @@ module mvc_top (
   );
 
   // List builder
-  mvc_list_builder u_list_builder (
+  mvc_list_builder #(
+    .SPAN_ENTRIES (mvc_pkg::SPAN_ENTRIES)
+  ) u_list_builder (
     .clk              (core_clk_root),
     .rst              (core_rst),
     .head_req_valid   (list_req_valid),
