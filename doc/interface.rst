@@ -327,19 +327,25 @@ Fixed colours
 Ingress
 ~~~~~~~
 
-A beat is accepted in a core_clk cycle with ``tvalid`` and ``tready`` both 1.
+A beat is taken in a core_clk cycle with ``tvalid`` and ``tready`` both 1.
 ``tready`` is 0 while the core logic is in reset and for the first 2 cycles
 after the core reset ends, and is otherwise 1. The ingress writes beat data to
-ring ``tdest`` at the ring's write position and advances it by one word. The
-scaler array sends to ring ``r`` only while ``ingress_ring_ready[r]`` is 1; a
-beat sent to a ring with no free word is dropped and sets
-``STATUS.ring_overflow``. ``tlast`` is not needed for ring addressing, since
-every window line has a known length, and is ignored. ``tuser`` on a beat marks
-it as the start of a frame on that ring. Every ring is empty after a core reset.
+ring ``tdest`` at the ring's write position and advances it by one word. A
+beat taken in cycle 0 is included in ``ring_wr_ptr``, ``ring_sof_ptr`` and
+``ring_sof_count`` at every head's ports in cycle 4. ``tlast`` is not needed
+for ring addressing, since every window line has a known length, and is
+ignored. ``tuser`` on a beat marks it as the start of a frame on that ring.
+Every ring is empty after a core reset.
 
-A ring word is free once the head that owns the ring has released it. The
-ingress counts free words from the owning head's read position, given by the
-ring allocation register.
+A ring word is free once the head that owns the ring, given by
+``RING_ALLOC``, has released it. ``ingress_ring_ready`` is registered. The
+scaler array sends to ring ``r`` while ``ingress_ring_ready[r]`` is 1, and
+sends it no beat later than the fifth cycle after the cycle in which the bit
+falls. A ring then never overflows. A beat that finds the ring full is
+dropped and sets ``STATUS.ring_overflow``. The ingress counts the ring's
+occupancy from a release position that is two cycles old, so a beat sent
+past the rule above can be dropped although the head has just released a
+word for it.
 
 ``mvc_head`` ports
 ------------------
@@ -459,7 +465,7 @@ single-cycle events.
    * - font_req_valid
      - out
      - 1
-     - font read request, held until granted
+     - font read request, held until two cycles after the grant
    * - font_req_addr
      - out
      - 11
@@ -483,7 +489,7 @@ single-cycle events.
    * - label_req_valid
      - out
      - 1
-     - label store read request, held until granted
+     - label store read request, held until two cycles after the grant
    * - label_req_addr
      - out
      - 8
@@ -574,26 +580,97 @@ The builder sends entries in order of ``x0``, and in window order where
 Line-buffer requests
 ~~~~~~~~~~~~~~~~~~~~
 
-A head holds 4 request credits after reset and spends one per request. The
-top returns one with ``lb_req_credit`` when it takes the request from its
-queue. The word of a request is returned once, with its tag, from 9 cycles
-after the request leaves the head's boundary register without contention.
-Returns to one head can come out of request order. A head never has two
-requests out with one tag.
+A head holds 4 request credits after a core reset and spends one per
+request. Credits are kept through a video reset or a mode switch. The top
+keeps a queue of 4 requests per head and returns a credit with
+``lb_req_credit`` when the request's bank grants it. Counted from the cycle in
+which ``lb_req_valid`` is 1 at the head's port (cycle 0), and without
+contention, the credit is at the port in cycle 3 and the word, with its tag,
+in cycle 6. The word of every request is returned once. ``mvc_top`` returns a
+head's words in request order, but a head accepts them in any order. A head
+never has two requests out with one tag.
+
+Font and label requests
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The font port and the label port follow the same rules, written here with
+the port's prefix left out.
+
+- The head has at most one read outstanding on each port.
+- ``req_valid`` and ``req_addr`` come from flops. They are held until the
+  grant and fall two cycles after the grant pulse reaches the head's port.
+- A new request rises no earlier than two cycles after the previous response
+  pulse reaches the port.
+- The server ignores a head from its grant until it has sent the response,
+  because ``req_valid`` is still high for two cycles after the grant.
+- ``mvc_top`` sends the response 4 cycles after the grant, and grants each
+  head at most once every 6 cycles on each port.
+
+Font addresses are used as sent.
 
 Register access
 ~~~~~~~~~~~~~~~
 
 The hub sends at most one access at a time and waits for ``reg_rsp_valid``.
-The head answers every access within 4 cycles. A write to a read-only register
-is ignored, and a read of an unused address returns zero.
+The head answers every access two cycles after ``reg_req_valid``. A write to
+a read-only register is ignored, and a read of an unused address returns
+zero.
 
 Registers
 ---------
 
-Every register is 32 bits. Unused bits read as zero. A write takes effect at
-once unless its row says otherwise. A read or write outside the map completes
-with PSLVERR, and reads zero.
+Every register is 32 bits. Unused bits read as zero and are ignored on a
+write. A write takes effect at once unless its row says otherwise. A read or
+write outside the map completes with PSLVERR, and reads zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - addresses
+     - contents
+   * - 0x0000 to 0x0014
+     - global registers
+   * - 0x0018 to 0x01FC
+     - outside the map
+   * - 0x0200 to 0x03FC
+     - descriptors
+   * - 0x0400 to 0x07FC
+     - label store
+   * - 0x0800 to 0x0FFC
+     - outside the map
+   * - 0x1000 to 0x13FC
+     - head register blocks of 64 words each, every word in the map
+   * - 0x1400 to 0x1FFC
+     - outside the map
+   * - 0x2000 to 0x3FFC
+     - font
+   * - 0x4000 to 0xFFFC
+     - outside the map
+
+APB timing
+~~~~~~~~~~
+
+An access is decoded in its setup phase. The wait states below hold for a
+100 MHz apb_clk and a 1 GHz core_clk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - wait states
+   * - ``ID``, ``WINDOW_VALID``, descriptor words, a ``COMMIT`` write that adds
+       no head, and every access that ends with PSLVERR
+     - 0
+   * - ``RING_ALLOC``, ``STATUS``, ``ECC_INJECT``, a ``COMMIT`` write that adds
+       a head, head registers, label store and font
+     - 3, or 4 when the access directly follows another one of this row
+   * - label store or font while the heads keep the store busy
+     - one more than above
+
+PREADY is low while the APB side is in reset. After any reset the APB side
+reads the window front-select bits back from the core side, and PREADY stays
+low until it has them. An access that is waiting when both resets are
+released completes about 7 APB cycles later.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -610,7 +687,7 @@ Global registers
      - ID
      - RO
      - 0x4D564301
-     - identification
+     - identification. A write is ignored without an error.
    * - 0x0004
      - RING_ALLOC
      - RW
@@ -620,26 +697,30 @@ Global registers
      - COMMIT
      - WO
      - 0
-     - bit H requests a commit of head H's written windows
+     - bit H requests a commit of head H's written windows and sets its
+       pending bit at once. A bit for a head whose commit is pending is
+       ignored.
    * - 0x000C
      - STATUS
      - RO/W1C
      - 0
      - bits 3:0 commit pending per head (RO); bits 7:4 span overflow per head
        (W1C); bit 8 ring overflow (W1C); bit 9 font uncorrectable error
-       (W1C); bit 10 font corrected error (W1C)
+       (W1C); bit 10 font corrected error (W1C). An event in the cycle of a
+       clear wins over the clear.
    * - 0x0010
      - ECC_INJECT
      - RW
      - 0
      - bits 5:0 and 13:8 two bit positions (0 to 38) of a font word; bits 6
        and 14 enable each; every APB font write while enabled stores the word
-       with those bits inverted
+       with those bits inverted. A position above 38 inverts nothing, and two
+       enabled fields that name one position cancel.
    * - 0x0014
      - WINDOW_VALID
      - RO
      - 0
-     - reserved for software; reads zero
+     - reads zero, and a write is ignored without an error
 
 Descriptors
 ~~~~~~~~~~~
@@ -647,11 +728,13 @@ Descriptors
 Window ``w`` has a low word at ``0x0200 + 8w`` and a high word at
 ``0x0204 + 8w``. Both are write-only and read as zero. A low-word write is held
 in the APB side. The high-word write then writes the whole 64-bit descriptor
-to the window's spare copy and marks the window written. A high-word write
-that does not directly follow a low-word write of the same window completes
-with PSLVERR and is dropped. Any descriptor write to a head whose commit is
-pending completes with PSLVERR and is dropped, and so does a descriptor write
-while the APB side is synchronising after a reset.
+to the window's spare copy at the end of its access phase and marks the
+window written. A high-word write is accepted only if the previous APB
+access, of any kind, was the accepted low-word write of the same window.
+Otherwise it completes with PSLVERR and is dropped. Any descriptor write to a
+head whose commit is pending completes with PSLVERR and is dropped. No
+descriptor write can complete while the APB side is synchronising after a
+reset, because PREADY is then low.
 
 A commit of head H takes effect when the builder starts head H's list for
 line 0, so the first line of the next frame is built from the new layout. A
@@ -666,7 +749,7 @@ Label store and font
 Label store word ``a`` (0 to 255) is at ``0x0400 + 4a``, and font word ``a``
 (0 to 2047) at ``0x2000 + 4a``. Both are read-write. An APB access waits
 behind head reads on the shared store and completes when it is served (see
-the specification for the bound). A font read returns the corrected data, and
+*APB timing*). A font read returns the corrected data, and
 an uncorrectable word returns its stored data bits and sets
 ``STATUS`` bit 9.
 
@@ -689,7 +772,8 @@ Head ``H`` has its block at ``0x1000 + 0x100 H``, word address ``n`` at
      - RW
      - 0
      - bit 0 raster_enable; bit 1 hd (select vclk_hd); bit 2 fifo_bypass
-       (the core side's words are discarded and the FIFO is never full)
+       (the core side's words are discarded and the FIFO is never full). The
+       mux takes a new hd value once the previous switch has settled.
    * - 0x04
      - H_ACTIVE
      - RW
@@ -744,26 +828,32 @@ Head ``H`` has its block at ``0x1000 + 0x100 H``, word address ``n`` at
      - HEAD_STATUS
      - RO/W1C
      - 0
-     - bit 0 underflow (W1C); bit 1 running (RO); bit 2 switching (RO)
+     - bit 0 underflow (W1C); bit 1 running (RO), set when the core side
+       begins its first frame after a restart and cleared by the next
+       restart; bit 2 switching (RO)
    * - 0x30
      - LINE_CYCLES
      - RO
      - 0
-     - line figure of the last completed line
+     - bits 23:0 the line figure of the last completed line, updated three
+       cycles after the line's last FIFO write
    * - 0x34
      - LINE_CYCLES_MAX
      - RO, write clears
      - 0
-     - largest line figure since cleared
+     - bits 23:0 the largest line figure since cleared
    * - 0x38
      - FRAME_COUNT
      - RO
      - 0
      - frames started by the core side, modulo 2^32
 
-The horizontal and vertical timing registers are static: write them only
-while raster_enable is 0. In HD mode the horizontal values are multiples of
-2, in UHD mode multiples of 4. The defaults are 2160p60 (CTA-861 VIC 97).
+The horizontal timing registers (``H_ACTIVE`` to ``H_BACK``) hold 13 bits and
+the vertical ones (``V_ACTIVE`` to ``V_BACK``) 12 bits. They are static, so
+write them only while raster_enable is 0. In HD mode the horizontal values
+are multiples of 2, in UHD mode multiples of 4. ``V_FRONT`` must be at least
+1, so that the first frame start after a restart reaches a core side that is
+ready for it. The defaults are 2160p60 (CTA-861 VIC 97).
 For 1080p60 (VIC 16) set 1920, 88, 44, 148 and 1080, 4, 5, 36.
 
 Requests that meet
@@ -777,11 +867,14 @@ Requests that meet
      - outcome
    * - line-buffer bank
      - ingress write and head reads in one cycle
-     - the write is served; heads wait in round-robin order
+     - the write is served and the bank serves no read in that cycle.
+       Otherwise the bank grants one of the heads whose oldest queued request
+       names it, round-robin from the head after the one granted last.
    * - font and label store
      - head reads and an APB access
-     - heads are served round-robin; APB is served in a cycle with no head
-       request, and at the latest after 8 head grants in a row
+     - one grant per store in each cycle. Heads are served round-robin, and
+       APB is served in a cycle in which no head can be granted, at the
+       latest after 8 head grants in a row.
    * - descriptor table
      - APB write and builder read of one word
      - cannot happen: APB writes only spare copies and is refused while the
@@ -795,8 +888,9 @@ Requests that meet
    * - any port
      - an access in the first cycle after its reset ends
      - ingress: tready is 0 for two cycles, then beats are accepted. APB: the
-       access waits with PREADY low until the register hub is synchronised, then
-       completes. Heads: register accesses complete normally.
+       access waits with PREADY low until the register hub is synchronised,
+       and completes about 7 APB cycles after both resets are released.
+       Heads: register accesses complete normally.
 
 Resets
 ------
@@ -812,7 +906,7 @@ Resets
        and registers, the global registers, window valid and front-select bits,
        and through each crossing's own synchroniser the APB side of the hub and
        each head's video side
-     - SRAM contents
+     - SRAM contents. The mux of every head returns to vclk_uhd.
    * - apb_rst_n
      - APB slave, written bits, held low word, pending commits (dropped) and
        the hub handshake on both sides
@@ -823,4 +917,7 @@ Resets
      - each head's raster and the read side of its output FIFO, and through
        the FIFO's own synchroniser its write side; the head's core side then
        waits for the next frame start
-     - everything else
+     - everything else, including each head's video clock mux and request
+       credits
+
+The frame-store pass-through flops are cleared by no reset.

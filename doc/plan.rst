@@ -11,7 +11,9 @@ over APB.
 
 This specification is normative for the RTL, the reference model and the
 testbench. Ports, registers and word formats are given in *snowfall-mvc
-interface*. The design is built in ASAP7 at a 1.0 GHz core clock.
+interface*, and what chip integration must provide is given in *snowfall-mvc
+integration notes*. The design is built in ASAP7 at a 1.0 GHz core clock.
+Cycle counts are core_clk cycles unless they name another clock.
 
 Levels and units
 ----------------
@@ -79,12 +81,12 @@ placed four times.
      - asynchronous FIFO to the muxed video clock and raster timing
    * - mvc_head
      - head control
-     - ``head_ctrl``, ``head_clocks``
+     - ``head_ctrl``, ``head_seq``, ``head_clocks``
      - registers, line sequencing, glitch-free video clock mux, resets
 
-``SPAN_ENTRIES`` is a parameter of ``mvc_head``: the number of windows that a
-head composes on one line. The first synthesis sets it between 10 and 16
-(see *Size*).
+``SPAN_ENTRIES`` is the number of windows that a head composes on one line.
+It is set to 10 for both levels (see *Size*), and the list builder and the
+head take the same value.
 
 Every SRAM sits behind a wrapper (``lb_bank_ram``, ``font_ram``,
 ``label_ram``, ``desc_regfile``), and so does every clock gate
@@ -123,11 +125,13 @@ The video clocks, apb_clk and xbus_clk are asynchronous to core_clk. vclk_hd
 comes from the video PLL divided by two outside the block, and the two video
 clocks are exclusive at each head's mux.
 
-The design has three modes on one layout. In ``uhd`` and ``hd`` every head's
-mux is held by case analysis on the enable of its other leg, so that each head
-runs from the named clock. In ``shift``, ``test_mode`` and ``scan_en`` are 1 and
-a test clock mux at every clock root of both levels selects scan_clk. Each
-level muxes its own roots, so the top sends raw clocks to every head.
+The design has three modes on one layout. In ``uhd`` and ``hd`` the enable of
+the other leg's clock gate in every head's mux is held at 0 by case analysis,
+so that each head runs from the named clock and its video outputs are timed
+against that clock alone. In ``shift``, ``test_mode`` and ``scan_en`` are 1, a
+test clock mux at every clock root of both levels selects scan_clk, and the
+tester holds core_clk, vclk_uhd and vclk_hd low. Each level muxes its own
+roots, so the top sends raw clocks to every head.
 
 Rings
 -----
@@ -150,14 +154,41 @@ Write side
 ~~~~~~~~~~
 
 The ingress keeps for each ring its write position ``W`` (words written) and
-the position ``S`` and count of its latest start-of-frame beat. All three are
-sent to every head (``ring_wr_ptr``, ``ring_sof_ptr``, ``ring_sof_count``)
-once the word is in the bank. The free space of a ring is
-``128 - (W - R)``, where ``R`` is the owning head's release position and the
-difference is taken as a signed 12-bit number. ``ingress_ring_ready[r]`` is 1
-while the free space, less the beats that the ingress holds for the ring and
-has not yet written, is at least 8. A beat that finds no free word is dropped
-and sets ``STATUS.ring_overflow``.
+the position ``S`` and count of its latest start-of-frame beat. The write path
+never stalls. A beat passes these stages, counted from the cycle in which it
+is taken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 0
+     - beat taken (``tvalid`` and ``tready`` both 1)
+   * - 1
+     - beat register, accept or drop
+   * - 2
+     - write request to the crossbar, overflow event for a dropped beat
+   * - 3
+     - crossbar write register, bank written at the end of the cycle
+   * - 4
+     - ``ring_wr_ptr``, ``ring_sof_ptr`` and ``ring_sof_count`` include the
+       beat
+
+A beat for ring ``r`` is accepted while the ring holds fewer than 128 words,
+counting the words written and those accepted but not yet written. The
+occupancy is ``W - R`` taken as a signed 12-bit number, where ``R`` is the
+owning head's release position as the ingress saw it two cycles before the
+decision. A late ``R`` can only make the ingress drop a beat that had room,
+and never lets it overwrite an unreleased word. A dropped beat sets
+``STATUS.ring_overflow``.
+
+``ingress_ring_ready[r]`` is registered. It is 1 in cycle ``k + 1`` when 128
+less the occupancy, less the beats accepted and not yet written, less a beat
+taken for the ring in cycle ``k``, is at least 8. A release position reaches
+this decision three cycles after it leaves the head. The time that the
+scaler array has to react to a falling bit is given in *snowfall-mvc
+interface, Ingress*.
 
 Read side
 ~~~~~~~~~
@@ -169,15 +200,22 @@ entry on ring ``r`` becomes active, its window line starts at
 window line is at position ``B + k``. A word can be read once ``W - (B + k)``,
 taken as a signed 12-bit number, is above zero.
 
-The head releases words in order. It moves ``R`` past word ``k`` once the
-walker has passed the last column of the word, or the window's last column,
-and the read of the word, if there was one, has returned. When the walker
-passes the window's last column, or reaches the end of the line with the
-window still active, ``R`` moves to ``B + ceil(width / 4)``, so the rest of
-the line is released unread. A window that did not become active on the line
-(because its ``x0`` is at or past ``h_active``) is treated the same way at the
-end of the line. At the end of each line ``C`` and ``R`` of each ring also
-advance by ``list_ring_skip``.
+The head releases words in order. It moves ``R`` past word ``k`` once every
+column of the word, or the window's last column, has passed the fetch unit's
+issue stage, and the read of the word, if there was one, has returned. When
+the window's last column passes, or the line ends with the window still
+active, ``R`` moves to ``B + ceil(width / 4)``, so the rest of the line is
+released unread. A window that did not become active on the line (because its
+``x0`` is at or past ``h_active``) is treated the same way at the end of the
+line. When the last column of a line passes the issue stage, the line base of
+every ring that is in step moves on by the sum of ``skip`` and
+``ceil(width / 4)`` over the ring's entries, plus ``list_ring_skip``.
+
+A scanner visits one ring per cycle in four stages and sets the ring's
+release position to its line base plus the offset of the latest window on the
+ring that has begun. It holds the position at the oldest read on the ring
+that has not returned. Each ring's ``ring_rd_ptr`` can therefore lag the
+columns by up to 20 cycles.
 
 Words of a hidden window are released as the walker passes them, whether or
 not they have arrived. ``R`` can therefore lead ``W``. The ingress then writes
@@ -188,103 +226,27 @@ Start of frame
 ~~~~~~~~~~~~~~
 
 When a head's core side starts after a reset, a mode switch or a raster
-enable, every ring of the head is out of step. For each ring, if the latest
-start-of-frame beat lies at or after ``R`` and before ``W``, ``C`` and ``R``
-move to it at once. Otherwise ``R`` follows ``W``, so that everything that
-arrives is released, until the start-of-frame count changes. ``C`` and ``R``
-then move to the new ``S``. A span entry on a ring that is still out of step
-holds the walker at the entry's first column.
+enable, every ring of the head is out of step. At the first frame start the
+head resynchronises its rings, one ring per cycle in 20 cycles. For each
+ring, if the latest start-of-frame beat lies at or after ``R`` and before
+``W``, ``C`` and ``R`` move to it at once. Otherwise ``R`` is set to ``W`` on
+each visit of the scanner, so that everything that arrives is released, until
+the start-of-frame count changes. ``C`` and ``R`` then move to the new ``S``.
+The walker holds at the first column of a run while the ring of any entry in
+the run is still out of step.
 
-List builder
-------------
+Line-buffer crossbar
+--------------------
 
-A head asks for the list of its next line with ``list_req_valid`` and the line
-number. The builder serves one request at a time, heads in round-robin order.
-For line ``l`` of head ``H`` it reads the 16 descriptors of the head from the
-front copies and keeps each window that is valid, enabled, of non-zero width
-and height, and covers ``l``. If more than ``SPAN_ENTRIES`` windows are kept,
-it keeps the ``SPAN_ENTRIES`` of highest priority (layer, then lower window
-number) and sets the head's ``STATUS`` span overflow bit. It sends the kept
-windows in order of ``x0``, window order on equal ``x0``, as span entries with
-``list_wr_valid``. Each entry's ``run`` bit is set when its ``x0`` equals that
-of the entry before it. The words of each dropped window are added to the
-``skip`` of the next kept entry on the same ring, or to ``list_ring_skip`` of
-the ring when no kept entry follows it. ``list_done_valid`` closes the list.
+Each head has a queue of 4 requests at the top, as many as its credits. A
+request leaves the queue only when its bank grants it, and a head's requests
+leave in order, so an oldest request that waits for a busy bank also holds
+the head's later requests. A bank that the ingress writes in a cycle serves
+no read in that cycle. Otherwise it grants one of the heads whose oldest
+request names it, round-robin from the head after the one it granted last.
 
-The builder answers a request within 200 core cycles when no other head is
-waiting.
-
-Commit
-~~~~~~
-
-The descriptor table holds two copies of each descriptor. A front-select bit
-and a valid bit per window, kept on the core side, say which copy the builder
-reads and whether the window has ever been committed. APB writes go to the
-copy that is not in front, and set the window's written bit on the APB side.
-Writing ``COMMIT`` sends the head's written bits to the core side and sets its
-pending bit. The commit takes effect when the builder starts the head's list
-for line 0, or at once if the head's ``list_idle`` is 1. It flips the front
-select of each written window and sets its valid bit, and the APB side then
-updates its copy of the selects and clears the pending bit and the written
-bits. While a commit is pending, descriptor writes to the head are refused
-with PSLVERR. APB is never stalled by a commit.
-
-Font and label server
----------------------
-
-The server owns the font (2048 words of 39 bits) and the label store (256
-words of 32 bits). Each head can have one font read and one label read out at
-a time. Head requests are granted round-robin, one font and one label read in
-each core cycle. An APB access to either store is served in a cycle with no
-head request on that store, and after 8 consecutive head grants on a store
-the next cycle goes to a waiting APB access. Read data returns to a head 4
-cycles after its grant. Font words are corrected by a Hsiao SEC-DED code. A
-corrected word sets ``STATUS`` bit 10, and an uncorrectable word is returned
-with ``font_rsp_error`` and sets bit 9.
-
-Head core side
---------------
-
-Line sequence
-~~~~~~~~~~~~~
-
-The core side of a head works one line at a time. It starts at line 0 on the
-first frame start (see *Raster*) after its core reset, its video reset, a
-change of ``CONTROL.hd`` or a rising ``raster_enable``. For each line it asks
-the builder for the list, reads the attribute word and three label words of
-every entry into the overlay's back buffer, and starts the line once the
-walker has finished the previous line and the list is complete. After line
-``v_active - 1`` it goes on with line 0 of the next frame without waiting, and
-counts ``FRAME_COUNT``. It asks for the next line's list when it starts a
-line, so the list is built while the line is walked.
-
-Walker
-~~~~~~
-
-The walker steps a column count ``c`` from 0 to ``h_active - 1``, one column
-per core cycle unless a later stage holds it. Its span table holds
-``SPAN_ENTRIES`` entries, double-buffered: the builder writes the back half
-while the front half is walked, and the halves swap at line start.
-
-The advance compares ``c`` with the start column of the next entry in order
-(a 13-bit compare), and on a match makes that entry and every following entry
-of its run active, and moves the pointer past the run. This compare and the
-pointer select complete in one cycle. Each active entry compares ``c`` with
-its own last column and becomes inactive after it. A registered priority
-resolve picks the active entry of highest layer, lower window number on
-equal layers, one cycle later. The walker passes each column on with the
-winning entry, or with none.
-
-Fetch
-~~~~~
-
-The fetch unit turns each column into a word request. A request is sent when
-the winning entry's word differs from the word of the previous request. A
-head sends at most one request per cycle, only while it holds a request credit
-and a free return-buffer slot (16 slots, one per tag). The return buffer keeps
-words in request order for the pixel select, which takes lane
-``(c - x0) mod 4`` of the word. The round trip is 9 cycles without
-contention:
+The fetch round trip is 9 cycles without contention, counted from the cycle
+in which the request sits in the head's boundary register:
 
 .. list-table::
    :header-rows: 1
@@ -296,22 +258,275 @@ contention:
    * - 1
      - top request register
    * - 2
-     - bank arbitration, macro address and enable
+     - oldest request of the head's queue, bank arbitration, macro address
+       and enable
    * - 3
-     - macro read
+     - macro read, ``lb_req_credit`` leaves the top
    * - 4
      - bank read register
    * - 5
-     - read-data mux to the requesting head
+     - read-data mux register of the head
    * - 6
-     - top return register
+     - top return register (``lb_rsp_valid`` leaves the top)
    * - 7
-     - head return register
+     - head return register, return buffer written at the end of the cycle
    * - 8
-     - return buffer write; the pixel is available in cycle 9
+     - pixel select reads the return buffer
+   * - 9
+     - the pixel leaves the fetch unit
 
-A column whose word cannot be read yet (the ring has not received it) holds
-the walker until it arrives.
+The latency after the grant is fixed, so a head's words return in request
+order. The head still accepts them in any order.
+
+List builder
+------------
+
+A head asks for the list of its next line with ``list_req_valid`` and the line
+number. The builder serves one request at a time and picks the waiting head
+that follows the head it served last. For line ``l`` of head ``H`` it reads
+the 16 descriptors of the head from the front copies in window order, one a
+cycle. It keeps each window that is valid, enabled, of non-zero width and
+height, and covers ``l``, in a list sorted by ``x0`` as the windows arrive.
+
+If more than ``SPAN_ENTRIES`` windows are kept, the builder counts the windows
+of each layer and finds the cut between kept and dropped windows, one layer a
+cycle from the highest. It keeps the ``SPAN_ENTRIES`` windows of highest
+priority (layer, then lower window number) and sets the head's ``STATUS`` span
+overflow bit. It then reads the kept windows again in order of ``x0``, window
+order on equal ``x0``, one a cycle, and sends each as a span entry with
+``list_wr_valid``. Each entry's ``run`` bit is set when its ``x0`` equals that
+of the entry before it. The words of each dropped window are added to the
+``skip`` of the next kept entry on the same ring, or to ``list_ring_skip`` of
+the ring when no kept entry follows it. ``list_done_valid`` closes the list,
+at least 2 cycles after the last ``list_wr_valid``.
+
+With ``n`` windows covering the line, ``list_done_valid`` comes at most
+``30 + n`` cycles after ``list_req_valid``. Line 0 adds 2 cycles and an
+overflow adds at most 16, so the builder answers within 64 cycles when no
+other head is waiting.
+
+Commit
+~~~~~~
+
+The descriptor table holds two copies of each descriptor. A front-select bit
+and a valid bit per window, kept on the core side, say which copy the builder
+reads and whether the window has ever been committed. APB writes go to the
+copy that is not in front, and set the window's written bit on the APB side.
+Writing ``COMMIT`` sets the pending bit of each head that it names, and sends
+the head's written bits to the core side through the register hub.
+
+The commit takes effect when the builder starts the head's list for line 0.
+The builder then pulses the head's commit apply in the cycle after it picks
+the head, the new selects are visible in the next cycle, and the first
+descriptor read comes three cycles after the pulse. A commit to a head whose
+``list_idle`` is 1 (in the core side's registered copy) takes effect within 2
+cycles of reaching the core side. A head drops ``list_idle`` no later than it
+raises ``list_req_valid`` for line 0, so a commit applied at once never
+races the builder's list for line 0.
+
+The commit flips the front select of each written window and sets its valid
+bit. The effect returns to the APB side through a pulse synchroniser per
+head, and 2 to 3 APB cycles later the APB side flips its own copy of the
+selects and clears the head's pending and written bits. While a commit is
+pending, descriptor writes to the head are refused with PSLVERR. APB is never
+stalled by a commit.
+
+Register hub
+------------
+
+The APB slave runs on apb_clk and answers the accesses that need no core
+state itself. Every other access crosses to the core side of the hub through
+a four-phase handshake. The APB side raises a request with the access held in
+its registers, the core side performs the access and raises an acknowledge
+with the read data held, and each side lowers its signal once it sees the
+other's. Request and acknowledge each pass a two-stage synchroniser. The
+request reaches the core logic 2 to 3 core cycles after the APB edge that
+raised it, and the acknowledge reaches the APB logic 2 to 3 APB cycles after
+it rises. A new request waits until the APB side has seen the previous
+acknowledge fall. The wait states that result are listed in *snowfall-mvc
+interface, APB timing*.
+
+After any reset the APB side first reads the core's front-select bits back
+through the handshake and holds PREADY low until it has them. A descriptor
+write therefore never meets a stale copy of the selects.
+
+Font and label server
+---------------------
+
+The server owns the font (2048 words of 39 bits) and the label store (256
+words of 32 bits). Each store has its own arbiter, which grants one head or
+the APB access per cycle. Head requests are registered at the top's boundary
+before arbitration. The grant is a registered pulse, and the read data leaves
+the top's output register 4 cycles after the grant. A head is not considered
+again until its data has left, so each head receives at most one font grant
+and one label grant every 6 cycles. Heads are served round-robin from the
+head after the one granted last. An APB access takes a cycle in which no head
+can be granted, and after 8 head grants in a row while it waits, the next
+cycle goes to it. An APB access completes once its word has been written, or
+read and corrected.
+
+A head knows the entry index of each window but not its own number, so it
+sends a head-local label address (bits 5:2 the entry index, bits 1:0 the word
+of the window). The server reads label store word ``64 H + label_req_addr[5:0]``
+for head ``H``, which is word ``4 w + n`` of window ``w = 16 H + index``. Font
+addresses are used as sent.
+
+SEC-DED code
+~~~~~~~~~~~~
+
+Font words use a Hsiao (39,32) code with the check bits in bits 38 to 32. The
+column of data bit ``i`` is the ``i``-th of the 7-bit values of weight three
+in ascending order, leaving out 0x07, 0x19 and 0x62. The column of check bit
+``j`` is ``1 << j``. Check bit ``j`` is the parity of the data bits whose
+column has bit ``j`` set, which gives these masks over the 32 data bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check bit
+     - data mask
+   * - 0
+     - 0x112C4B1B
+   * - 1
+     - 0x0254956D
+   * - 2
+     - 0x249926B6
+   * - 3
+     - 0x48E238C7
+   * - 4
+     - 0x8F03C0F8
+   * - 5
+     - 0xF003FF00
+   * - 6
+     - 0xFFFC0000
+
+On a read the syndrome is the stored check bits against those computed from
+the stored data bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - syndrome
+     - data returned
+     - ``STATUS``
+   * - zero
+     - as stored
+     - none
+   * - one bit set (a check bit was wrong)
+     - as stored
+     - bit 10
+   * - the column of a data bit
+     - that data bit inverted
+     - bit 10
+   * - any other
+     - as stored, with ``font_rsp_error`` to a head
+     - bit 9
+
+An APB font write stores the encoded word with each position enabled in
+``ECC_INJECT`` inverted.
+
+Head core side
+--------------
+
+Line sequence
+~~~~~~~~~~~~~
+
+The core side of a head works one line at a time. After a restart (see
+*Restart*) it waits for a frame start with ``list_idle`` at 1. The frame start
+drops ``list_idle``, asks for the list of line 0 and resynchronises the rings.
+Line 0 starts when both are complete. For every line the head then follows
+this sequence:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - condition
+   * - ``list_req_valid`` for line ``n + 1``
+     - line ``n`` has started, the pixel stream has taken its first column
+       and the overlay's back bank is free
+   * - list complete
+     - 19 cycles after ``list_done_valid``, once ``list_ring_skip`` has been
+       added, one ring per cycle
+   * - line ``n + 1`` starts
+     - the last column of line ``n`` has passed the issue stage, the list is
+       complete and the overlay's back bank is ready
+   * - first walk column
+     - 8 cycles after the start conditions are met (table swap, two cycles to
+       load the first run, and the stages to the walk stream)
+
+After line ``v_active - 1`` the line number wraps to 0 and the head goes on
+without waiting for a frame start, and counts ``FRAME_COUNT`` at the first
+walk column of line 0.
+
+Walker and fetch pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The walker steps a column count ``c`` from 0 to ``h_active - 1``, one column
+per cycle unless a later stage holds it. Its span table holds
+``SPAN_ENTRIES`` entries in each of two halves. The builder writes the back
+half while the front half is walked, and the halves swap at line start.
+
+A column passes seven register stages from the advance to the issue stage,
+all held together by one stall, and then waits in a queue of 24 columns for
+its word. The walk stream, which the overlay uses to fetch font rows, leaves
+after the fourth stage and the pixel stream after the queue. The walk stream
+therefore runs at most 29 columns ahead of the pixel stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - advance
+     - compares ``c`` with the start column of the next run, activates the
+       run, ends every entry whose last column is ``c``
+   * - resolve
+     - picks the active entry of highest layer, lower window number on equal
+       layers
+   * - select
+     - takes the winner's slot, ``x0``, ring and ring offset
+   * - column
+     - computes ``x = c - x0`` and the word's offset in the line, and sends
+       the walk stream
+   * - base
+     - adds the ring's line base to give the word's ring position
+   * - test
+     - tests ``W - pos > 0`` and compares the word with the last requested
+       one
+   * - issue
+     - sends the request and puts the column into the queue
+   * - queue
+     - 24 columns in request order
+   * - pixel
+     - takes lane ``x mod 4`` of the column's word and sends the pixel
+
+The advance is the one-cycle loop that the requirements fix. When the list is
+loaded, the ``run`` bits number each entry's run, so the advance compares
+``c`` (13 bits) with one registered start column and moves the run pointer to
+the next run in the same cycle. The priority resolve uses one bit per pair of
+entries, also set while the list is loaded.
+
+A column needs a request when a window covers it and its ring and word differ
+from those of the last column that a window covered. A head sends at most one
+request per cycle. The return buffer has 16 slots, one per tag, and keeps
+words for the pixel select. The slot of a word is freed when the pixel select
+takes the first column of the next requested word, so the word in use stays
+in its slot. Without contention a line of ``h_active`` columns takes
+``h_active + 11`` cycles from its first walk column to its last pixel.
+
+The issue stage holds its column, and with it every stage back to the
+advance, when any of these is true:
+
+- the column needs a request and the head holds no credit,
+- the column needs a request and all 16 return-buffer slots are in use,
+- the column needs a request and ``W - pos``, taken as a signed 12-bit
+  number, is not above zero,
+- the queue holds 24 columns, which happens while the overlay is not ready or
+  the pixel select waits for a word.
+
+The advance also holds at the first column of a run while a ring of the run
+is out of step. No column is lost or repeated by a hold.
 
 Overlay
 ~~~~~~~
@@ -328,23 +543,82 @@ that applies:
    Character ``k = floor((x - B) / 16)`` gives glyph ``g``, row ``r = y - B``
    and pixel ``p = (x - B) mod 16``. The coverage ``v`` is bits ``2p+1:2p`` of
    font word ``16g + r``, or 0 if that word is uncorrectable. It applies only
-   when ``v > 0``, with the label colour and alpha ``85 v``.
+   when ``v > 0``, with the label colour and alpha ``85 v`` (the byte
+   ``{v, v, v, v}``).
 3. Level bar: ``meter_en``, ``W - B - 8 <= x < W - B`` and ``B <= y < H - B``.
    With ``N = floor(level (H - 2B) / 256)``, it applies when
-   ``H - B - 1 - y < N``, with the lit bar colour and the attribute alpha.
+   ``H - B - 1 - y < N``, which the RTL tests as ``N >= H - B - y``. The
+   colour is the lit bar colour and the alpha the attribute alpha.
 
-Otherwise the alpha is 0. A column with no window has no overlay. The overlay
-requests each font row about one glyph ahead of the column, from the walker's
-stream, and holds the pixel pipeline if a row has not arrived.
+Otherwise the alpha is 0. A column with no window has no overlay.
 
-Blend
-~~~~~
+The overlay keeps two banks of per-entry state, one for the line being drawn
+and one being filled for the next line. For each entry a bank holds the
+border, label and bar figures derived from its attribute word and the twelve
+characters of its label. The walk stream switches bank at its first column of
+a line and the pixel stream at its own, so the two streams can be on
+different lines for as many columns as the walk stream runs ahead.
+
+As each span entry arrives, the overlay reads its attribute word, and then
+words 1 to 3 only if ``label_en`` is set and the entry's row lies in the label
+band (``B <= y < B + 16``). The bar test takes 8 cycles, overlapped with the
+label reads. The back bank is ready within 3 cycles once every entry is
+complete and ``list_done_valid`` has been seen. It is free again once the
+first column of the new line has reached the coverage stage, so no column of
+the older line still needs it. With the server's timing each read takes 8
+cycles, so an entry with a label takes 35 cycles and one without takes 19.
+
+The overlay holds four font rows, each named by the bank, slot and character
+that it serves. Rows of the older bank are dropped when the pixel stream
+starts a line. Requests are issued in this order of priority:
+
+1. a row that the pixel stream needs now and that is neither held nor
+   requested,
+2. the first character of each run of label columns on the walk stream (a
+   new entry, or a character that does not follow the previous one),
+3. the character after the one that the pixel stream has just started.
+
+When a label column reaches the coverage stage and its row has not arrived,
+the pixel pipeline holds until it does. A row returned with
+``font_rsp_error`` gives coverage 0 for all 16 pixels of the row.
+
+Blend and pixel pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The video pixel ``v`` is the window's ring pixel, or ``BACKGROUND`` where no
 window covers. With overlay colour ``o`` and alpha ``a``, each channel is
 ``(a' o + (256 - a') v) >> 8`` with ``a' = a + a[7]``. Alpha 255 is opaque
-and 0 is transparent. The blend takes three pipeline stages and puts four
-pixels into each output FIFO word.
+and 0 is transparent. A column taken from the pixel stream in cycle ``t``
+passes these stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - t + 1
+     - input queue of two places
+   * - t + 2
+     - entry fields of the pixel bank
+   * - t + 3
+     - border, label and bar tests, label character and pixel
+   * - t + 4
+     - glyph coverage, overlay colour and alpha
+   * - t + 5
+     - blend 1, ``a'`` and ``o - v`` per channel
+   * - t + 6
+     - blend 2, partial products of ``a' (o - v)``
+   * - t + 7
+     - blend 3, ``v + floor(a' (o - v) / 256)``, which equals
+       ``(a' o + (256 - a') v) >> 8``
+   * - t + 8
+     - output FIFO write of the word, when the column is lane 3
+
+Lane 0 of a word is the leftmost column and a word is complete at lane 3. The
+word that holds column ``h_active - 1`` is marked as the last of the line. A
+finished word stays at the FIFO's write port until it is taken, and if the
+next word is finished while it waits, the whole pipeline holds and moves
+again in the cycle after the word is taken.
 
 Raster
 ------
@@ -360,44 +634,163 @@ aligned with each other. Outputs are 0 while the raster is disabled or in
 reset.
 
 The frame start is the first clock of the first vertical sync line. It is
-passed to the core side through a pulse synchroniser. After a video reset,
-a mode switch or a rising ``raster_enable`` the raster starts at the first
-front-porch line, so the first frame start comes ``v_front`` lines later.
-Program the raster so that each line lasts at least ``h_active + 800`` core
-cycles and the vertical sync and back porch together last at least 1,000 core
-cycles.
+passed to the core side through a pulse synchroniser. After a restart the
+raster starts at the first front-porch line, so the first frame start comes
+``v_front`` lines later. Program the raster so that ``v_front`` is at least 1,
+each line lasts at least ``h_active + 800`` core cycles, and the vertical sync
+and back porch together last at least 1,000 core cycles.
+
+Until the first frame start after a restart, the raster keeps its sync timing
+but holds ``de`` and ``data`` at 0. From that frame start the video is clean.
 
 Output FIFO
 ~~~~~~~~~~~
 
-The output FIFO holds 16 words of four pixels and crosses from core_clk to
-the video clock with Gray pointers. The video side reads one word each clock
-in UHD and one each two clocks in HD. If the FIFO is empty when the raster
-needs a word, the raster sends zero pixels for that word, sets
-``HEAD_STATUS.underflow``, and discards one later word for each word it
-missed, so the picture stays in place. With ``fifo_bypass`` set the core side's
-words are discarded and the FIFO never reads as full.
+The output FIFO holds 16 words of four pixels in flop rows, each row written
+on its own gated core clock. Both pointers are 12-bit word counts, exchanged
+in Gray code through two-stage synchronisers. The write side sees room while
+the number of words, taken as a signed 12-bit difference of the pointers, is
+below 16. The video side reads one word each clock in UHD and one each two
+clocks in HD.
 
-Until the first frame start after a reset, a mode switch or a rising
-``raster_enable``, the raster keeps its sync timing but holds ``de`` and
-``data`` at 0. From that frame start the video is clean.
+.. list-table::
+   :header-rows: 1
 
-Mode switch and resets
-----------------------
+   * - figure
+     - value
+   * - depth
+     - 16 words (64 pixels)
+   * - write to read
+     - a word written in core cycle ``t`` can leave the output registers at
+       the third or fourth video clock edge after the end of cycle ``t``
+   * - read to room
+     - 4 to 5 core cycles after the video clock edge of the read
+   * - largest lead of the read side
+     - 1,024 words
 
-Writing ``CONTROL.hd`` moves the head's glitch-free mux to the other video
-clock. The mux stops the old clock at its low phase, waits for two edges of
-the new clock and starts it at its low phase, so the muxed clock has no pulse
-shorter than either clock's own. During the switch ``HEAD_STATUS.switching``
-is 1. The head then behaves as after a video reset: the FIFO is flushed on
-both sides, the raster restarts at its first front-porch line and the core
-side restarts at line 0 from the next frame start.
+If the FIFO is empty when the raster needs a word, the raster sends zero
+pixels for that word, sets ``HEAD_STATUS.underflow`` and still moves its read
+pointer on by one word. The late word is then written to a slot that the read
+side has already passed and is never read, so one word is dropped for each
+word missed and the picture stays in place. With ``fifo_bypass`` set the core
+side's words are discarded and the FIFO never reads as full.
+
+Video clock mux
+---------------
+
+Each leg of the mux has its own clock gate, and the two gated clocks are
+joined by an OR cell. A leg's enable is a flop on that leg's clock. It goes
+high only while the leg is selected and the other leg's enable, seen through
+a two-stage synchroniser on this leg's clock, is low. The gates take a new
+enable in the clock's low phase, so the muxed clock always carries whole high
+phases of one leg.
+
+Writing ``CONTROL.hd`` moves the mux to the other video clock. The mux takes a
+new value only when the last switch has settled, that is when the core side
+sees the selected leg on and the other leg off. A switch runs as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - event
+   * - 1
+     - the select reaches the old leg through two of its clocks, and its
+       enable falls
+   * - 2
+     - the old leg's gate closes after the high phase in progress
+   * - 3
+     - the new leg sees the old enable low after two of its own clocks and
+       sets its enable on the next one
+   * - 4
+     - the new leg's gate opens in its low phase, so the first pulse is whole
+   * - 5
+     - the core side sees the new leg on and the old leg off, and
+       ``HEAD_STATUS.switching`` falls
+
+The muxed clock stays low for at least two periods of the new clock, and no
+high or low phase is shorter than half a vclk_uhd period (3.367 ns). Both
+video clocks must run for a switch to complete. A core reset returns the
+select to vclk_uhd through the same sequence. A video reset leaves the mux
+running, so the video side is cleared on a running clock. In ``shift`` the
+legs and the muxed clock each pass a test clock mux, so the mux's own flops
+also run on scan_clk.
+
+Restart and resets
+------------------
+
+Restart
+~~~~~~~
+
+A head restarts after a core reset, a video reset or a switch of the mux, and
+stays in restart while ``raster_enable`` is 0. The core side asserts its
+restart and asks the video side to hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - core side
+     - video side
+   * - 1
+     - restart is asserted, the walker and fetch unit stop and drain, the
+       overlay drops its pipeline, font rows and list, the FIFO write pointer
+       is held at 0 and words are accepted and discarded
+     - after two video clocks the raster goes to the start of its first
+       front-porch line with all outputs at 0, and the FIFO read pointer is
+       held at 0
+   * - 2
+     - waits until no cause is left, every line-buffer, font and label read
+       has returned, every list request has had its ``list_done_valid`` and
+       the video side has answered, then releases the hold
+     - answers one clock after clearing its read pointer
+   * - 3
+     - waits for the answer to fall, then ends the restart
+     - starts counting from the first front-porch line and drops its answer
+   * - 4
+     - waits for the next frame start and begins line 0
+     - sends the frame start ``v_front`` lines after step 3
+
+During a restart the head drops returned words and absorbs list entries of an
+earlier request. A font or label request already raised is held until its
+grant and its data is dropped. Request credits are counted through a restart,
+and only a core reset sets them back to 4. ``HEAD_STATUS.running`` is set when
+the core side begins its first frame after a restart and is cleared by the
+next restart.
+
+Resets
+~~~~~~
 
 Every reset is asserted asynchronously and released through a two-stage
 synchroniser in each domain of each level. Functional flops take the
-synchronised reset as a synchronous reset. What each reset clears is listed
-in *snowfall-mvc interface, Resets*. Both ends of every crossing are reset
-when either domain's reset is asserted, each through its own synchroniser.
+synchronised reset as a synchronous reset. Both ends of every crossing are
+reset when either domain's reset is asserted, each through its own
+synchroniser. What each reset clears is listed in *snowfall-mvc interface,
+Resets*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synchronised reset
+     - asserted by
+   * - mvc_top
+     - core domain
+     - core_rst_n
+   * - mvc_top
+     - both ends of the hub crossing
+     - core_rst_n or apb_rst_n
+   * - mvc_head
+     - core domain and mux select
+     - core_rst_n
+   * - mvc_head
+     - both ends of the FIFO and frame-start crossings, video side
+     - core_rst_n or video_rst_n
+   * - mvc_head
+     - each leg of the video mux, on its own clock
+     - core_rst_n
+
+The frame-store pass-through flops have no reset.
 
 .. list-table::
    :header-rows: 1
@@ -410,47 +803,300 @@ when either domain's reset is asserted, each through its own synchroniser.
      - write on apb_clk, read on core_clk, kept apart by the commit protocol
    * - core side to raster (output FIFO)
      - Gray pointers through two-stage synchronisers
-   * - raster frame start to core side
-     - pulse synchroniser
+   * - raster frame start and underflow to core side
+     - pulse synchronisers
    * - ``CONTROL`` to the video side and mux
-     - two-stage synchronisers; the timing registers are static
+     - two-stage synchronisers, with the timing registers static
    * - resets
      - two-stage reset synchronisers
 
 Line figure
 -----------
 
-The line figure of a head is the number of core cycles from the walker's
-first column of a line to the last output FIFO write of the line, less the
-cycles in which only a full output FIFO held the head. The head keeps it in
-``LINE_CYCLES`` and its maximum in ``LINE_CYCLES_MAX``. The testbench prints
-``FIGURE line_cycles N``, the largest ``LINE_CYCLES_MAX`` of the four heads
-over the measured lines, and N must be at most 4,096.
+The line figure of a head is ``t1 - t0 - s``, where ``t0`` is the cycle of the
+first walk column of a line, ``t1`` the cycle of the line's last output FIFO
+write, and ``s`` the number of cycles from ``t0`` to ``t1 - 1`` in which a
+finished word waited at a full FIFO. A line starts in the walker before the
+last word of the line before it reaches the FIFO, so the head keeps the
+count of held cycles at each line start in a queue of four lines, which a
+restart empties. The head keeps the figure in ``LINE_CYCLES`` and its maximum
+in ``LINE_CYCLES_MAX``. Without contention the figure is about
+``h_active + 19`` (3,859 for a UHD line).
 
-The sustained workload runs every head in UHD with one full-screen window
-(3840 pixels wide) on its first default ring, with the scaler model sending
-at full rate round-robin over the rings that are ready. At full rate four
-such windows need 3.75 pixels per cycle of the 4 that ingress carries. A
-second throughput run sets ``fifo_bypass`` so that no cycle is subtracted.
+The testbench prints ``FIGURE line_cycles N``, the largest
+``LINE_CYCLES_MAX`` of the four heads over the measured lines, and N must be
+at most 4,096. The sustained workload runs every head in UHD with one
+full-screen window (3840 pixels wide) on its first default ring, with the
+scaler model sending at full rate round-robin over the rings that are ready.
+At full rate four such windows need 3.75 pixels per cycle of the 4 that
+ingress carries. A second throughput run sets ``fifo_bypass`` so that no cycle
+is subtracted.
+
+Timing budgets
+--------------
+
+Every head port is registered on both sides of the boundary. The head keeps
+40% of the core period for its side of each path and leaves 60% for the
+top's flop, the boundary wires and their buffers, because the crossbar's read
+data and the ring pointers run the furthest, from the crossbar strip into the
+heads. Every budget counts from the mean clock arrival at the registers, so
+that the 280 ps of the head's own tree is not charged to the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - head ports
+     - clock
+     - input delay (min, max)
+     - output delay (min, max)
+   * - ``lb_*``, ``ring_*``, ``list_*``, ``font_*``, ``label_*``, ``reg_*``
+     - core_clk
+     - 0, 600 ps
+     - 0, 600 ps
+   * - ``scan_in``, ``scan_out`` in ``uhd`` and ``hd``
+     - core_clk
+     - 0, 600 ps
+     - 0, 600 ps
+   * - ``video_*``
+     - the mode's video clock
+     -
+     - 0, 50% of its period
+   * - every data port in ``shift``
+     - scan_clk
+     - 0, 4,000 ps
+     - 0, 4,000 ps
+
+The top's port budgets are those of the requirements. Its scan ports take
+the ingress budget in the functional modes. No clock group covers a real
+crossing. Every crossing between unrelated clocks is bounded by a maximum
+delay that ignores clock latency, with hold removed, and the bound is the
+period of the faster clock of the pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - exception
+     - reason
+   * - head
+     - 1,000 ps from core_clk to both video clocks, no hold
+     - the FIFO's Gray write pointer and the ``CONTROL`` bits end on
+       synchronisers
+   * - head
+     - 1,000 ps from both video clocks to core_clk, no hold
+     - the Gray read pointer and the frame-start and underflow toggles end on
+       synchronisers
+   * - head
+     - 6,734 ps between vclk_uhd and vclk_hd, both ways, no hold
+     - each leg's enable crosses to the other leg's synchroniser inside the
+       glitch-free mux
+   * - top
+     - 1,000 ps between apb_clk and core_clk, both ways, no hold
+     - the hub's request and acknowledge end on synchronisers, and its data
+       is held while they are up
+   * - top
+     - vclk_uhd and vclk_hd logically exclusive
+     - the two clocks meet only at each head's mux, which passes one of them
+   * - both
+     - 1,000 ps from every reset port, no hold
+     - resets are asserted asynchronously and released through two-stage
+       synchronisers
 
 Size
 ----
 
-The first synthesis sets ``SPAN_ENTRIES`` and the outline. Its figures are in
-the project's run records.
+The first synthesis ran both levels at 1.0 GHz at the slow corner with the
+UHD constraints and every RTL register kept. The head was tried with
+``SPAN_ENTRIES`` at 16, 14, 12 and 10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SPAN_ENTRIES``
+     - head cells
+     - registers
+   * - 16
+     - 55,257
+     - 16,519
+   * - 14
+     - 52,891
+     - 15,613
+   * - 12
+     - 49,321
+     - 14,715
+   * - 10
+     - 46,282
+     - 13,825
+
+Each span entry costs about 1,500 cells, and no value brings the head near
+the planned 24,000. ``SPAN_ENTRIES`` is therefore set to 10, the value nearest
+the plan, and the planned head size is corrected to about 46,000 cells.
+The storage that this specification requires does not fit 24,000 cells. The
+overlay keeps double-buffered attributes and labels for every slot, the
+return buffer has 16 slots of 120 bits, and the span table is double. At 10
+entries the head still has 13,825 registers, more than half of 24,000 before
+any of the logic that loads and reads them. Nothing was added to reach a
+number.
+
+A later run on the current RTL at 16 entries gave 53,138 head cells, and the
+top without heads 25,465 cells against its planned 16,000. The units that
+grew most are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells at 16 entries
+     - planned
+   * - span table and walker
+     - 10,996
+     - 9,000
+   * - fetch unit
+     - 13,011
+     - 3,500
+   * - overlay
+     - 19,062
+     - 4,000
+   * - head control
+     - 2,756
+     - 1,000
+   * - ingress
+     - 4,252
+     - 1,500
+   * - line-buffer crossbar
+     - 8,893
+     - 4,000
+   * - list builder
+     - 3,706
+     - 1,500
+   * - font and label server
+     - 2,218
+     - 1,200
+   * - APB slave and register hub
+     - 2,586
+     - 2,000
+
+The blend, the output FIFO and raster, the pass-through and the clock control
+are within their plan.
 
 Floorplan
 ---------
 
-The die is a rectangle. The four heads sit side by side on the south edge,
-each with its video pins on its own south edge and channels under 12 um
-between them. North of them lie the crossbar strip, the bank row of four
-mirrored pairs and the north strip with the ingress and the frame-store bus.
-A west column holds the APB slave, register hub, descriptor table, label store
-and font, next to the APB pins. The frame-store bus runs west to east on M4
-and M6 in the north strip, away from the crossbar's read bits, which run south
-into the heads. Partitions route on M1 to M6, the top on M1 to M7, and M8 and
-M9 carry power only.
+The floorplan follows the data flow. Ingress beats enter on the north edge
+and are written into the bank row below the north strip. Read words leave
+the banks southwards through the crossbar strip into the heads, and each head
+sends its video out of its own south edge. The frame-store bus crosses the
+north strip from west to east on M4 and M6 and never meets the crossbar's
+read bits. APB enters on the west edge beside the west column, which holds
+the APB slave, register hub, descriptor table, label store and font.
+Partitions route on M1 to M6, the top on M1 to M7, and M8 and M9 carry power
+only.
+
+Head outline
+~~~~~~~~~~~~
+
+The head is hardened once, so its outline is fixed before the top is laid
+out. Its width comes from the bank row, which with the west column must fit
+over the four heads and their three channels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - width (um)
+   * - font, mirrored, flush with the west core edge
+     - 20.33
+   * - font halo, column channel of 14 um rows, store halo
+     - 18.00
+   * - label store and descriptor table, stacked
+     - 8.36
+   * - gap to the first pair (two 2 um halos)
+     - 4.00
+   * - four pairs of two banks with an 18 um channel each
+     - 205.76
+   * - three gaps between pairs
+     - 12.00
+   * - bank row
+     - 268.45
+
+With 6 um channels between heads, each head is (268.45 - 3 x 6) / 4 = 62.6 um
+wide, rounded to 62.64 um on the site grid. A narrower head would leave the
+bank row wider than the heads, and a wider one makes the die wider while its
+height stays set by the font. The head's north edge carries 1,226 pins, which
+need at least 50.4 um at two-track spacing on M3 and M5.
+
+The head's height follows from its cells at 58% start utilization, with each
+flop counted at the area of its scan twin, because the flops are swapped for
+scan flops right after the floorplan. The netlist of the first synthesis at 16
+entries (55,676 cells, 16,519 flops, 8,656 um2) gives 9,860 um2 with scan
+flops. At a core width of 60.48 um this is a core height of 281.34 um and a
+head of 62.64 x 283.50 um.
+
+Die outline
+~~~~~~~~~~~
+
+The die height is set by the west column, because the font (166.6 um tall,
+M1 to M4 blocked) cannot pass under the north strip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - height (um)
+   * - head
+     - 283.50
+   * - gap above the heads
+     - 5.00
+   * - two font halos
+     - 10.00
+   * - font
+     - 166.60
+   * - north strip
+     - 30.00
+   * - core
+     - 495.18 (on the row grid)
+
+The core is 268.60 x 495.18 um and the die 272.92 x 499.50 um. The stack above
+the heads is fixed at 211.6 um, so the die area grows with the head width for
+any width above about 20 um, and the narrowest head that the bank row allows
+gives the smallest die. The outline moves with the head's cell count and is
+derived again by the floorplan run after each synthesis.
+
+Channels, halos and macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - width (um)
+     - reason
+   * - between heads
+     - 5.99 to 6.05
+     - under 12 um and without rows, because a row piece under 14 um gets no
+       tap
+   * - between the banks of a pair
+     - 18.00 to 18.06
+     - 14 um of rows for the pair's read and write registers and the SRAM
+       hold buffers, with a 2 um halo on each pin edge
+   * - column channel
+     - 14.00
+     - APB hub and the font server's memory-side registers, facing the pins
+       of the font and the stores
+   * - SRAM and head halos
+     - 2 across, 5 along the stack
+     - rows are cut under them
+
+Banks ``H`` and ``H+4`` form pair ``H``, placed from west to east in the bank
+row above head ``H``. The lower-numbered bank of a pair is mirrored (MY) so
+that its M4 pins face east, and the other stays upright with its pins facing
+west across the shared channel. The heads are placed in name order from west
+to east at the south core edge, upright. The font is mirrored against the
+west core edge with its pins facing the column channel, and the descriptor
+table and label store stand upright on the other side of that channel, level
+with the bottom of the font. Every macro is fixed with its M4 pins on track.
+The pins of both levels are listed in *snowfall-mvc integration notes,
+Floorplan and pins*.
 
 Clock trees
 -----------
@@ -491,3 +1137,98 @@ each head. The top is fed from a bump array on M9 with each rail's bumps
 every 50 um, and each head at its M6 straps. SRAM power for the drop analysis
 is 6 mW per line-buffer bank, 4 mW for the font and 2 mW for each other SRAM,
 as estimated in the requirements.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - head
+     - top
+   * - M1, M2
+     - rails on the 0.54 um row pitch
+     - the same, in the top's rows
+   * - M5
+     - straps of 0.12 um every 5.4 um
+     - the same, and a macro grid over each SRAM that crosses its M4 supply
+       pins
+   * - M6
+     - straps of 0.288 um every 5.4 um, which are the head's supply pins
+     - the same
+   * - M7
+     -
+     - straps of 0.544 um every 10.8 um, with vias onto each head's M6
+       straps
+   * - M8
+     -
+     - straps of 1.6 um, each rail every 25 um
+   * - M9
+     -
+     - straps of 1.6 um, each rail every 50 um to match the bump array
+
+The M6 to M7 vias take a cut pitch of 0.078 um and the M8 to M9 vias
+0.114 um, to keep the deck's via spacing.
+
+Scan
+----
+
+Flops are swapped for their scan twins after the floorplan, and stitched
+after a first placement into four chains per level, ordered in bands that
+snake east and west (8 um in the head, 12 um at the top). Flops are grouped
+by clock root, and a lockup latch on the sending root's clock sits wherever a
+chain changes root. Every chain starts and ends on core_clk, and no chain ends
+on a synchroniser's first stage. The first placement, at 16 entries, gave
+these chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - scan flops
+     - chain length
+     - lockup latches
+     - clock roots (flops)
+   * - mvc_head
+     - 16,509
+     - 4,127 to 4,128
+     - 4
+     - core 16,141, muxed video 358, UHD leg 5, HD leg 5
+   * - mvc_top
+     - 6,837
+     - 1,709 to 1,710
+     - 3
+     - core 5,530, xbus 1,024, APB 283
+
+Known limitations
+-----------------
+
+- The scaler array cannot tell in which frame a committed layout takes
+  effect, so a window can be shown for a frame at its old scale. A fix needs
+  a port that announces the commit.
+- A head aligns a ring to its start-of-frame marks only when it restarts. A
+  dropped beat, or window lines sent for another layout than the committed
+  one, leave the ring's windows displaced until the next restart, which the
+  host can force by clearing and setting ``raster_enable``.
+- The output FIFO's read side stops after a lead of 1,024 words. A core side
+  that falls that far behind (or ``fifo_bypass`` held for a long time) can
+  then move the picture until the next restart.
+- The ingress decides on a release position that is two cycles old, and the
+  heads publish theirs up to 20 cycles late. A scaler array that sends past
+  ``ingress_ring_ready`` can see a beat dropped that had room.
+- The head's outline, the die outline and the scan chain lengths were derived
+  from the 16-entry netlist. At 10 entries the head is about 16% smaller, and
+  the floorplan must be derived again.
+- The top without heads is 25,465 cells against its planned 16,000, before
+  its hold and clock-tree cells.
+- With ideal clocks the first synthesis misses by up to 23 ps in the head and
+  83 ps at the top. The head's worst paths run from the static timing
+  registers to the raster's line and frame limits, through the frame counter,
+  the blend's product stage, the fetch unit's readability test and the
+  walker's back-table origin. Every one of the top's 20 worst paths runs from
+  the crossbar's round-robin state into the head request queues.
+- After placement the top misses by 125 ps on a shift path from core_clk into
+  xbus_clk and by 0.25 ps at ``scan_out[4]``, because the functional modes
+  still time shift paths. The scan ports' budgets are not yet checked against
+  stitched chains.
+- No run has yet judged clock trees, hold, the crossings, routing, IR drop or
+  the sign-off checks, and the line figure has not yet been measured. SRAM
+  timing rests on typical-only views, derated by 10%, and is an estimate.
