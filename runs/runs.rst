@@ -1,0 +1,66 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the SS corner in
+``uhd`` with ideal clocks and placement parasitics unless the record says
+otherwise. Hold is not timed before the clock tree. Area is the standard-cell
+area that the placer reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - S1
+     - none: the working tree before the head units were first committed
+     - mvc_head
+     - synthesis
+     - -52 (ideal, before repair)
+     - -858
+     - not timed
+     - n/a
+     - n/a
+     - 8,653 at 16
+     - First synthesis and the head size
+   * - S2
+     - 78b5a7f
+     - both
+     - synthesis
+     - head -45, top -49 (ideal, before repair)
+     - head -1,277, top -4,844
+     - not timed
+     - n/a
+     - n/a
+     - head 7,120, top 18,784
+     - First synthesis and the head size
+   * - P1
+     - 78b5a7f
+     - mvc_head
+     - detailed placement
+     - 0 (+73 worst)
+     - 0
+     - not timed
+     - 0.098 (placer density)
+     - not routed
+     - 8,444 (60%)
+     - First placement of both levels
+   * - P1
+     - 78b5a7f
+     - mvc_top
+     - detailed placement
+     - -90 (scan path into xbus_clk)
+     - -104
+     - not timed
+     - 0.100 (placer density)
+     - not routed
+     - 78,347 with macros and heads
+     - First placement of both levels
