@@ -1,0 +1,11 @@
+// Testbench clocks and APB answer, seen by the sequencer
+interface mvc_bench_if (
+  input logic core_clk,
+  input logic apb_clk
+);
+
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+
+endinterface

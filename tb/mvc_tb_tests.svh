@@ -1,0 +1,701 @@
+// Testbench runs
+
+    function int default_ring(int head, int column);
+      int rings[4];
+      rings = '{2 * head, 2 * head + 1, 2 * head + 8, 2 * head + 9};
+      return rings[column];
+    endfunction
+
+    function void set_window(int head, int index, window_t window, logic [31:0] attribute);
+      written[head].windows[index] = window;
+      written[head].valid[index] = 1'b1;
+      model.attribute[16 * head + index] = attribute;
+    endfunction
+
+    // Four by four mosaic, one ring per mosaic column, with varied overlays
+    function void mosaic(int head, bit labels);
+      int width;
+      int height;
+      int alphas[5];
+      alphas = '{0, 255, 128, 64, 200};
+      width = model.raster[head].h_active / 4;
+      height = model.raster[head].v_active / 4;
+      for (int row = 0; row < 4; row++) begin
+        for (int column = 0; column < 4; column++) begin
+          int index;
+          int border;
+          logic [31:0] attribute;
+          index = 4 * row + column;
+          border = labels ? (column == 3 ? 1 : 0) : index % 3;
+          attribute = make_attribute(alphas[(index + head) % 5], border, (index + head) % 4, labels || index % 4 == 1,
+                                     index % 2 == 0, 40 * index + 17 * head);
+          set_window(head, index, make_window(width * column, width, height * row, height, (index * 7 + head) % 5,
+                                              default_ring(head, column)), attribute);
+          model.set_label(head, index, $sformatf("CAM%0d%0d ABBA CD", head, index));
+        end
+      end
+    endfunction
+
+    // Wait for active line 1 or 2 of a frame, so that a commit lands well before the next frame's line 0
+    task safe_point(int head, output int frame);
+      realtime started;
+      started = $realtime;
+      forever begin
+        @(posedge bus.apb_clk);
+        if (state.clean[head] && state.line[head] >= 1 && state.line[head] <= 2) begin
+          break;
+        end
+        if ($realtime - started > 200000.0) begin
+          state.fail($sformatf("head %0d did not reach active line 1 within 200 us", head));
+          break;
+        end
+      end
+      frame = state.frame[head];
+    endtask
+
+    // The commit must have been written before the core side reaches the frame's last lines
+    function void check_in_time(int head, int frame);
+      if (state.frame[head] != frame || state.line[head] > model.raster[head].v_active - 3) begin
+        state.fail($sformatf("bench: commit of head %0d written too late in frame %0d (now frame %0d line %0d)", head, frame,
+                             state.frame[head], state.line[head]));
+      end
+    endfunction
+
+    // Check a line figure against the stated bound, and against the columns that the walker must pass
+    function void check_figure(string name, int figure, int columns);
+      if (figure > 4096) begin
+        state.fail($sformatf("%s %0d is over 4096 core cycles", name, figure));
+      end
+      if (figure < columns) begin
+        state.fail($sformatf("%s %0d is below the %0d columns of the line, so cycles in which the walker moved were subtracted",
+                             name, figure, columns));
+      end
+    endfunction
+
+    // Sustained workload: one full-screen window on every head
+    task test_workload(bit bypass);
+      int figure;
+      for (int h = 0; h < 4; h++) begin
+        model.raster[h] = short_raster(3840, 4, 1'b0);
+        model.raster[h].fifo_bypass = bypass;
+        model.raster[h].background = 30'(32'h0010_0401 * (h + 1));
+        set_window(h, 0, make_window(0, 3840, 0, 4, 0, 2 * h), make_attribute(255, 2, h, 1'b0, 1'b1, 128 + 20 * h));
+        state.check_data[h] = !bypass;
+      end
+      bring_up(4'hF);
+      for (int h = 0; h < 4; h++) begin
+        wait_line(h, 0, 1, 200);
+      end
+      clear_line_figures(4'hF);
+      $display("%t: line figures cleared", $realtime);
+      wait_frames(4'hF, bypass ? 1 : 2, 300);
+      report_progress(4'hF);
+      line_figure(4'hF, figure);
+      $display("FIGURE line_cycles %0d", figure);
+      check_figure("line figure", figure, 3840);
+    endtask
+
+    // Four by four mosaics with a twelve-character label on every window; the figure is taken with the FIFO bypassed
+    task test_labels();
+      int figure;
+      for (int h = 0; h < 4; h++) begin
+        model.raster[h] = short_raster(3840, 4, 1'b0);
+        mosaic(h, 1'b1);
+      end
+      bring_up(4'hF);
+      wait_frames(4'hF, 1, 200);
+      report_progress(4'hF);
+      for (int h = 0; h < 4; h++) begin
+        model.raster[h].fifo_bypass = 1'b1;
+        state.check_data[h] = 1'b0;
+        apb_write(head_register(h, CONTROL), control_word(h, 1'b1));
+      end
+      #5000;
+      clear_line_figures(4'hF);
+      #30000;
+      line_figure(4'hF, figure);
+      $display("FIGURE label_line_cycles %0d", figure);
+      check_figure("line figure with labels", figure, 3840);
+    endtask
+
+    // Mosaics on every head at once, with opaque and transparent overlays over black and white
+    task test_mosaic();
+      for (int h = 0; h < 4; h++) begin
+        model.raster[h] = short_raster(256, 8, 1'b0);
+        model.raster[h].background = 30'(32'h0123_4567 + h);
+        mosaic(h, 1'b0);
+      end
+
+      // Black windows with white borders and labels, white windows with black borders
+      model.raster[0].border_colour = WHITE;
+      model.raster[1].border_colour = '0;
+      for (int k = 0; k < 4; k++) begin
+        model.pattern[k] = PATTERN_FLAT;
+        model.flat_colour[k] = '0;
+        model.pattern[16 + k] = PATTERN_FLAT;
+        model.flat_colour[16 + k] = WHITE;
+      end
+      model.attribute[0] = make_attribute(255, 1, 0, 1'b1, 1'b0, 0);
+      model.attribute[1] = make_attribute(0, 1, 0, 1'b1, 1'b1, 255);
+      model.attribute[2] = make_attribute(255, 0, 0, 1'b0, 1'b1, 255);
+      model.attribute[3] = make_attribute(0, 2, 2, 1'b0, 1'b1, 128);
+      model.attribute[16] = make_attribute(255, 1, 0, 1'b0, 1'b1, 255);
+      model.attribute[17] = make_attribute(0, 1, 0, 1'b1, 1'b0, 0);
+      model.attribute[18] = make_attribute(255, 3, 3, 1'b1, 1'b1, 90);
+      model.attribute[19] = make_attribute(128, 1, 1, 1'b1, 1'b1, 200);
+
+      // Leave one tile of head 2 empty to show its background
+      written[2].valid[15] = 1'b0;
+      bring_up(4'hF);
+      wait_frames(4'hF, 3, 200);
+    endtask
+
+    // Commit before raster enable, refused writes, a partial update and layout changes
+    task test_layout();
+      logic [31:0] status;
+      window_t window;
+      int frame;
+      for (int h = 0; h < 3; h++) begin
+        model.raster[h] = short_raster(256, 8, 1'b0);
+        mosaic(h, 1'b0);
+      end
+      model.raster[3] = short_raster(128, 4, 1'b0);
+      bring_up(4'b0111);
+
+      // Commit to a stopped head takes effect at once
+      set_window(3, 0, make_window(0, 128, 0, 4, 0, 6), make_attribute(0, 0, 0, 1'b0, 1'b0, 0));
+      write_attributes(3, 0);
+      write_window(3, 0, written[3].windows[0]);
+      commit(4'b1000, 1000);
+      take_commit(3, -1);
+      $display("%t: commit to the stopped head 3 took effect", $realtime);
+
+      // Move one window of head 0 and commit; further descriptor writes are refused while pending
+      safe_point(0, frame);
+      window = written[0].windows[5];
+      window.x0 += 8;
+      window.layer = 7;
+      write_window(0, 5, window);
+      apb_write(COMMIT, 32'h1);
+      apb_read(STATUS, status);
+      if (!status[0]) begin
+        state.fail("STATUS does not show the commit of head 0 pending");
+      end
+      window = written[0].windows[6];
+      window.x0 += 4;
+      check_in_time(0, frame);
+      write_refused(0, 6, window);
+      take_commit(0, frame + 1);
+      $display("%t: head 0 window 5 moved for frame %0d, window 6 refused", $realtime, frame + 1);
+
+      // Change positions and layers of head 1 for its next frame
+      safe_point(1, frame);
+      window = written[1].windows[1];
+      window.x0 -= 4;
+      window.layer = 0;
+      write_window(1, 1, window);
+      window = written[1].windows[6];
+      window.x0 += 12;
+      window.layer = 6;
+      write_window(1, 6, window);
+      apb_write(COMMIT, 32'h2);
+      check_in_time(1, frame);
+      take_commit(1, frame + 1);
+      $display("%t: head 1 layout changed for frame %0d", $realtime, frame + 1);
+      wait_commit_clear(4'b0011, 30000);
+
+      // Second partial update of head 0, and an empty commit of head 2
+      safe_point(0, frame);
+      window = written[0].windows[9];
+      window.x0 += 20;
+      window.layer = 6;
+      write_window(0, 9, window);
+      apb_write(COMMIT, 32'h1);
+      check_in_time(0, frame);
+      take_commit(0, frame + 1);
+      safe_point(2, frame);
+      apb_write(COMMIT, 32'h4);
+      check_in_time(2, frame);
+      take_commit(2, frame + 1);
+      wait_commit_clear(4'b0101, 30000);
+      $display("%t: head 0 window 9 moved, head 2 committed with nothing written", $realtime);
+      wait_frames(4'b0111, 2, 100);
+    endtask
+
+    // Shared start columns, zero-width, hidden and clipped windows, and two busy windows in one bank
+    task test_columns();
+      logic [31:0] status;
+      int strip_layers[9];
+      strip_layers = '{3, 0, 2, 0, 1, 0, 3, 0, 1};
+      model.ring_alloc = 32'hFA50FA90;
+      apb_write(RING_ALLOC, model.ring_alloc);
+      for (int h = 0; h < 3; h++) begin
+        model.raster[h] = short_raster(2048, 4, 1'b0);
+      end
+      model.raster[3] = short_raster(256, 6, 1'b0);
+
+      // Head 0: windows at columns 0 and 1920, a window hidden for 640 columns, clipped and empty windows
+      set_window(0, 0, make_window(0, 2048, 0, 4, 0, 0), make_attribute(0, 0, 0, 1'b0, 1'b0, 0));
+      set_window(0, 1, make_window(0, 640, 0, 4, 3, 1), make_attribute(255, 2, 1, 1'b0, 1'b0, 0));
+      set_window(0, 2, make_window(1920, 128, 0, 4, 2, 8), make_attribute(100, 1, 0, 1'b0, 1'b1, 150));
+      set_window(0, 3, make_window(1920, 64, 0, 4, 4, 9), make_attribute(255, 0, 0, 1'b0, 1'b1, 200));
+      set_window(0, 4, make_window(1920, 0, 0, 4, 7, 1), make_attribute(255, 1, 1, 1'b0, 1'b0, 0));
+      set_window(0, 5, make_window(100, 300, 1, 3, 1, 9), make_attribute(255, 1, 2, 1'b0, 1'b0, 0));
+      set_window(0, 6, make_window(0, 16, 0, 4, 1, 8), make_attribute(0, 0, 0, 1'b0, 1'b0, 0));
+      set_window(0, 7, make_window(2100, 40, 0, 2, 5, 0), make_attribute(255, 1, 3, 1'b0, 1'b0, 0));
+      set_window(0, 8, make_window(2000, 100, 0, 4, 6, 1), make_attribute(180, 2, 0, 1'b0, 1'b1, 255));
+      set_window(0, 9, make_window(500, 100, 0, 4, 7, 9), make_attribute(255, 0, 0, 1'b0, 1'b0, 0));
+      written[0].windows[9].enable = 1'b0;
+      set_window(0, 10, make_window(700, 50, 0, 0, 7, 8), make_attribute(255, 0, 0, 1'b0, 1'b0, 0));
+
+      // Heads 1 and 2: full-width windows on rings 2 and 3, both in bank 1
+      set_window(1, 0, make_window(0, 2048, 0, 4, 0, 2), make_attribute(0, 0, 0, 1'b0, 1'b0, 0));
+      set_window(2, 0, make_window(0, 2048, 0, 4, 0, 3), make_attribute(64, 1, 2, 1'b0, 1'b0, 0));
+
+      // Head 3: a window hidden over lines 1 to 4, a zero-width window sharing column 128, and lines 0 and 1
+      // with more windows than the span table holds
+      set_window(3, 0, make_window(0, 256, 0, 6, 0, 7), make_attribute(0, 0, 0, 1'b0, 1'b0, 0));
+      set_window(3, 1, make_window(32, 64, 1, 4, 0, 15), make_attribute(255, 1, 1, 1'b0, 1'b0, 0));
+      set_window(3, 2, make_window(0, 128, 0, 6, 2, 14), make_attribute(120, 2, 2, 1'b0, 1'b0, 0));
+      set_window(3, 3, make_window(128, 0, 0, 6, 4, 15), make_attribute(255, 0, 0, 1'b0, 1'b0, 0));
+      set_window(3, 4, make_window(128, 64, 0, 6, 1, 15), make_attribute(0, 1, 3, 1'b0, 1'b1, 100));
+      set_window(3, 5, make_window(192, 64, 2, 2, 3, 14), make_attribute(255, 0, 0, 1'b0, 1'b1, 255));
+      for (int k = 0; k < 8; k++) begin
+        set_window(3, 6 + k, make_window(32 * k, 24, 0, 2, strip_layers[k], 6), make_attribute(160, 1, k % 4, 1'b0, 1'b0, 0));
+      end
+      set_window(3, 14, make_window(136, 48, 0, 2, strip_layers[8], 14), make_attribute(0, 0, 0, 1'b0, 1'b1, 200));
+
+      bring_up(4'hF);
+      wait_frames(4'hF, 2, 300);
+      apb_read(STATUS, status);
+      if (status[7:4] != 4'b1000) begin
+        state.fail($sformatf("STATUS shows span overflow %b, expected head 3 alone", status[7:4]));
+      end
+      apb_write(STATUS, 32'h0000_0080);
+      wait_frames(4'b1000, 1, 100);
+      apb_read(STATUS, status);
+      if (status[7:4] != 4'b1000) begin
+        state.fail($sformatf("STATUS shows span overflow %b after a clear and another frame, expected head 3", status[7:4]));
+      end
+      $display("%t: head 3 dropped windows beyond %0d on its crowded lines", $realtime, SPAN_ENTRIES);
+    endtask
+
+    // Each reset alone in mid-traffic, with an access in the first cycle after its release
+    task test_resets();
+      logic [31:0] status;
+      logic [31:0] value;
+      window_t window;
+      int frame;
+      int accepted_before;
+      for (int h = 0; h < 4; h++) begin
+        model.raster[h] = short_raster(128, 4, 1'b0);
+        set_window(h, 0, make_window(0, 64, 0, 4, 0, 2 * h), make_attribute(200, 1, h, 1'b0, 1'b0, 0));
+        set_window(h, 1, make_window(64, 64, 0, 4, 1, 2 * h + 1), make_attribute(255, 0, 0, 1'b0, 1'b1, 100 + h));
+      end
+      bring_up(4'hF);
+      wait_frames(4'hF, 1, 100);
+
+      // APB reset drops a pending commit and leaves the video alone
+      safe_point(0, frame);
+      window = written[0].windows[0];
+      window.x0 = 8;
+      write_window(0, 0, window);
+      apb_write(COMMIT, 32'h1);
+      apb_read(STATUS, status);
+      if (!status[0]) begin
+        state.fail("STATUS does not show the commit of head 0 pending");
+      end
+      state.apb_rst_n = 1'b0;
+      $display("%t: apb_rst_n asserted with the commit of head 0 pending", $realtime);
+      #60;
+      apb_align();
+      state.apb_rst_n = 1'b1;
+      first_after_reset = 1'b1;
+      apb_check(ID, ID_VALUE, "ID in the first cycle after the APB reset");
+      apb_read(STATUS, status);
+      if (status[3:0] != 4'h0) begin
+        state.fail($sformatf("STATUS shows commits %b pending after the APB reset", status[3:0]));
+      end
+      written[0].windows[0] = model.committed[0].windows[0];
+      wait_frames(4'hF, 2, 100);
+      $display("%t: video unchanged after the APB reset", $realtime);
+
+      write_window(0, 0, window);
+      safe_point(0, frame);
+      apb_write(COMMIT, 32'h1);
+      check_in_time(0, frame);
+      take_commit(0, frame + 1);
+      wait_commit_clear(4'h1, 30000);
+      wait_frames(4'h1, 2, 100);
+      $display("%t: commit after the APB reset took effect", $realtime);
+
+      // Video reset restarts every raster; clean video from the next frame start
+      wait_line(0, state.frame[0], 2, 100);
+      state.video_rst_n = 1'b0;
+      for (int h = 0; h < 4; h++) begin
+        disarm(h);
+      end
+      $display("%t: video_rst_n asserted", $realtime);
+      #30;
+      for (int h = 0; h < 4; h++) begin
+        state.quiet[h] = 1'b1;
+      end
+      #70;
+      apb_align();
+      state.video_rst_n = 1'b1;
+      apb_check(head_register(1, H_ACTIVE), 32'd128, "H_ACTIVE of head 1 in the first cycle after the video reset");
+      for (int h = 0; h < 4; h++) begin
+        model.restart(h);
+        state.armed[h] = 1'b1;
+      end
+      wait_frames(4'hF, 2, 100);
+      $display("%t: video clean after the video reset", $realtime);
+
+      // Core reset clears registers and layouts; the scaler keeps sending
+      wait_line(0, state.frame[0], 2, 100);
+      state.present_at_release = 1'b1;
+      state.core_rst_n = 1'b0;
+      for (int h = 0; h < 4; h++) begin
+        disarm(h);
+      end
+      $display("%t: core_rst_n asserted", $realtime);
+      #40;
+      for (int h = 0; h < 4; h++) begin
+        state.quiet[h] = 1'b1;
+      end
+      #60;
+      apb_align();
+      accepted_before = 0;
+      for (int r = 0; r < 16; r++) begin
+        accepted_before += int'(state.beats_accepted[r]);
+      end
+      state.core_rst_n = 1'b1;
+      first_after_reset = 1'b1;
+      apb_check(ID, ID_VALUE, "ID in the first cycle after the core reset");
+      state.present_at_release = 1'b0;
+      value = 0;
+      for (int r = 0; r < 16; r++) begin
+        value += 32'(state.beats_accepted[r]);
+      end
+      if (int'(value) == accepted_before) begin
+        state.fail("ingress took no beat after the core reset");
+      end
+      apb_check(RING_ALLOC, RING_ALLOC_DEFAULT, "RING_ALLOC after the core reset");
+      apb_check(STATUS, 32'h0, "STATUS after the core reset");
+      apb_check(head_register(2, CONTROL), 32'h0, "CONTROL of head 2 after the core reset");
+      apb_check(head_register(3, H_ACTIVE), 32'd3840, "H_ACTIVE of head 3 after the core reset");
+      for (int h = 0; h < 4; h++) begin
+        model.committed[h] = new();
+      end
+      for (int h = 0; h < 4; h++) begin
+        program_raster(h);
+        for (int i = 0; i < 2; i++) begin
+          write_window(h, i, written[h].windows[i]);
+        end
+      end
+      commit(4'hF, 3000);
+      for (int h = 0; h < 4; h++) begin
+        take_commit(h, -1);
+        start_head(h);
+      end
+      wait_frames(4'hF, 2, 100);
+      $display("%t: video clean after the core reset", $realtime);
+    endtask
+
+    // Switch a head's video clock and rearm its monitor
+    task switch_mode(int head);
+      logic [31:0] value;
+      realtime started;
+      disarm(head);
+      state.quiet[head] = 1'b0;
+      model.raster[head].hd = !model.raster[head].hd;
+      apb_write(head_register(head, CONTROL), control_word(head, 1'b1));
+      started = $realtime;
+      #300;
+      forever begin
+        apb_read(head_register(head, HEAD_STATUS), value);
+        if (!value[2]) begin
+          break;
+        end
+        if ($realtime - started > 5000) begin
+          state.fail($sformatf("head %0d: HEAD_STATUS.switching still set 5 us after the mode write", head));
+          break;
+        end
+      end
+      state.hd_select[head] = model.raster[head].hd;
+      model.restart(head);
+      state.quiet[head] = 1'b1;
+      state.armed[head] = 1'b1;
+      $display("%t: head %0d switched to %s", $realtime, head, model.raster[head].hd ? "HD" : "UHD");
+    endtask
+
+    // HD and mixed heads, and a switch of every head both ways in mid-frame
+    task test_modes();
+      for (int h = 0; h < 4; h++) begin
+        model.raster[h] = short_raster(128, 2, 1'b0);
+        model.raster[h].hd = h >= 2;
+        set_window(h, 0, make_window(0, 64, 0, 2, 0, 2 * h), make_attribute(255, 1, h, 1'b0, 1'b1, 200));
+        set_window(h, 1, make_window(64, 64, 0, 2, 1, 2 * h + 8), make_attribute(128, 0, 0, 1'b0, 1'b0, 0));
+        set_window(h, 2, make_window(40, 48, 1, 1, 2, 2 * h + 1), make_attribute(0, 0, 0, 1'b0, 1'b0, 0));
+      end
+      bring_up(4'hF);
+      wait_frames(4'hF, 1, 200);
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int h = 0; h < 4; h++) begin
+          wait_line(h, state.frame[h], 1, 100);
+          switch_mode(h);
+        end
+        wait_frames(4'hF, 1, 200);
+      end
+    endtask
+
+    // Register classes, font error correction, ring overflow and a ring running empty
+    task test_registers();
+      logic [31:0] value;
+      logic [31:0] data;
+      logic [31:0] defaults[15];
+      int glyph;
+      int first_low;
+      defaults = '{32'h0, 32'd3840, 32'd176, 32'd88, 32'd296, 32'd2160, 32'd8, 32'd10, 32'd72, 32'h0, 32'h3FFFFFFF,
+                   32'h0, 32'h0, 32'h0, 32'h0};
+
+      // Reset values
+      apb_check(RING_ALLOC, RING_ALLOC_DEFAULT, "RING_ALLOC reset value");
+      apb_check(STATUS, 32'h0, "STATUS reset value");
+      apb_check(ECC_INJECT, 32'h0, "ECC_INJECT reset value");
+      apb_check(WINDOW_VALID, 32'h0, "WINDOW_VALID");
+      for (int h = 0; h < 4; h++) begin
+        for (int n = 0; n < 15; n++) begin
+          apb_check(head_register(h, n), defaults[n], $sformatf("head %0d register %0d reset value", h, n));
+        end
+      end
+
+      // Read-write and read-only registers
+      apb_write(RING_ALLOC, 32'h1234_5678);
+      apb_check(RING_ALLOC, 32'h1234_5678, "RING_ALLOC");
+      apb_write(RING_ALLOC, RING_ALLOC_DEFAULT);
+      apb_write(ECC_INJECT, 32'hFFFF_FFFF);
+      apb_check(ECC_INJECT, 32'h0000_7F7F, "ECC_INJECT unused bits");
+      apb_write(ECC_INJECT, 32'h0);
+      apb_write(WINDOW_VALID, 32'hFFFF_FFFF);
+      apb_check(WINDOW_VALID, 32'h0, "WINDOW_VALID after a write");
+      apb_write(ID, 32'h0);
+      apb_check(ID, ID_VALUE, "ID after a write");
+      for (int h = 0; h < 4; h++) begin
+        for (int n = H_ACTIVE; n <= V_BACK; n++) begin
+          apb_write(head_register(h, n), 32'hFFFF_FFFF);
+          apb_check(head_register(h, n), n <= H_BACK ? 32'h1FFF : 32'hFFF, $sformatf("head %0d register %0d width", h, n));
+          apb_write(head_register(h, n), 32'(100 + 4 * n + h * 8));
+          apb_check(head_register(h, n), 32'(100 + 4 * n + h * 8), $sformatf("head %0d register %0d", h, n));
+        end
+        apb_write(head_register(h, BACKGROUND), 32'hFFFF_FFFF);
+        apb_check(head_register(h, BACKGROUND), 32'h3FFF_FFFF, "BACKGROUND unused bits");
+        apb_write(head_register(h, BORDER_COLOR), 32'h1555_5555);
+        apb_check(head_register(h, BORDER_COLOR), 32'h1555_5555, "BORDER_COLOR");
+        apb_write(head_register(h, HEAD_STATUS), 32'hFFFF_FFFF);
+        apb_write(head_register(h, LINE_CYCLES), 32'h55);
+        apb_write(head_register(h, FRAME_COUNT), 32'h66);
+        apb_check(head_register(h, HEAD_STATUS), 32'h0, "HEAD_STATUS after a write");
+        apb_check(head_register(h, LINE_CYCLES), 32'h0, "LINE_CYCLES after a write");
+        apb_check(head_register(h, FRAME_COUNT), 32'h0, "FRAME_COUNT after a write");
+      end
+
+      // Unused words of a head block are in the map and read zero
+      apb_write(head_register(1, 15), 32'hFFFF_FFFF);
+      apb_check(head_register(1, 15), 32'h0, "unused head register word");
+      apb_check(head_register(3, 63), 32'h0, "last word of the head 3 block");
+
+      // Label store and font
+      for (int a = 0; a < 256; a += 85) begin
+        apb_write(LABELS + 16'(4 * a), mix(32'(a)));
+        apb_check(LABELS + 16'(4 * a), mix(32'(a)), "label store word");
+      end
+      apb_write(FONT + 16'(4 * 2047), 32'hA5A5_0F0F);
+      apb_check(FONT + 16'(4 * 2047), 32'hA5A5_0F0F, "font word 2047");
+      apb_write(FONT, 32'h0123_4567);
+      apb_check(FONT, 32'h0123_4567, "font word 0");
+
+      // Single errors in a data bit and a check bit, then a double error
+      apb_write(ECC_INJECT, 32'h0000_0045);
+      apb_write(FONT + 16'(4 * 1500), 32'hDEAD_BEEF);
+      apb_write(ECC_INJECT, 32'h0);
+      apb_check(FONT + 16'(4 * 1500), 32'hDEAD_BEEF, "font word with a single error");
+      apb_read(STATUS, value);
+      if (value[10:9] != 2'b10) begin
+        state.fail($sformatf("STATUS %h after a single font error, expected bit 10 alone", value));
+      end
+      apb_write(STATUS, 32'h0000_0400);
+      apb_check(STATUS, 32'h0, "STATUS after clearing bit 10");
+      apb_write(ECC_INJECT, 32'h0000_0063);
+      apb_write(FONT + 16'(4 * 1501), 32'h1357_9BDF);
+      apb_write(ECC_INJECT, 32'h0);
+      apb_check(FONT + 16'(4 * 1501), 32'h1357_9BDF, "font word with a check bit error");
+      apb_write(STATUS, 32'h0000_0400);
+      apb_write(ECC_INJECT, 32'h0000_5143);
+      apb_write(FONT + 16'(4 * 1502), 32'h0F0F_3C3C);
+      apb_write(ECC_INJECT, 32'h0);
+      apb_check(FONT + 16'(4 * 1502), 32'h0F0F_3C3C ^ 32'h0002_0008, "font word with a double error");
+      apb_read(STATUS, value);
+      if (!value[9]) begin
+        state.fail($sformatf("STATUS %h after a double font error, expected bit 9", value));
+      end
+      apb_write(STATUS, 32'h0000_0600);
+      apb_check(STATUS, 32'h0, "STATUS after clearing bits 9 and 10");
+
+      // Descriptor reads, broken descriptor pairs, strobes and addresses outside the map
+      apb_check(DESCRIPTORS + 16'd8, 32'h0, "descriptor low word");
+      apb_check(DESCRIPTORS + 16'd12, 32'h0, "descriptor high word");
+      apb_expect_error(1'b1, DESCRIPTORS + 16'd4, 32'h0, 4'hF, "high word without its low word");
+      apb_write(DESCRIPTORS + 16'd16, 32'h0);
+      apb_expect_error(1'b1, DESCRIPTORS + 16'd28, 32'h0, 4'hF, "high word after another window's low word");
+      apb_write(DESCRIPTORS + 16'd16, 32'h0);
+      apb_check(ID, ID_VALUE, "ID between the words of a descriptor");
+      apb_expect_error(1'b1, DESCRIPTORS + 16'd20, 32'h0, 4'hF, "high word after a read");
+      apb_write(head_register(0, BACKGROUND), 32'h0000_0155);
+      apb_expect_error(1'b1, head_register(0, BACKGROUND), 32'h3FFF_FFFF, 4'h3, "write with strobes low");
+      apb_check(head_register(0, BACKGROUND), 32'h0000_0155, "BACKGROUND after a dropped write");
+      begin
+        logic [15:0] outside[7];
+        outside = '{16'h0018, 16'h0100, 16'h0800, 16'h0FFC, 16'h1400, 16'h4000, 16'hFFFC};
+        foreach (outside[k]) begin
+          apb_expect_error(1'b0, outside[k], 32'h0, 4'h0, "read outside the map");
+          apb_expect_error(1'b1, outside[k], 32'hFFFF_FFFF, 4'hF, "write outside the map");
+        end
+      end
+      $display("%t: register classes checked", $realtime);
+
+      // Ring 15 of the stopped head 3: ready falls below 8 free words, then beats overflow
+      state.probe_ring = 15;
+      state.probe_beats = 130;
+      state.probe_gap = 12;
+      state.probe_request = 1'b1;
+      while (!state.probe_done) begin
+        @(posedge bus.apb_clk);
+      end
+      first_low = -1;
+      foreach (state.probe_ready[k]) begin
+        if (state.probe_ready[k] != (k <= 120) && first_low < 0) begin
+          first_low = k;
+          state.fail($sformatf("ring 15: ingress_ring_ready is %b after %0d beats with 128 - %0d words free", state.probe_ready[k], k, k));
+        end
+      end
+      for (int k = 0; k < state.probe_ready.size(); k++) begin
+        if (!state.probe_ready[k]) begin
+          first_low = k;
+          break;
+        end
+      end
+      $display("%t: ring 15 ready fell after %0d beats", $realtime, first_low);
+      apb_read(STATUS, value);
+      if (!value[8]) begin
+        state.fail($sformatf("STATUS %h after beats to a full ring, expected bit 8", value));
+      end
+      apb_write(STATUS, 32'h0000_0100);
+      apb_check(STATUS, 32'h0, "STATUS after clearing bit 8");
+
+      // Head 0: a tall label whose glyph E has a corrected row and an uncorrectable row
+      model.raster[0] = short_raster(256, 20, 1'b0);
+      set_window(0, 0, make_window(0, 256, 0, 20, 0, 0), make_attribute(255, 1, 0, 1'b1, 1'b1, 77));
+      model.set_label(0, 0, "EEBAT 0123EZ");
+      glyph = 69;
+      for (int r = 0; r < 16; r++) begin
+        data = glyph_row(glyph, r);
+        if (r == 3) begin
+          apb_write(ECC_INJECT, 32'h0000_004B);
+        end
+        if (r == 7) begin
+          apb_write(ECC_INJECT, 32'h0000_6647);
+        end
+        write_font_word(16 * glyph + r, data);
+        if (r == 3 || r == 7) begin
+          apb_write(ECC_INJECT, 32'h0);
+        end
+      end
+      model.font_bad[16 * glyph + 7] = 1'b1;
+
+      // Head 1: two windows; its ring 2 runs empty later
+      model.raster[1] = short_raster(256, 8, 1'b0);
+      set_window(1, 0, make_window(0, 128, 0, 8, 0, 2), make_attribute(0, 0, 0, 1'b0, 1'b0, 0));
+      set_window(1, 1, make_window(128, 128, 0, 8, 0, 3), make_attribute(150, 1, 3, 1'b0, 1'b0, 0));
+      bring_up(4'b0011);
+      wait_frames(4'b0011, 1, 100);
+      apb_read(head_register(0, HEAD_STATUS), value);
+      if (value[1:0] != 2'b10) begin
+        state.fail($sformatf("head 0: HEAD_STATUS %h while running, expected running alone", value));
+      end
+      apb_read(head_register(2, HEAD_STATUS), value);
+      if (value[1]) begin
+        state.fail("head 2: HEAD_STATUS shows running while stopped");
+      end
+      apb_read(STATUS, value);
+      if (value[10:9] != 2'b11) begin
+        state.fail($sformatf("STATUS %h after showing both faulty font rows, expected bits 9 and 10", value));
+      end
+      apb_read(head_register(0, FRAME_COUNT), value);
+      wait_frames(4'b0001, 1, 100);
+      apb_read(head_register(0, FRAME_COUNT), data);
+      if (data - value < 1 || data - value > 2) begin
+        state.fail($sformatf("head 0: FRAME_COUNT went from %0d to %0d over one frame", value, data));
+      end
+      apb_read(head_register(0, LINE_CYCLES), value);
+      if (value == 0) begin
+        state.fail("head 0: LINE_CYCLES is zero while running");
+      end
+
+      // Ring 2 runs empty: zero words and underflow, with the picture kept in place
+      wait_line(1, state.frame[1], 2, 100);
+      state.tolerate_zero[1] = 1'b1;
+      state.ring_stall[2] = 1'b1;
+      $display("%t: ring 2 stalled", $realtime);
+      #8000;
+      state.ring_stall[2] = 1'b0;
+      wait_frames(4'b0010, 2, 100);
+      apb_read(head_register(1, HEAD_STATUS), value);
+      if (!value[0]) begin
+        state.fail("head 1: HEAD_STATUS.underflow is not set after its ring ran empty");
+      end
+      if (state.zero_words[1] == 0) begin
+        state.fail("head 1: no zero word was sent while its ring was empty");
+      end
+      apb_write(head_register(1, HEAD_STATUS), 32'h1);
+      state.tolerate_zero[1] = 1'b0;
+      wait_frames(4'b0010, 1, 100);
+      apb_read(head_register(1, HEAD_STATUS), value);
+      if (value[0]) begin
+        state.fail("head 1: HEAD_STATUS.underflow set again after the ring recovered");
+      end
+      $display("%t: head 1 recovered from its empty ring, %0d zero words", $realtime, state.zero_words[1]);
+    endtask
+
+    // No ring overflows while the scaler keeps to ingress_ring_ready, and no head misses a word where its video is checked
+    task check_status(bit underflow_allowed);
+      logic [31:0] value;
+      apb_read(STATUS, value);
+      if (value[8]) begin
+        state.fail("STATUS shows a ring overflow although the scaler kept to ingress_ring_ready");
+      end
+      for (int h = 0; h < 4; h++) begin
+        if (started[h] && !underflow_allowed) begin
+          apb_read(head_register(h, HEAD_STATUS), value);
+          if (value[0]) begin
+            state.fail($sformatf("head %0d: HEAD_STATUS shows an underflow", h));
+          end
+        end
+      end
+    endtask
+
+    task run_test(string test);
+      case (test)
+        "workload": test_workload(1'b0);
+        "throughput": test_workload(1'b1);
+        "labels": test_labels();
+        "mosaic": test_mosaic();
+        "layout": test_layout();
+        "columns": test_columns();
+        "resets": test_resets();
+        "modes": test_modes();
+        "registers": test_registers();
+        default: state.fail($sformatf("unknown test %s", test));
+      endcase
+      check_status(test == "throughput" || test == "labels");
+    endtask
