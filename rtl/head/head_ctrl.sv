@@ -33,6 +33,7 @@ module head_ctrl (
   input  logic        video_underflow,
   output logic        frame_start,
   input  logic        line_begin,
+  input  logic        walk_valid,
   input  logic        frame_begin,
   input  logic        fifo_wr_valid,
   input  logic        fifo_wr_ready,
@@ -179,7 +180,7 @@ module head_ctrl (
       line_begin_q  <= line_begin;
       frame_begin_q <= frame_begin;
       last_write_q  <= fifo_wr_valid & fifo_wr_ready & fifo_wr_last;
-      stall_q       <= fifo_wr_valid & ~fifo_wr_ready;
+      stall_q       <= ~fifo_wr_ready & ~walk_valid;
     end
   end
 
@@ -233,6 +234,8 @@ module head_ctrl (
   end
 
   // Count cycles that are not output stalls
+  // A cycle counts as held by the FIFO only when the FIFO is full and the walker issues no column. A waiting
+  // word alone is not enough, since the pipeline behind it keeps filling while the walker still moves.
   logic [23:0] useful_cycles;
 
   always_ff @(posedge core_clk) begin

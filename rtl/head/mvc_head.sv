@@ -105,6 +105,7 @@ module mvc_head #(
   logic         video_underflow;
   logic         frame_start;
   logic         line_begin;
+  logic         walk_valid;
   logic         frame_begin;
   logic         fifo_wr_valid;
   logic [119:0] fifo_wr_data;
@@ -145,6 +146,7 @@ module mvc_head #(
     .video_underflow   (video_underflow),
     .frame_start       (frame_start),
     .line_begin        (line_begin),
+    .walk_valid        (walk_valid),
     .frame_begin       (frame_begin),
     .fifo_wr_valid     (fifo_wr_valid),
     .fifo_wr_ready     (fifo_wr_ready),
@@ -157,7 +159,6 @@ module mvc_head #(
   logic        list_done_valid_q;
   logic        ovl_back_free;
   logic        ovl_back_ready;
-  logic        walk_valid;
   logic        walk_first;
   logic        walk_hit;
   logic [4:0]  walk_entry;
