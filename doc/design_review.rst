@@ -34,7 +34,7 @@ plan and the requirements.
      - A commit never stalls APB. ``STATUS`` shows it pending, descriptor
        writes to that head get PSLVERR and are dropped, and a commit to a
        stopped or reset head applies at once.
-     - ``commit``: commit before raster enable, and a write during a pending
+     - ``layout``: commit before raster enable, and a write during a pending
        commit
    * - R3
      - After a bank swap the back bank holds the layout of two commits ago,
@@ -42,14 +42,15 @@ plan and the requirements.
      - serious
      - A front-select bit and a valid bit per window. APB writes the spare
        copy of a window and the commit flips only written windows.
-     - ``commit``: partial update of one window, checked against the model
+     - ``layout``: two partial updates of one window, checked against the
+       model
    * - R4
      - The builder prepares line 0 of the next frame from the old layout, so
        after a commit every new window is one line late.
      - serious
      - The commit takes effect when the builder starts the head's list for
        line 0.
-     - ``commit``: layout change with line 0 of the next frame checked
+     - ``layout``: layout change with line 0 of the next frame checked
    * - R5
      - A label read and a font read through the shared server take about 20
        cycles against a 9-cycle run-ahead, so glyphs lose pixels or stall the
@@ -58,22 +59,22 @@ plan and the requirements.
      - Attribute and label words are read into the overlay's back buffer when
        the list is loaded, and font rows are requested one glyph ahead from
        the walker's stream.
-     - ``mosaic``: labelled 4x4 mosaic, pixels checked and the line figure
-       printed
+     - ``labels``: labelled 4x4 mosaic in UHD, pixels checked and the line
+       figure printed (3,864 in the first run)
    * - R6
      - With alpha 255 a white overlay over black gives 1019, so nothing is
        ever opaque.
      - minor
      - Blend with the 9-bit ``a' = a + a[7]``.
-     - ``overlay``: alpha 0 and 255 over black and white, against the model
+     - ``mosaic``: alpha 0 and 255 over black and white, against the model
    * - R7
      - Four full-screen heads bound to rings 0 to 3 load banks 0 and 1 at
        0.94 accesses a cycle, and a losing write stalls all 16 rings.
      - minor
      - Head ``H`` owns the rings of banks ``H`` and ``H+4`` by default, and
        ingress writes have fixed priority at every bank.
-     - ``workload`` with the default allocation; ``mosaic`` with two busy
-       windows in one bank
+     - ``workload`` with the default allocation; ``columns`` with two busy
+       full-width windows in bank 1
    * - R8
      - A reset of one domain alone leaves the two ends of a crossing
        disagreeing.
@@ -89,8 +90,8 @@ plan and the requirements.
      - serious
      - Entries of equal start column form a run that activates together, and
        the pointer jumps past it. The builder drops zero-width windows.
-     - ``starts``: windows sharing columns 0 and 1920, and a zero-width
-       window
+     - ``columns``: windows sharing columns 0 and 1920, and a zero-width
+       window sharing column 128
    * - R10
      - A dropped or hidden window is never read, so its ring fills and the
        source stalls for the rest of the frame.
@@ -98,9 +99,8 @@ plan and the requirements.
      - A ring advances one window line for every window on it that covers
        the line. The head releases words as the walker passes them, and the
        builder passes the words of dropped windows as skips.
-     - ``starts``: a fully hidden window over several lines. A line with
-       more windows than ``SPAN_ENTRIES`` cannot occur while
-       ``SPAN_ENTRIES`` is 16.
+     - ``columns``: a window hidden over lines 1 to 4, and lines with more
+       windows than ``SPAN_ENTRIES``
    * - R11
      - The font (166.6 um, M1 to M4 blocked) and a 30 um frame-store strip do
        not fit a 290 um die over 100 um heads.
@@ -127,8 +127,7 @@ plan and the requirements.
      - serious
      - Words of every active window are released as the walker passes them,
        shown or hidden, and late words are written to free positions.
-     - ``starts``: a full-width window under a higher window over columns 0
-       to 1919
+     - ``columns``: a window hidden for 640 columns and then shown
    * - R15
      - The scaler array cannot tell in which frame a committed layout starts,
        so a window can be shown at the old scale.
@@ -143,7 +142,8 @@ plan and the requirements.
      - serious
      - The builder passes dropped windows' words as skips in ring order, and
        the head releases them only when it reaches them.
-     - ``starts`` (needs ``SPAN_ENTRIES`` below 16 to show)
+     - ``columns``: lines with more windows than ``SPAN_ENTRIES``, pixels
+       checked on the following lines
    * - R17
      - An APB reset alone switched running heads to old or never-written
        descriptors.
@@ -151,14 +151,15 @@ plan and the requirements.
      - Front selects and valid bits are on the core side and survive an APB
        reset. The APB side reads the selects back before it accepts a
        descriptor write.
-     - ``resets``: APB reset alone, with the picture checked
+     - ``resets``: APB reset alone drops a pending commit and leaves the
+       picture unchanged
    * - R18
      - Updating one 32-bit half of a descriptor brought back an old value in
        the other half.
      - serious
      - The low half is held on the APB side and all 64 bits are written with
        the high half. A high half without its low half gets PSLVERR.
-     - ``registers``
+     - ``registers``: broken descriptor pairs get PSLVERR and change nothing
    * - R19
      - The line figure could pass with a slow fetch path, because a full FIFO
        hides the stall.
