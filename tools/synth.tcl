@@ -62,7 +62,8 @@ set_keep_hierarchy -all -across
 set_thread_count $threads
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize
+# Keep the inner stages, which guide the equivalence check
+synthesize -stages $out_dir/stages
 
 # Write the netlist by modules for the counts, and flat last
 write_netlist $out_dir/synth_modules.v

@@ -13,3 +13,13 @@ synthesize = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) threads=$(SYNTH_THREADS) $(3) --
 PNR = laypnr -no_init -threads 4 -exit
 SIM = poppy
 EQUIV = eqcheck
+
+# Prove a netlist equal to the RTL: $(call check_equivalence,TOP,NETLIST,FOLDER,WORDS,SOURCES)
+# WORDS are clock=PORT, reset=PORT=LEVEL, constant=PORT=VALUE, remove=PORT and lib=LIBERTY.
+EQUIV_SCRIPT = tools/equiv.sh
+EQUIV_THREADS = 4
+EQUIV_BUDGET_S = 900
+check_equivalence = $(EQUIV_SCRIPT) $(1) $(2) $(3) threads=$(EQUIV_THREADS) budget=$(EQUIV_BUDGET_S) $(4) -- $(5)
+
+# Commands that a build needs on the machine
+TOOL_COMMANDS = $(SYNTH) $(firstword $(PNR)) $(SIM) $(EQUIV)
