@@ -29,7 +29,7 @@ TOP_WORDS := blackbox=mvc_head $(addprefix lib=,$(TOP_MACRO_LIBS))
 HEAD_SYNTH = $(call synthesize,mvc_head,$(BUILD)/mvc_head,$(HEAD_WORDS),$(HEAD_SOURCES))
 TOP_SYNTH = $(call synthesize,mvc_top,$(BUILD)/mvc_top,$(TOP_WORDS),$(TOP_SOURCES))
 
-.PHONY: help synth-head synth-top synth bench FORCE
+.PHONY: help synth-head synth-top synth bench equiv-head check-tools ci FORCE
 
 help:
 	@echo "Targets:"
@@ -37,6 +37,8 @@ help:
 	@echo "  synth-top    synthesize mvc_top with mvc_head as a hardened block (build/mvc_top/synth.v)"
 	@echo "  synth        both levels"
 	@echo "  bench        run the testbench"
+	@echo "  equiv-head   prove the placed mvc_head netlist equal to the RTL"
+	@echo "  ci           the checks of every landing, each step timed (logs in build/ci)"
 	@echo "Variables:"
 	@echo "  SPAN_ENTRIES=N  head size trial at another span table size"
 	@echo "A stage runs again only when the content of its inputs or its command changes."
@@ -76,7 +78,83 @@ $(BUILD)/mvc_top/synth.v: $(BUILD)/mvc_top/synth.stamp
 bench:
 	@if [ -x tests/run_bench.sh ]; then tests/run_bench.sh; else echo "no testbench script yet (tests/run_bench.sh)"; exit 1; fi
 
+# Equivalence of the placed head with the RTL, guided by the stages of synthesis.
+# The scan outputs come off both sides, since the RTL ties them to zero, and scan_en holds the flops in capture.
+HEAD_CLOCKS := core_clk vclk_uhd vclk_hd scan_clk
+HEAD_EQUIV_WORDS := $(addprefix clock=,$(HEAD_CLOCKS)) reset=core_rst_n=0 reset=video_rst_n=0 \
+                    constant=scan_en=0 remove=scan_out hints=$(BUILD)/mvc_head/stages
+
+equiv-head: $(BUILD)/mvc_head/place.odb
+	@$(call check_equivalence,mvc_head,$(BUILD)/mvc_head/place.v,$(BUILD)/ci/mvc_head.equiv,$(HEAD_EQUIV_WORDS),$(HEAD_SOURCES))
+
+# Tools and the kit
+check-tools:
+	@for command in $(TOOL_COMMANDS) $(SIGNOFF) python3; do \
+		if path=$$(command -v $$command); then echo "tools: $$command is $$path"; \
+		else echo "tools: $$command is missing, and it comes with the machine image"; exit 1; fi; \
+	done
+	@if [ -d "$(FLOW_HOME)/platforms/asap7" ]; then echo "tools: ASAP7 platform in $(FLOW_HOME)"; \
+	else echo "tools: no ASAP7 platform under FLOW_HOME ($(FLOW_HOME))"; exit 1; fi
+
+# Continuous integration
+SIGNOFF := signoff
+SIGNOFF_JOBS := 4
+CI_DIR := $(BUILD)/ci
+CI_STEPS := tools function-top function-head flow-head equiv-head early-head early-top floorplan-head
+CI_NEED_FLOW := equiv-head early-head early-top floorplan-head
+
+# Run every step, even after a failure, and time each
+ci:
+	@mkdir -p $(CI_DIR)
+	@: > $(CI_DIR)/results.txt
+	@for step in $(CI_STEPS); do \
+		echo "ci: $$step started at $$(date +%T)"; \
+		start=$$(date +%s); \
+		if [[ " $(CI_NEED_FLOW) " == *" $$step "* ]] && grep -q '^flow-head FAIL' $(CI_DIR)/results.txt; then \
+			echo "ci: $$step needs the placed head, whose flow failed"; result=FAIL; \
+		elif $(MAKE) --no-print-directory ci-$$step 2>&1 | tee $(CI_DIR)/$$step.log; then result=PASS; \
+		else result=FAIL; fi; \
+		seconds=$$(( $$(date +%s) - start )); \
+		echo "$$step $$result $$seconds" >> $(CI_DIR)/results.txt; \
+		echo "ci: $$step $$result in $$seconds s"; \
+	done
+	@echo "ci: steps and durations"
+	@awk '{ printf "  %-16s %-4s %6d s\n", $$1, $$2, $$3; total += $$3; failed += ($$2 == "FAIL") } \
+		END { printf "ci: %d steps, %d failed, %d s in all\n", NR, failed, total; exit failed > 0 }' $(CI_DIR)/results.txt
+
+.PHONY: $(addprefix ci-,$(CI_STEPS))
+
+ci-tools: check-tools
+
+# Function of the RTL, mutants at the top
+ci-function-top:
+	$(SIGNOFF) run signoff/mvc_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/mvc_top.function
+
+ci-function-head:
+	$(SIGNOFF) run signoff/mvc_head.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/mvc_head.function
+
+# Head through placement, whose stage fails on open constraints, illegal macros and open supplies
+ci-flow-head:
+	$(MAKE) --no-print-directory synth-head place-head
+
+ci-equiv-head: equiv-head
+
+# Constraints of each level before routing, the top against the timing views of the placed head
+ci-early-head:
+	$(SIGNOFF) run signoff/mvc_head.toml --early $(BUILD)/mvc_head/place.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/mvc_head.early
+
+ci-early-top:
+	$(MAKE) --no-print-directory synth-top abstract-head ABSTRACT_SOURCE=place
+	$(SIGNOFF) run signoff/mvc_top.toml --early $(BUILD)/mvc_top/synth.v -j $(SIGNOFF_JOBS) --out $(CI_DIR)/mvc_top.early
+
+# Floorplan and scan targets of the placed head
+ci-floorplan-head:
+	python3 scripts/check_floorplan.py mvc_head --floorplan $(BUILD)/mvc_head/floorplan.def --placed $(BUILD)/mvc_head/place.def
+
 FORCE:
 
 # Layout stages
 -include $(wildcard flow/*.mk)
+
+# Netlist simulations
+-include tests/*.mk

@@ -18,7 +18,15 @@ if {[info exists input_db]} {
   read_verilog $::env(NETLIST)
   link_design $DESIGN_NAME
 }
+
+# Read constraints, failing where a name or query matches nothing
+utl::teeStringBegin
 read_sdc $::env(SDC)
+set sdc_messages [utl::teeStringEnd]
+set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*(not found|nothing|empty)} $sdc_messages]
+if {$unmatched > 0} {
+  utl::error FLW 1 "constraints: $unmatched names or queries in $::env(SDC) match nothing"
+}
 
 # Set wire parasitics and cell choice
 source $PLATFORM_DIR/setRC.tcl
