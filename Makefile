@@ -101,26 +101,10 @@ SIGNOFF := signoff
 SIGNOFF_JOBS := 4
 CI_DIR := $(BUILD)/ci
 CI_STEPS := tools function-top function-head flow-head equiv-head early-head early-top floorplan-head
-CI_NEED_FLOW := equiv-head early-head early-top floorplan-head
 
-# Run every step, even after a failure, and time each
+# Run every step, even after a failure, in two lanes: the RTL's function, and the placed head with what reads it
 ci:
-	@mkdir -p $(CI_DIR)
-	@: > $(CI_DIR)/results.txt
-	@for step in $(CI_STEPS); do \
-		echo "ci: $$step started at $$(date +%T)"; \
-		start=$$(date +%s); \
-		if [[ " $(CI_NEED_FLOW) " == *" $$step "* ]] && grep -q '^flow-head FAIL' $(CI_DIR)/results.txt; then \
-			echo "ci: $$step needs the placed head, whose flow failed"; result=FAIL; \
-		elif $(MAKE) --no-print-directory ci-$$step 2>&1 | tee $(CI_DIR)/$$step.log; then result=PASS; \
-		else result=FAIL; fi; \
-		seconds=$$(( $$(date +%s) - start )); \
-		echo "$$step $$result $$seconds" >> $(CI_DIR)/results.txt; \
-		echo "ci: $$step $$result in $$seconds s"; \
-	done
-	@echo "ci: steps and durations"
-	@awk '{ printf "  %-16s %-4s %6d s\n", $$1, $$2, $$3; total += $$3; failed += ($$2 == "FAIL") } \
-		END { printf "ci: %d steps, %d failed, %d s in all\n", NR, failed, total; exit failed > 0 }' $(CI_DIR)/results.txt
+	@CI_DIR=$(CI_DIR) MAKE="$(MAKE)" scripts/ci.sh
 
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
