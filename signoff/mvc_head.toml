@@ -84,3 +84,21 @@ from = ["u_fifo.g_row*"]
 reason = "output FIFO words, read only once the synchronised write pointer shows them written"
 
 # Power comes in over the head's M6 straps, which are its block pins, so no sources are listed.
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[allow]]
+what = "unread_input"
+names = ["lb_rsp_data[30]", "lb_rsp_data[31]", "lb_rsp_data[62]", "lb_rsp_data[63]", "lb_rsp_data[94]", "lb_rsp_data[95]", "lb_rsp_data[126]", "lb_rsp_data[127]", "label_rsp_data[31]", "list_wr_entry[63]", "reg_req_wdata[30]", "reg_req_wdata[31]"]
+reason = "reserved bits of ring words, label characters, span entries and register writes, ignored as the interface specifies"
+
+# The raster reads the timing registers directly. They are static: software writes them only while raster_enable is 0,
+# and the raster leaves its restart only after the release has passed a two-stage synchroniser into the video domain.
+[[crossing]]
+scheme = "static"
+from = ["u_ctrl.h_active*", "u_ctrl.h_front*", "u_ctrl.h_sync*", "u_ctrl.h_back*", "u_ctrl.v_active*", "u_ctrl.v_front*", "u_ctrl.v_sync*", "u_ctrl.v_back*"]
+reason = "raster timing registers, written only while the raster is disabled, as the interface requires"
