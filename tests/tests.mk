@@ -14,7 +14,7 @@ CELL_LIBERTY := $(foreach vt,RVT LVT SLVT,$(addprefix $(KIT_LIB)/asap7sc7p5t_,AO
                   INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
                   SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
 
-.PHONY: scan-sim fourstate-sim
+.PHONY: scan-sim fourstate-sim mux-sim
 
 # Write cell models from the Liberty functions.
 # Yosys leaves out the clock gate, whose model lies in sim/cells, and the tap cell, which has no Liberty view.
@@ -46,3 +46,14 @@ fourstate-sim: $(NETSIM_LAYOUTS) $(CELL_MODELS)
 	@if tests/fourstate/run_fourstate.sh $(FOURSTATE_DIR) '$(call simulate_netlist,$(FOURSTATE_DIR)/files.f,fourstate_tb)' \
 		$(CELL_MODELS) $(NETSIM_TOP) $(NETSIM_HEAD); then echo "fourstate-sim: PASS"; \
 	else echo "fourstate-sim: FAIL"; exit 1; fi
+
+# Switch every head's video clock both ways in mid-frame on the top with its four heads.
+# MUXSIM_HD_LAG sets the delay in ns of vclk_hd behind the vclk_uhd edge that divides it (4.4 by default).
+MUXSIM_DIR := $(NETSIM_BUILD)/muxsim
+MUXSIM_HD_LAG ?=
+MUXSIM_DEFINES := $(if $(MUXSIM_HD_LAG),MUXSIM_HD_LAG=$(MUXSIM_HD_LAG))
+
+mux-sim: $(NETSIM_LAYOUTS) $(CELL_MODELS)
+	@if tests/muxsim/run_muxsim.sh $(MUXSIM_DIR) '$(call simulate_netlist,$(MUXSIM_DIR)/files.f,muxsim_tb,$(MUXSIM_DEFINES))' \
+		$(CELL_MODELS) $(NETSIM_TOP) $(NETSIM_HEAD); then echo "mux-sim: PASS"; \
+	else echo "mux-sim: FAIL"; exit 1; fi
