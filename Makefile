@@ -99,6 +99,8 @@ check-tools:
 # Continuous integration
 SIGNOFF := signoff
 SIGNOFF_JOBS := 4
+# The mutants take most of a landing: 38 minutes on 3 cores
+MUTANT_JOBS := 8
 CI_DIR := $(BUILD)/ci
 CI_STEPS := tools function-top function-head flow-head equiv-head early-head early-top floorplan-head
 
@@ -112,7 +114,7 @@ ci-tools: check-tools
 
 # Function of the RTL, mutants at the top
 ci-function-top:
-	$(SIGNOFF) run signoff/mvc_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/mvc_top.function
+	$(SIGNOFF) run signoff/mvc_top.toml --only lock,design,bench,mutants -j $(MUTANT_JOBS) --out $(CI_DIR)/mvc_top.function
 
 ci-function-head:
 	$(SIGNOFF) run signoff/mvc_head.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/mvc_head.function
