@@ -11,6 +11,7 @@ synthesize = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) threads=$(SYNTH_THREADS) $(3) --
 
 # Placement and routing, simulation, equivalence
 PNR = laypnr -no_init -threads 4 -exit
+PNR_OPTIONS = tools/pnr_options.tcl
 SIM = poppy
 EQUIV = eqcheck
 
