@@ -11,7 +11,7 @@ HEAD_NETLIST ?= $(HEAD_BUILD)/synth.v
 TOP_NETLIST ?= $(TOP_BUILD)/synth.v
 HEAD_SDC ?= constraints/mvc_head/uhd.sdc
 TOP_SDC ?= constraints/mvc_top/uhd.sdc
-ABSTRACT_SOURCE ?= place
+ABSTRACT_SOURCE ?= final
 
 FLOW_COMMON := flow/common/read_design.tcl flow/common/scan_procs.tcl
 HEAD_SETTINGS := flow/mvc_head/settings.tcl $(FLOW_COMMON)
@@ -41,7 +41,7 @@ define run_stage
 endef
 
 # Head stages
-$(HEAD_BUILD)/floorplan.sha: FORCE
+$(HEAD_BUILD)/floorplan.sha: FORCE $(HEAD_NETLIST)
 	$(call content_hash,$(HEAD_NETLIST) $(wildcard $(dir $(HEAD_SDC))*.sdc) $(HEAD_SETTINGS) flow/run_floorplan.tcl \
 		flow/mvc_head/floorplan.tcl flow/mvc_head/scan.tcl flow/mvc_head/pins.tcl flow/mvc_head/pdn.tcl)
 
@@ -56,13 +56,13 @@ $(HEAD_BUILD)/place.odb: $(HEAD_BUILD)/place.sha $(HEAD_BUILD)/floorplan.odb
 	$(call run_stage,mvc_head,place,$(HEAD_BUILD),$(HEAD_NETLIST),$(HEAD_SDC))
 
 $(HEAD_BUILD)/abstract.sha: FORCE $(HEAD_BUILD)/$(ABSTRACT_SOURCE).sha
-	$(call content_hash,$(HEAD_BUILD)/$(ABSTRACT_SOURCE).sha $(HEAD_SETTINGS) flow/run_abstract.tcl)
+	$(call content_hash,$(HEAD_BUILD)/$(ABSTRACT_SOURCE).sha $(HEAD_SETTINGS) flow/run_views.tcl $(BACKEND_COMMON))
 
 $(HEAD_BUILD)/mvc_head.lef: $(HEAD_BUILD)/abstract.sha $(HEAD_BUILD)/$(ABSTRACT_SOURCE).odb
-	$(call run_stage,mvc_head,abstract,$(HEAD_BUILD),$(HEAD_NETLIST),$(HEAD_SDC))
+	$(call run_views,mvc_head,$(HEAD_BUILD),$(HEAD_SDC))
 
 # Top stages
-$(TOP_BUILD)/floorplan.sha: FORCE $(HEAD_BUILD)/abstract.sha
+$(TOP_BUILD)/floorplan.sha: FORCE $(TOP_NETLIST) $(HEAD_BUILD)/abstract.sha
 	$(call content_hash,$(TOP_NETLIST) $(wildcard $(dir $(TOP_SDC))*.sdc) $(HEAD_BUILD)/abstract.sha $(TOP_SETTINGS) \
 		flow/run_floorplan.tcl flow/mvc_top/floorplan.tcl flow/mvc_top/scan.tcl flow/mvc_top/pins.tcl flow/mvc_top/pdn.tcl)
 

@@ -9,8 +9,11 @@ set_case_analysis 0 [get_ports test_mode]
 # Capture through the flops' data pins, not the scan chain
 set_case_analysis 0 [get_ports scan_en]
 
-# Hold the HD leg of the video mux off, so that vclk_uhd alone reaches the raster.
-set_case_analysis 0 [get_pins -hierarchical -filter "full_name =~ *u_gate_hd*" */ENA]
+# A timing view keeps both legs, so that the top sees the arcs of both video clocks.
+if {![info exists timing_view]} {
+    # Hold the HD leg of the video mux off, so that vclk_uhd alone reaches the raster.
+    set_case_analysis 0 [get_pins -hierarchical -filter "full_name =~ *u_gate_hd*" */ENA]
+}
 
 # Leave the drivers out where a timing view is written.
 if {![info exists timing_view]} {

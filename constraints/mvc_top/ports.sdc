@@ -29,10 +29,19 @@ set_output_delay {*}$xbus_clock -max 450 [get_ports xbus_out*]
 set_output_delay {*}$xbus_clock -min 0 [get_ports xbus_out*]
 
 # Scan chains, timed like the ingress until scan shift
-set_input_delay {*}$core_clock -max 450 [get_ports scan_in*]
-set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_clock -max 450 [get_ports scan_out*]
-set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+set xbus_scan_ports [get_ports {scan_in[3] scan_out[3]}]
+set core_scan_inputs [delete_from_list [get_ports scan_in*] $xbus_scan_ports]
+set core_scan_outputs [delete_from_list [get_ports scan_out*] $xbus_scan_ports]
+set_input_delay {*}$core_clock -max 450 $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+set_output_delay {*}$core_clock -max 450 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0 $core_scan_outputs
+
+# The last top chain holds the pass-through flops alone, so its ports are timed on xbus_clk.
+set_input_delay {*}$xbus_clock -max 450 [get_ports {scan_in[3]}]
+set_input_delay {*}$xbus_clock -min 0 [get_ports {scan_in[3]}]
+set_output_delay {*}$xbus_clock -max 450 [get_ports {scan_out[3]}]
+set_output_delay {*}$xbus_clock -min 0 [get_ports {scan_out[3]}]
 
 # Video outputs of the four heads, at half the period of the mode's video clock
 set video_outputs [get_ports {video0_* video1_* video2_* video3_*}]
@@ -45,3 +54,5 @@ set_output_delay {*}[at_mean_arrival $video_clock] -min 0 $video_outputs
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n video_rst_n}]
 # An asynchronous reset has no hold relation to any clock.
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n video_rst_n}]
+# The heads' views time their reset pins by setup against their clocks, which an unclocked port leaves untimed, so these ports launch on core_clk under the bound above.
+set_input_delay {*}$core_clock 0 [get_ports {core_rst_n video_rst_n}]

@@ -148,39 +148,74 @@ proc scan_order {flops band chain_count} {
   return $ordered
 }
 
-# Stitch the scan flops into chains from port in[k] to port out[k], with lockup latches between clock roots
-proc scan_stitch_chains {chain_count in_port out_port scan_masters lockup_master sync_pattern band} {
+# Cut an ordered list of flops into count chains of even length
+proc scan_split {ordered count} {
+  set total [llength $ordered]
+  set chains {}
+  for {set k 0} {$k < $count} {incr k} {
+    lappend chains [lrange $ordered [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
+  }
+  return $chains
+}
+
+# Keep a synchroniser's first stage off the end of the chain and off the last place before a change of clock root,
+# where its output would also feed a lockup latch. Such a flop trades places with the nearest earlier flop of its root.
+proc scan_keep_syncs_inside {chain sync_pattern} {
+  set end [expr {[llength $chain] - 1}]
+  for {set i $end} {$i >= 0} {incr i -1} {
+    lassign [lindex $chain $i] root inst
+    set last_of_root [expr {$i == $end || [lindex $chain [expr {$i + 1}] 0] ne $root}]
+    if {!$last_of_root || ![regexp $sync_pattern [$inst getName]]} {
+      continue
+    }
+    for {set j [expr {$i - 1}]} {$j >= 0} {incr j -1} {
+      lassign [lindex $chain $j] other_root other
+      if {$other_root eq $root && [lindex $chain [expr {$j + 1}] 0] eq $root && ![regexp $sync_pattern [$other getName]]} {
+        set item [lindex $chain $i]
+        set chain [lreplace $chain $i $i [lindex $chain $j]]
+        set chain [lreplace $chain $j $j $item]
+        break
+      }
+    }
+  }
+  return $chain
+}
+
+# Stitch the scan flops into chains from port in[k] to port out[k], with lockup latches between clock roots.
+# Flops of a root that matches own_roots take the last chains, so that no chain joins them to another clock.
+proc scan_stitch_chains {chain_count in_port out_port scan_masters lockup_master sync_pattern band {own_roots ""}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set flops {}
+  set own_flops {}
   foreach inst [$block getInsts] {
-    if {[lsearch -exact $scan_masters [[$inst getMaster] getName]] >= 0} {
+    if {[lsearch -exact $scan_masters [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    if {$own_roots ne "" && [regexp $own_roots [scan_clock_root $inst]]} {
+      lappend own_flops $inst
+    } else {
       lappend flops $inst
     }
   }
-  set ordered [scan_order $flops $band $chain_count]
-  set total [llength $ordered]
+  set own_count 0
+  if {[llength $own_flops] > 0} {
+    set share [expr {round(double($chain_count) * [llength $own_flops] / ([llength $flops] + [llength $own_flops]))}]
+    set own_count [expr {max(1, min($chain_count - 1, $share))}]
+  }
+  set main_count [expr {$chain_count - $own_count}]
+  set chains [scan_split [scan_order $flops $band $main_count] $main_count]
+  if {$own_count > 0} {
+    lappend chains {*}[scan_split [scan_order $own_flops $band $own_count] $own_count]
+  }
+  set total [expr {[llength $flops] + [llength $own_flops]}]
   set lockup [$db findMaster $lockup_master]
   set lockups 0
 
   for {set k 0} {$k < $chain_count} {incr k} {
-    set first [expr {$k * $total / $chain_count}]
-    set last [expr {($k + 1) * $total / $chain_count - 1}]
-    set chain [lrange $ordered $first $last]
+    set chain [lindex $chains $k]
 
-    # Keep a synchroniser's first stage off the end of the chain
-    set end [expr {[llength $chain] - 1}]
-    for {set i $end} {$i > 0} {incr i -1} {
-      set item [lindex $chain $i]
-      if {![regexp $sync_pattern [[lindex $item 1] getName]] && [lindex $item 0] eq [lindex $chain $end 0]} {
-        break
-      }
-    }
-    if {$i != $end} {
-      set moved [lindex $chain $i]
-      set chain [lreplace $chain $i $i]
-      lappend chain $moved
-    }
+    set chain [scan_keep_syncs_inside $chain $sync_pattern]
 
     # Link scan_in, each flop and scan_out
     set previous_net [scan_port_net "$in_port\[$k\]"]

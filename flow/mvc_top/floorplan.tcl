@@ -74,7 +74,8 @@ if {$channel >= 12.0} {
 }
 set index 0
 foreach head $heads {
-  fix_macro $head [expr {$core_left + $index * ($head_width + $channel)}] $core_bottom R0
+  set x [expr {floor(($core_left + $index * ($head_width + $channel)) / $HEAD_GRID) * $HEAD_GRID}]
+  fix_macro $head $x $core_bottom R0
   incr index
 }
 set head_top [expr {$core_bottom + $head_height}]

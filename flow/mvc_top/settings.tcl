@@ -32,6 +32,8 @@ set TAPCELL_DISTANCE 25
 set TAP_ROW_MIN_WIDTH 14
 set HEAD_CELL mvc_head
 set HEAD_CHANNEL 6.0
+# Heads stand on a 0.432 um grid, the site width and the M3 and M5 pitches together, so that their pins lie on the top's tracks.
+set HEAD_GRID 0.432
 set HEAD_GAP 5.0
 set NORTH_STRIP_HEIGHT 30.0
 set MACRO_HALO_X 2.0
@@ -76,6 +78,8 @@ foreach vt {R L SL} {
 set SCAN_LOCKUP_CELL DLLx1_ASAP7_75t_R
 set SCAN_SYNC_FIRST_STAGE {[./]stage1(\$|_reg|\[|$)}
 set SCAN_BAND_HEIGHT 12.0
+# The pass-through flops take a chain of their own, the last, because xbus_clk has no timed relation to the other clocks.
+set SCAN_OWN_CHAIN_ROOTS {u_xbus_mux}
 
 # Placement
 set MIN_ROUTING_LAYER M2
