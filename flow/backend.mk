@@ -90,11 +90,15 @@ CLOCK_MODES := uhd hd
 .PHONY: clock-targets-head clock-targets-top
 
 define check_clock_targets
-	@for mode in $(CLOCK_MODES); do \
+	@status=0; \
+	for mode in $(CLOCK_MODES); do \
 		LEVEL=$(1) CORNER=slow DEF=$(2)/final.def SPEF=$(2)/final.spef SDC=constraints/$(1)/$$mode.sdc \
 			HEAD_BUILD_DIR=$(HEAD_BUILD) $(PNR) scripts/clock_targets.tcl > $(2)/clock_targets_$$mode.log 2>&1; \
 		grep -E '^(PASS|FAIL)|^clock targets' $(2)/clock_targets_$$mode.log || tail -5 $(2)/clock_targets_$$mode.log; \
-	done
+		grep -q '^clock targets: 0 failed' $(2)/clock_targets_$$mode.log || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "clock-targets $(1): PASS"; else echo "clock-targets $(1): FAIL"; fi; \
+	exit $$status
 endef
 
 clock-targets-head: $(HEAD_BUILD)/final.odb
