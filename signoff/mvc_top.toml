@@ -94,6 +94,23 @@ scheme = "synchroniser"
 from = ["u_apb_hub.g_commit_done*"]
 reason = "commit-done pulse synchronisers from the core side to the APB side"
 
+# Coverage exclusions
+[[coverage.exclude]]
+module = "mvc_apb_hub_core"
+text = ["default: xfer_rdata <= 32'd0;"]
+reason = "the APB side sends only RING_ALLOC, STATUS and ECC_INJECT to the core side as global accesses"
+
 # Power is fed from the M9 bumps, every 50 um for each rail; the points follow the die outline.
 [power]
 mode = "uhd"
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot[0]", "apb_pprot[1]", "apb_pprot[2]", "ingress_tlast"]
+reason = "byte-address bits and protection bits that APB4 carries and the interface ignores, and TLAST, which ring addressing does not need"
