@@ -79,6 +79,11 @@ from = ["u_clocks.u_mux.select_held", "u_clocks.u_mux.enable_uhd", "u_clocks.u_m
 reason = "select and leg enables of the glitch-free video clock mux"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.control_hd", "u_ctrl.video_restart", "u_raster.held"]
+reason = "the mode bit and the restart into the video domain, and the raster's held flag back to the core side, each through a two-stage synchroniser"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_fifo.g_row*"]
 reason = "output FIFO words, read only once the synchronised write pointer shows them written"

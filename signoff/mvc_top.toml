@@ -70,9 +70,15 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 # Crossings
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "apb_rst_n", "video_rst_n"]
+from = ["core_rst_n", "apb_rst_n"]
 modes = ["shift"]
 reason = "in shift mode every flop runs on scan_clk and the resets are held off by the tester"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "video_rst_n"]
+to = ["u_head*.core_rst_n", "u_head*.video_rst_n"]
+reason = "each head takes the raw resets and releases them through its own two-stage synchronisers, which its own sign-off checks"
 
 [[crossing]]
 scheme = "reset"

@@ -50,8 +50,9 @@ set_output_delay {*}[at_mean_arrival $video_clock] -max $video_budget $video_out
 set_output_delay {*}[at_mean_arrival $video_clock] -min 0 $video_outputs
 
 # Resets
-# Every reset is asserted asynchronously and released through two-stage synchronisers, so one core period bounds it.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n video_rst_n}]
+# Every reset is asserted asynchronously and released through two-stage synchronisers, so its bound only keeps
+# the net buffered. Two core periods cover the top's wiring and the head's own 1000 ps to its synchronisers.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n video_rst_n}]
 # An asynchronous reset has no hold relation to any clock.
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n video_rst_n}]
 # The heads' views time their reset pins by setup against their clocks, which an unclocked port leaves untimed, so these ports launch on core_clk under the bound above.
