@@ -274,10 +274,8 @@ Floorplan and pins
 
 The block is a rectangle. The heads sit side by side along the south edge,
 the ingress pins on the north edge, APB on the west edge and the frame-store
-bus on both side edges of the north strip. From the first synthesis the die
-is 272.92 x 499.50 um. That outline was derived with 16 span entries per head
-and will shrink when it is derived again for 10 (see *snowfall-mvc
-specification, Floorplan*).
+bus on both side edges of the north strip. The die is 272.92 x 450.09 um, with
+ten span entries per head (see *snowfall-mvc specification, Floorplan*).
 
 .. list-table::
    :header-rows: 1

@@ -1027,10 +1027,9 @@ need at least 50.4 um at two-track spacing on M3 and M5.
 
 The head's height follows from its cells at 58% start utilization, with each
 flop counted at the area of its scan twin, because the flops are swapped for
-scan flops right after the floorplan. The netlist of the first synthesis at 16
-entries (55,676 cells, 16,519 flops, 8,656 um2) gives 9,860 um2 with scan
-flops. At a core width of 60.48 um this is a core height of 281.34 um and a
-head of 62.64 x 283.50 um.
+scan flops right after the floorplan. The netlist at 10 entries gives
+8,127 um2 with scan flops. At a core width of 60.48 um this is a core height
+of 231.93 um and a head of 62.64 x 234.09 um.
 
 Die outline
 ~~~~~~~~~~~
@@ -1044,7 +1043,7 @@ M1 to M4 blocked) cannot pass under the north strip:
    * - part
      - height (um)
    * - head
-     - 283.50
+     - 234.09
    * - gap above the heads
      - 5.00
    * - two font halos
@@ -1054,9 +1053,9 @@ M1 to M4 blocked) cannot pass under the north strip:
    * - north strip
      - 30.00
    * - core
-     - 495.18 (on the row grid)
+     - 445.77 (on the row grid)
 
-The core is 268.60 x 495.18 um and the die 272.92 x 499.50 um. The stack above
+The core is 268.60 x 445.77 um and the die 272.92 x 450.09 um. The stack above
 the heads is fixed at 211.6 um, so the die area grows with the head width for
 any width above about 20 um, and the narrowest head that the bank row allows
 gives the smallest die. The outline moves with the head's cell count and is
@@ -1175,28 +1174,31 @@ Flops are swapped for their scan twins after the floorplan, and stitched
 after a first placement into four chains per level, ordered in bands that
 snake east and west (8 um in the head, 12 um at the top). Flops are grouped
 by clock root, and a lockup latch on the sending root's clock sits wherever a
-chain changes root. Every chain starts and ends on core_clk, and no chain ends
-on a synchroniser's first stage. The first placement, at 16 entries, gave
-these chains:
+chain changes root. The 1,024 frame-store flops at the top form a chain of
+their own on xbus_clk, so that no chain passes between core_clk and xbus_clk,
+whose scan paths would otherwise be timed in the functional modes. Every
+other chain starts and ends on core_clk, and no chain ends on a synchroniser's
+first stage or passes one's first stage to a lockup latch. At SPAN_ENTRIES 10
+the placed levels have these chains:
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - scan flops
-     - chain length
+     - chain lengths
      - lockup latches
-     - clock roots (flops)
    * - mvc_head
-     - 16,509
-     - 4,127 to 4,128
-     - 4
-     - core 16,141, muxed video 358, UHD leg 5, HD leg 5
-   * - mvc_top
-     - 6,837
-     - 1,709 to 1,710
-     - 3
-     - core 5,530, xbus 1,024, APB 283
+     - 13,811
+     - 3,452 to 3,453
+     - 4, on chain 1
+   * - mvc_top, own chains
+     - 7,357
+     - 2,111, 2,111, 2,111 and 1,024 (frame-store flops)
+     - 2
+
+A head's four chains pass through the top's ``scan_in`` and ``scan_out`` ports
+4 to 19, so the whole design shifts through 20 chains.
 
 Known limitations
 -----------------
@@ -1214,21 +1216,13 @@ Known limitations
 - The ingress decides on a release position that is two cycles old, and the
   heads publish theirs up to 20 cycles late. A scaler array that sends past
   ``ingress_ring_ready`` can see a beat dropped that had room.
-- The head's outline, the die outline and the scan chain lengths were derived
-  from the 16-entry netlist. At 10 entries the head is about 16% smaller, and
-  the floorplan must be derived again.
-- The top without heads is 25,465 cells against its planned 16,000, before
+- The top without heads is 25,545 cells against its planned 16,000, before
   its hold and clock-tree cells.
-- With ideal clocks the first synthesis misses by up to 23 ps in the head and
-  83 ps at the top. The head's worst paths run from the static timing
-  registers to the raster's line and frame limits, through the frame counter,
-  the blend's product stage, the fetch unit's readability test and the
-  walker's back-table origin. Every one of the top's 20 worst paths runs from
-  the crossbar's round-robin state into the head request queues.
-- After placement the top misses by 125 ps on a shift path from core_clk into
-  xbus_clk and by 0.25 ps at ``scan_out[4]``, because the functional modes
-  still time shift paths. The scan ports' budgets are not yet checked against
-  stitched chains.
-- No run has yet judged clock trees, hold, the crossings, routing, IR drop or
-  the sign-off checks, and the line figure has not yet been measured. SRAM
-  timing rests on typical-only views, derated by 10%, and is an estimate.
+- Each SRAM clock pin should lie within 20 ps of the registers around it.
+  Banks 3 and 7 lie 21.2 and 22.1 ps behind theirs.
+- The heads' timing views carry no shift mode, so the top's own shift-mode
+  timing does not see paths into a head. Flat timing does, and finds hold
+  misses in shift mode on paths from the top into the heads' functional data
+  inputs.
+- SRAM timing rests on typical-only views, derated by 10%, and is an
+  estimate.
