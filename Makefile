@@ -29,7 +29,7 @@ TOP_WORDS := blackbox=mvc_head $(addprefix lib=,$(TOP_MACRO_LIBS))
 HEAD_SYNTH = $(call synthesize,mvc_head,$(BUILD)/mvc_head,$(HEAD_WORDS),$(HEAD_SOURCES))
 TOP_SYNTH = $(call synthesize,mvc_top,$(BUILD)/mvc_top,$(TOP_WORDS),$(TOP_SOURCES))
 
-.PHONY: help synth-head synth-top synth bench equiv-head check-tools ci FORCE
+.PHONY: help synth-head synth-top synth bench equiv-head check-tools ci signoff FORCE
 
 help:
 	@echo "Targets:"
@@ -39,6 +39,7 @@ help:
 	@echo "  bench        run the testbench"
 	@echo "  equiv-head   prove the placed mvc_head netlist equal to the RTL"
 	@echo "  ci           the checks of every landing, each step timed (logs in build/ci)"
+	@echo "  signoff      every level to GDS, the sign-off command on each, and the own checks (outside CI)"
 	@echo "Variables:"
 	@echo "  SPAN_ENTRIES=N  head size trial at another span table size"
 	@echo "A stage runs again only when the content of its inputs or its command changes."
@@ -136,6 +137,10 @@ ci-early-top:
 # Floorplan and scan targets of the placed head
 ci-floorplan-head:
 	python3 scripts/check_floorplan.py mvc_head --floorplan $(BUILD)/mvc_head/floorplan.def --placed $(BUILD)/mvc_head/place.def
+
+# Every level from its sources to GDS, the sign-off command on each, and the project's own checks; outside CI
+signoff:
+	@MAKE="$(MAKE)" scripts/signoff_all.sh
 
 FORCE:
 

@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# Full sign-off of every level and the project's own checks
+set -uo pipefail
+
+out=${SIGNOFF_OUT:-build/signoff}
+make_command=${MAKE:-make}
+summary=$out/summary.txt
+mkdir -p "$out"
+: > "$summary"
+
+# Read the own checks that stand open in the pending list
+pending_keys=$(awk '!/^#/ && NF && $1 !~ /:/ { print $1 }' signoff/pending 2>/dev/null)
+
+# Record one result
+record() {
+  echo "$1 $2" >> "$summary"
+  echo "signoff-all: $1 $2"
+}
+
+# Build every level to GDS
+echo "signoff-all: building both levels to GDS"
+if $make_command --no-print-directory finish-top; then
+  record build PASS
+else
+  record build FAIL
+fi
+
+# Run the sign-off command on each level, the head first
+for level in mvc_head mvc_top; do
+  echo "signoff-all: signoff run on $level"
+  if signoff run "signoff/$level.toml" -j "${SIGNOFF_JOBS:-8}" --out "$out/$level" > "$out/$level.log" 2>&1; then
+    record "signoff:$level" "$(tail -1 "$out/$level.log" | awk '{ print $2 }')"
+  else
+    record "signoff:$level" FAIL
+  fi
+  tail -1 "$out/$level.log"
+done
+
+# Run the project's own checks on the final netlists and layouts
+own_checks="scan-sim fourstate-sim mux-sim flat-timing check-targets ir-split clock-targets-head clock-targets-top"
+for check in $own_checks; do
+  echo "signoff-all: $check"
+  if $make_command --no-print-directory "$check" NETSIM_HEAD=build/mvc_head/final.v NETSIM_TOP=build/mvc_top/final.v \
+      NETSIM_LAYOUTS= > "$out/$check.log" 2>&1; then
+    record "$check" PASS
+  else
+    key=$(echo "$check" | tr '-' '_')
+    if echo "$pending_keys" | grep -qx "$key"; then
+      record "$check" OPEN
+    else
+      record "$check" FAIL
+    fi
+  fi
+done
+
+echo "signoff-all: results"
+cat "$summary"
+! grep -q ' FAIL$' "$summary"
