@@ -104,6 +104,23 @@ module head_fetch #(
     end
   end
 
+  // Note each ring's first start-of-frame beat since reset.
+  // The ingress resets a ring's start-of-frame position to 0, which is also a real position,
+  // so a ring can lock to a start of frame only once its count has moved.
+  logic [15:0] sof_written;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sof_written <= '0;
+    end else begin
+      for (int r = 0; r < 16; r++) begin
+        if (sof_count[r] != 2'd0) begin
+          sof_written[r] <= 1'b1;
+        end
+      end
+    end
+  end
+
   // Ring state
   logic [11:0] release_pos [16];
   logic [11:0] ring_base   [16];
@@ -588,6 +605,7 @@ module head_fetch #(
   logic [11:0]  s1_sof;
   logic [1:0]   s1_count;
   logic [1:0]   s1_seen;
+  logic         s1_written;
   logic [11:0]  s1_release;
 
   always_ff @(posedge clk) begin
@@ -615,6 +633,7 @@ module head_fetch #(
     s1_sof        <= sof_pos[scan_ring];
     s1_count      <= sof_count[scan_ring];
     s1_seen       <= sof_seen[scan_ring];
+    s1_written    <= sof_written[scan_ring];
     s1_release    <= release_pos[scan_ring];
   end
 
@@ -657,7 +676,7 @@ module head_fetch #(
 
   assign s1_sof_lead   = s1_sof - s1_release;
   assign s1_write_lead = s1_write - s1_sof;
-  assign s1_in_range   = (s1_sof_lead >= 12'sd0) && !s1_write_lead[11] && (s1_write_lead != 12'd0);
+  assign s1_in_range   = s1_written && (s1_sof_lead >= 12'sd0) && !s1_write_lead[11] && (s1_write_lead != 12'd0);
 
   // Add the base
   logic        s2_valid;
