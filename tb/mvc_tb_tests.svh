@@ -79,8 +79,11 @@
         model.raster[h] = short_raster(3840, 4, 1'b0);
         model.raster[h].fifo_bypass = bypass;
         model.raster[h].background = 30'(32'h0010_0401 * (h + 1));
-        set_window(h, 0, make_window(0, 3840, 0, 4, 0, 2 * h), make_attribute(255, 2, h, 1'b0, 1'b1, 128 + 20 * h));
+        set_window(h, 0, make_window(0, 3840, 0, 4, 0, 2 * h), make_attribute(255, 1, h, 1'b0, 1'b1, 128 + 20 * h));
         state.check_data[h] = !bypass;
+
+        // Expect ring frame 0 first, because a ring holds no more than the start of its first frame when the head starts
+        state.first_ring_frame[h] = 1'b1;
       end
       bring_up(4'hF);
       for (int h = 0; h < 4; h++) begin
@@ -95,12 +98,37 @@
       check_figure("line figure", figure, 3840);
     endtask
 
-    // Four by four mosaics with a twelve-character label on every window; the figure is taken with the FIFO bypassed
+    // Ten labelled windows on line 0 and six on the lines below, so that every span slot holds label characters and
+    // neighbouring lines hold other characters in the same slot
+    function void label_columns(int head);
+      for (int index = 0; index < 16; index++) begin
+        int column;
+        int columns;
+        string text;
+        columns = index < 10 ? 10 : 6;
+        column = index < 10 ? index : index - 10;
+        set_window(head, index, make_window(3840 / columns * column, 3840 / columns, index < 10 ? 0 : 1, index < 10 ? 1 : 3,
+                                            index % 3, default_ring(head, column % 4)),
+                   make_attribute(index % 2 == 0 ? 0 : 128, 0, index % 4, 1'b1, 1'b0, 0));
+        text = "";
+        for (int k = 0; k < 12; k++) begin
+          text = {text, string'(8'(65 + (5 * index + 3 * k) % 26))};
+        end
+        model.set_label(head, index, text);
+      end
+    endfunction
+
+    // Four by four mosaics with a twelve-character label on every window, and labelled columns on head 3;
+    // the figure is taken with the FIFO bypassed
     task test_labels();
       int figure;
       for (int h = 0; h < 4; h++) begin
         model.raster[h] = short_raster(3840, 4, 1'b0);
-        mosaic(h, 1'b1);
+        if (h < 3) begin
+          mosaic(h, 1'b1);
+        end else begin
+          label_columns(h);
+        end
       end
       bring_up(4'hF);
       wait_frames(4'hF, 1, 200);
@@ -110,12 +138,25 @@
         state.check_data[h] = 1'b0;
         apb_write(head_register(h, CONTROL), control_word(h, 1'b1));
       end
+
+      // Read attribute words over APB while the heads keep the label store busy
+      for (int w = 0; w < 64; w += 9) begin
+        if (written[w / 16].valid[w % 16]) begin
+          apb_check(LABELS + 16'(16 * w), model.attribute[w], "attribute word while the heads read labels");
+        end
+      end
       #5000;
       clear_line_figures(4'hF);
       #30000;
       line_figure(4'hF, figure);
       $display("FIGURE label_line_cycles %0d", figure);
       check_figure("line figure with labels", figure, 3840);
+
+      // Check that font rows requested ahead of the pixel stream keep labels from holding it
+      if (figure > 3840 + LABEL_MARGIN) begin
+        state.fail($sformatf("line figure with labels %0d is over h_active + %0d, so label columns held the pixel stream",
+                             figure, LABEL_MARGIN));
+      end
     endtask
 
     // Mosaics on every head at once, with opaque and transparent overlays over black and white
@@ -144,8 +185,10 @@
       model.attribute[18] = make_attribute(255, 3, 3, 1'b1, 1'b1, 90);
       model.attribute[19] = make_attribute(128, 1, 1, 1'b1, 1'b1, 200);
 
-      // Leave one tile of head 2 empty to show its background
-      written[2].valid[15] = 1'b0;
+      // Leave the last row of head 2 empty, so that its last lines have no window and show the background
+      for (int i = 12; i < 16; i++) begin
+        written[2].valid[i] = 1'b0;
+      end
       bring_up(4'hF);
       wait_frames(4'hF, 3, 200);
     endtask
@@ -248,9 +291,19 @@
       written[0].windows[9].enable = 1'b0;
       set_window(0, 10, make_window(700, 50, 0, 0, 7, 8), make_attribute(255, 0, 0, 1'b0, 1'b0, 0));
 
+      // Head 0: a window narrower than its border
+      set_window(0, 11, make_window(1200, 4, 0, 4, 7, 8), make_attribute(255, 6, 2, 1'b0, 1'b1, 255));
+
       // Heads 1 and 2: full-width windows on rings 2 and 3, both in bank 1
       set_window(1, 0, make_window(0, 2048, 0, 4, 0, 2), make_attribute(0, 0, 0, 1'b0, 1'b0, 0));
       set_window(2, 0, make_window(0, 2048, 0, 4, 0, 3), make_attribute(64, 1, 2, 1'b0, 1'b0, 0));
+
+      // Head 2: all sixteen windows on lines 2 and 3, fifteen of them on one layer, so the cut falls inside the
+      // layer and the last windows by column are dropped from rings 12 and 13 in turn
+      for (int i = 1; i < 16; i++) begin
+        set_window(2, i, make_window(128 * (i - 1), 64, 2, 2, 1, i % 2 == 1 ? 12 : 13),
+                   make_attribute(i % 5 == 0 ? 200 : 0, i % 5 == 0 ? 1 : 0, i % 4, 1'b0, 1'b0, 0));
+      end
 
       // Head 3: a window hidden over lines 1 to 4, a zero-width window sharing column 128, and lines 0 and 1
       // with more windows than the span table holds
@@ -268,16 +321,17 @@
       bring_up(4'hF);
       wait_frames(4'hF, 2, 300);
       apb_read(STATUS, status);
-      if (status[7:4] != 4'b1000) begin
-        state.fail($sformatf("STATUS shows span overflow %b, expected head 3 alone", status[7:4]));
+      if (status[7:4] != 4'b1100) begin
+        state.fail($sformatf("STATUS shows span overflow %b, expected heads 2 and 3 alone", status[7:4]));
       end
-      apb_write(STATUS, 32'h0000_0080);
-      wait_frames(4'b1000, 1, 100);
+      apb_write(STATUS, 32'h0000_00C0);
+      wait_frames(4'b1100, 1, 100);
       apb_read(STATUS, status);
-      if (status[7:4] != 4'b1000) begin
-        state.fail($sformatf("STATUS shows span overflow %b after a clear and another frame, expected head 3", status[7:4]));
+      if (status[7:4] != 4'b1100) begin
+        state.fail($sformatf("STATUS shows span overflow %b after a clear and another frame, expected heads 2 and 3",
+                             status[7:4]));
       end
-      $display("%t: head 3 dropped windows beyond %0d on its crowded lines", $realtime, SPAN_ENTRIES);
+      $display("%t: heads 2 and 3 dropped windows beyond %0d on their crowded lines", $realtime, SPAN_ENTRIES);
     endtask
 
     // Each reset alone in mid-traffic, with an access in the first cycle after its release
@@ -292,6 +346,13 @@
         set_window(h, 0, make_window(0, 64, 0, 4, 0, 2 * h), make_attribute(200, 1, h, 1'b0, 1'b0, 0));
         set_window(h, 1, make_window(64, 64, 0, 4, 1, 2 * h + 1), make_attribute(255, 0, 0, 1'b0, 1'b1, 100 + h));
       end
+
+      // Widen head 0, so that its walker is in mid-line when a reset arrives. Ring 0's frame (640 pixels by
+      // 4 lines) is longer than the ring, so after the core reset the scaler is still in mid-frame on it and
+      // the head must wait for the next start of frame rather than lock to position 0.
+      model.raster[0] = short_raster(1024, 4, 1'b0);
+      set_window(0, 0, make_window(0, 640, 0, 4, 0, 0), make_attribute(200, 1, 0, 1'b0, 1'b0, 0));
+      set_window(0, 1, make_window(512, 96, 0, 4, 1, 1), make_attribute(255, 0, 0, 1'b0, 1'b1, 100));
       bring_up(4'hF);
       wait_frames(4'hF, 1, 100);
 
@@ -422,6 +483,13 @@
           break;
         end
       end
+
+      // Check that the core side waits for the frame start, which comes at least one line after the switch
+      #300;
+      apb_read(head_register(head, HEAD_STATUS), value);
+      if (value[1]) begin
+        state.fail($sformatf("head %0d: HEAD_STATUS.running is set before the first frame start after the switch", head));
+      end
       state.hd_select[head] = model.raster[head].hd;
       model.restart(head);
       state.quiet[head] = 1'b1;
@@ -438,6 +506,11 @@
         set_window(h, 1, make_window(64, 64, 0, 2, 1, 2 * h + 8), make_attribute(128, 0, 0, 1'b0, 1'b0, 0));
         set_window(h, 2, make_window(40, 48, 1, 1, 2, 2 * h + 1), make_attribute(0, 0, 0, 1'b0, 1'b0, 0));
       end
+
+      // Give ring 0 a frame longer than the ring, so that a switch of head 0 finds the start of frame already
+      // released and the head waits for the next one
+      model.raster[0] = short_raster(128, 5, 1'b0);
+      set_window(0, 0, make_window(0, 128, 0, 5, 0, 0), make_attribute(255, 1, 0, 1'b0, 1'b1, 200));
       bring_up(4'hF);
       wait_frames(4'hF, 1, 200);
       for (int pass = 0; pass < 2; pass++) begin
@@ -456,6 +529,7 @@
       logic [31:0] defaults[15];
       int glyph;
       int first_low;
+      int zeros[3];
       defaults = '{32'h0, 32'd3840, 32'd176, 32'd88, 32'd296, 32'd2160, 32'd8, 32'd10, 32'd72, 32'h0, 32'h3FFFFFFF,
                    32'h0, 32'h0, 32'h0, 32'h0};
 
@@ -481,6 +555,9 @@
       apb_check(WINDOW_VALID, 32'h0, "WINDOW_VALID after a write");
       apb_write(ID, 32'h0);
       apb_check(ID, ID_VALUE, "ID after a write");
+      apb_write(COMMIT, 32'h0);
+      apb_write(head_register(3, BACKGROUND), 32'h0);
+      commit(4'b1000, 1000);
       for (int h = 0; h < 4; h++) begin
         for (int n = H_ACTIVE; n <= V_BACK; n++) begin
           apb_write(head_register(h, n), 32'hFFFF_FFFF);
@@ -530,6 +607,10 @@
       apb_write(FONT + 16'(4 * 1501), 32'h1357_9BDF);
       apb_write(ECC_INJECT, 32'h0);
       apb_check(FONT + 16'(4 * 1501), 32'h1357_9BDF, "font word with a check bit error");
+      apb_read(STATUS, value);
+      if (value[10:9] != 2'b10) begin
+        state.fail($sformatf("STATUS %h after a check bit error, expected bit 10 alone", value));
+      end
       apb_write(STATUS, 32'h0000_0400);
       apb_write(ECC_INJECT, 32'h0000_5143);
       apb_write(FONT + 16'(4 * 1502), 32'h0F0F_3C3C);
@@ -617,15 +698,19 @@
       model.raster[1] = short_raster(256, 8, 1'b0);
       set_window(1, 0, make_window(0, 128, 0, 8, 0, 2), make_attribute(0, 0, 0, 1'b0, 1'b0, 0));
       set_window(1, 1, make_window(128, 128, 0, 8, 0, 3), make_attribute(150, 1, 3, 1'b0, 1'b0, 0));
-      bring_up(4'b0011);
-      wait_frames(4'b0011, 1, 100);
+
+      // Head 2: one window on ring 4, which runs empty later
+      model.raster[2] = short_raster(256, 8, 1'b0);
+      set_window(2, 0, make_window(0, 256, 0, 8, 0, 4), make_attribute(0, 0, 0, 1'b0, 1'b0, 0));
+      bring_up(4'b0111);
+      wait_frames(4'b0111, 1, 100);
       apb_read(head_register(0, HEAD_STATUS), value);
       if (value[1:0] != 2'b10) begin
         state.fail($sformatf("head 0: HEAD_STATUS %h while running, expected running alone", value));
       end
-      apb_read(head_register(2, HEAD_STATUS), value);
+      apb_read(head_register(3, HEAD_STATUS), value);
       if (value[1]) begin
-        state.fail("head 2: HEAD_STATUS shows running while stopped");
+        state.fail("head 3: HEAD_STATUS shows running while stopped");
       end
       apb_read(STATUS, value);
       if (value[10:9] != 2'b11) begin
@@ -657,12 +742,39 @@
       if (state.zero_words[1] == 0) begin
         state.fail("head 1: no zero word was sent while its ring was empty");
       end
-      apb_write(head_register(1, HEAD_STATUS), 32'h1);
-      state.tolerate_zero[1] = 1'b0;
-      wait_frames(4'b0010, 1, 100);
-      apb_read(head_register(1, HEAD_STATUS), value);
-      if (value[0]) begin
-        state.fail("head 1: HEAD_STATUS.underflow set again after the ring recovered");
+
+      // Stall rings 0, 2 and 4 several times, so that heads 0 to 2 reach the write positions of their rings and
+      // their FIFOs run empty, at many pointer values
+      for (int h = 0; h < 3; h++) begin
+        zeros[h] = state.zero_words[h];
+        state.tolerate_zero[h] = 1'b1;
+      end
+      for (int k = 0; k < 6; k++) begin
+        for (int h = 0; h < 3; h++) begin
+          state.ring_stall[2 * h] = 1'b1;
+        end
+        #(5000 + 370 * k);
+        for (int h = 0; h < 3; h++) begin
+          state.ring_stall[2 * h] = 1'b0;
+        end
+        #3000;
+      end
+      for (int h = 0; h < 3; h++) begin
+        if (state.zero_words[h] - zeros[h] < 6) begin
+          state.fail($sformatf("head %0d: %0d zero words over six stalls of its ring", h, state.zero_words[h] - zeros[h]));
+        end
+      end
+      wait_frames(4'b0111, 1, 100);
+      for (int h = 0; h < 3; h++) begin
+        apb_write(head_register(h, HEAD_STATUS), 32'h1);
+        state.tolerate_zero[h] = 1'b0;
+      end
+      wait_frames(4'b0111, 1, 100);
+      for (int h = 0; h < 3; h++) begin
+        apb_read(head_register(h, HEAD_STATUS), value);
+        if (value[0]) begin
+          state.fail($sformatf("head %0d: HEAD_STATUS.underflow set again after its ring recovered", h));
+        end
       end
       $display("%t: head 1 recovered from its empty ring, %0d zero words", $realtime, state.zero_words[1]);
     endtask

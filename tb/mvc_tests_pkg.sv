@@ -8,6 +8,7 @@ package mvc_tests_pkg;
     localparam int APB_TIMEOUT = 400;
     localparam logic [31:0] ID_VALUE = 32'h4D564301;
     localparam logic [31:0] RING_ALLOC_DEFAULT = 32'hFA50FA50;
+    localparam int LABEL_MARGIN = 40;
 
     localparam logic [15:0] ID = 16'h0000;
     localparam logic [15:0] RING_ALLOC = 16'h0004;

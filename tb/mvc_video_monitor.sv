@@ -102,6 +102,10 @@ module mvc_video_monitor #(
     if (hits < tried || tried == 1) begin
       ring_known[ring] = 1'b1;
       ring_offset[ring] = chosen - frame;
+      if (state.first_ring_frame[HEAD] && ring_offset[ring] != 0) begin
+        report(pixel_errors, $sformatf("ring %0d shows its frame %0d in displayed frame %0d, not the frame whose start was in the ring",
+                                       ring, chosen, frame));
+      end
     end
     expected = got;
     return 1'b1;

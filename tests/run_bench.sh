@@ -4,7 +4,7 @@ set -eu
 
 cd "$(dirname "$0")/.."
 design=${DESIGN:-design.json}
-folder=build/bench
+folder=${BENCH_FOLDER:-build/bench}
 mkdir -p "$folder"
 
 # Read the file lists and runs from the design file
