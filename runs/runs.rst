@@ -64,3 +64,25 @@ area that the placer reports.
      - not routed
      - 78,347 with macros and heads
      - First placement of both levels
+   * - R2
+     - 93d0d56 (RTL of 39c391f)
+     - mvc_head
+     - routed, GDS and views
+     - +43.8 (SS, extracted)
+     - 0
+     - +11.6 (FF, uhd and shift)
+     - none
+     - 0
+     - 8,998 (64%)
+     - Routing and the first full sign-off of both levels
+   * - R2
+     - 93d0d56 (RTL of 39c391f)
+     - mvc_top
+     - routed, GDS merged with the heads
+     - +67.7 (SS, extracted)
+     - 0
+     - +3.2 (FF)
+     - none
+     - 0
+     - 79,395 with macros and heads (66%)
+     - Routing and the first full sign-off of both levels
