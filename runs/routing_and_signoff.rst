@@ -111,11 +111,14 @@ Sign-off of the top (SO1)
    PASS  equiv        6 of 6 items passed
    PASS  gatesim      18 of 18 items passed
    PASS  rtl          6 of 6 items passed
+   (run stopped by the out-of-memory killer)
 
 Both failures are entries of the configuration, added after the run started
-(the lockup latches, six unread inputs, the raw resets into the heads). The
-run's other checks had not finished when this record was written; see the
-pending list for what stands open.
+(the lockup latches, six unread inputs, the raw resets into the heads). About
+20 minutes in, the kernel's out-of-memory killer stopped the run (11 GB
+resident) while the head's run, a CI run and mutant runs shared the machine,
+so the top's timing, clocks, DRC, antenna, IR and level checks have not
+reported. The next run of the top must run alone.
 
 What the layout does not yet carry
 ----------------------------------
