@@ -93,8 +93,18 @@ Sign-off of the head (SO1)
            u_raster.u_sync_restart.stage1 (vclk_uhd), u_raster.held (vclk_uhd) to u_ctrl.u_sync_held.stage1
 
 Lock, size, placement, structure, design, grid, LVS, coverage, bench,
-parasitics, electrical, corners, equivalence and the RTL comparison passed
-as well. The three crossings are two-stage synchronisers that the
+parasitics, electrical, corners, equivalence, the RTL comparison, DRC,
+gatesim, mutants, sdc, constrained, exceptions and clocks passed as well:
+25 checks. The verdict was SIGNOFF FAIL on crossings and on record, which
+has no ``runs/signoff.csv`` to compare with yet. Its figures:
+
+.. code-block:: text
+
+   figures: bench_line_cycles=3882 bench_label_line_cycles=3865 synth_cells=43263 die_area_um2=14646
+   core_area_um2=14011 cell_area_um2=8922.7 wire_length_um=3.0416e+05 power_mw=20.022 period_ns=1
+   setup_slack_ns=0.039004 hold_slack_ns=0.010685 timed_endpoints=84175
+
+ The three crossings are two-stage synchronisers that the
 configuration did not name; they were listed after the run started, and the
 run has not been repeated. Setup and hold passed in uhd, hd and shift at the
 SS, TT and FF corners.
