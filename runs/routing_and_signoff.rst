@@ -104,7 +104,7 @@ has no ``runs/signoff.csv`` to compare with yet. Its figures:
    core_area_um2=14011 cell_area_um2=8922.7 wire_length_um=3.0416e+05 power_mw=20.022 period_ns=1
    setup_slack_ns=0.039004 hold_slack_ns=0.010685 timed_endpoints=84175
 
- The three crossings are two-stage synchronisers that the
+The three crossings are two-stage synchronisers that the
 configuration did not name; they were listed after the run started, and the
 run has not been repeated. Setup and hold passed in uhd, hd and shift at the
 SS, TT and FF corners.
