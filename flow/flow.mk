@@ -56,7 +56,7 @@ $(HEAD_BUILD)/place.odb: $(HEAD_BUILD)/place.sha $(HEAD_BUILD)/floorplan.odb
 	$(call run_stage,mvc_head,place,$(HEAD_BUILD),$(HEAD_NETLIST),$(HEAD_SDC))
 
 $(HEAD_BUILD)/abstract.sha: FORCE $(HEAD_BUILD)/$(ABSTRACT_SOURCE).sha
-	$(call content_hash,$(HEAD_BUILD)/$(ABSTRACT_SOURCE).sha $(HEAD_SETTINGS) flow/run_views.tcl $(BACKEND_COMMON))
+	$(call content_hash,$(HEAD_BUILD)/$(ABSTRACT_SOURCE).sha $(HEAD_SETTINGS) flow/run_views.tcl flow/common/clock_tuning.tcl $(BACKEND_COMMON))
 
 $(HEAD_BUILD)/mvc_head.lef: $(HEAD_BUILD)/abstract.sha $(HEAD_BUILD)/$(ABSTRACT_SOURCE).odb
 	$(call run_views,mvc_head,$(HEAD_BUILD),$(HEAD_SDC))

@@ -3,9 +3,7 @@
 set constraints [file dirname [info script]]
 
 # Scan clock, selected at every clock root
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-set_clock_uncertainty -setup 300 [get_clocks scan_clk]
-set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+source $constraints/scan_clock.sdc
 
 source $constraints/variation.sdc
 

@@ -2,12 +2,19 @@
 
 set constraints [file dirname [info script]]
 source $constraints/clocks.sdc
-source $constraints/variation.sdc
 
-# Functional clocks at every root, not the scan clock
-set_case_analysis 0 [get_ports test_mode]
-# Capture through the flops' data pins, not the scan chain
-set_case_analysis 0 [get_ports scan_en]
+if {![info exists timing_view]} {
+    # Derate here. A timing view leaves it to the top, which derates the view's arcs as it does its own cells.
+    source $constraints/variation.sdc
+    # Functional clocks at every root, not the scan clock
+    set_case_analysis 0 [get_ports test_mode]
+    # Capture through the flops' data pins, not the scan chain
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    # A timing view keeps the scan clock and the scan paths beside the functional ones, so that the top times its
+    # paths into the head in shift mode too.
+    source $constraints/scan_clock.sdc
+}
 
 # A timing view keeps both legs, so that the top sees the arcs of both video clocks.
 if {![info exists timing_view]} {
