@@ -131,7 +131,12 @@ so that each head runs from the named clock and its video outputs are timed
 against that clock alone. In ``shift``, ``test_mode`` and ``scan_en`` are 1, a
 test clock mux at every clock root of both levels selects scan_clk, and the
 tester holds core_clk, vclk_uhd and vclk_hd low. Each level muxes its own
-roots, so the top sends raw clocks to every head.
+roots, so the top sends raw clocks to every head. In shift mode the heads'
+registers sit behind the top's scan_clk wire and their own test mux and tree,
+so the top delays scan_clk ahead of its own test muxes until its registers lie
+as far behind the scan_clk port as the heads' core registers do, at the fast
+corner; the head's timing views record that latency and carry the scan clock's
+arcs, so that the top also repairs hold on its paths into the heads in shift.
 
 Rings
 -----
@@ -1042,6 +1047,9 @@ M1 to M4 blocked) cannot pass under the north strip:
 
    * - part
      - height (um)
+   * - band under the heads: five rows of video port buffers and the
+       heads' 5 um halo
+     - 6.48
    * - head
      - 234.09
    * - gap above the heads
@@ -1053,9 +1061,13 @@ M1 to M4 blocked) cannot pass under the north strip:
    * - north strip
      - 30.00
    * - core
-     - 445.77 (on the row grid)
+     - 451.98 (on the row grid)
 
-The core is 268.60 x 445.77 um and the die 272.92 x 450.09 um. The stack above
+The core is 268.60 x 451.98 um and the die 272.92 x 456.30 um. Every top
+port that switches needs a buffer of its own, and a head's video outputs
+leave its south edge, so the heads stand 6.48 um above the core's south edge
+(a multiple of both the row pitch and the M4 pitch) and the five rows under
+their halo hold the 492 video port buffers. The stack above
 the heads is fixed at 211.6 um, so the die area grows with the head width for
 any width above about 20 um, and the narrowest head that the bank row allows
 gives the smallest die. The outline moves with the head's cell count and is

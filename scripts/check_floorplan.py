@@ -304,7 +304,8 @@ def check_top(check, settings, floorplan, placed, sizes):
     boxes = [component_box(components[name], sizes) for name in heads]
     core_bottom = min(row[1] for row in design["rows"]) if design["rows"] else None
     lowest = min(box[1] for box in boxes) if boxes else None
-    check.expect(boxes and all(abs(box[1] - lowest) < 0.01 for box in boxes) and lowest - design["die"][1] < 5.0,
+    # A band of rows under the heads holds their video port buffers, so they stand up to 10 um above the die's edge.
+    check.expect(boxes and all(abs(box[1] - lowest) < 0.01 for box in boxes) and lowest - design["die"][1] < 10.0,
                  "heads side by side on the south edge (lowest at %.2f um)" % (lowest or 0))
     check.expect(all(boxes[i][0] < boxes[i + 1][0] for i in range(len(boxes) - 1)), "heads in name order from west to east")
     channels = [boxes[i + 1][0] - boxes[i][2] for i in range(len(boxes) - 1)]

@@ -183,17 +183,20 @@ proc hang_clock_pins {detached cell} {
     set py [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
     set best_distance 0
+    set candidates {}
     dict for {name leaf} $leaves {
       lassign $leaf leaf_root x y
       if {$leaf_root ne $root} {
         continue
       }
       set distance [expr {abs($x - $px) + abs($y - $py)}]
+      lappend candidates [list $name $distance]
       if {$best eq "" || $distance < $best_distance} {
         set best $name
         set best_distance $distance
       }
     }
+    set ::macro_clock_candidates(clock_macro_$copies) [lrange [lsort -integer -index 1 $candidates] 0 3]
     if {$best eq ""} {
       error "clock: no leaf of $root for $inst_name/$pin_name"
     }
@@ -211,4 +214,114 @@ proc hang_clock_pins {detached cell} {
     puts [format "clock: %s/%s driven from the input of %s, %.1f um away" $inst_name $pin_name [$leaf getName] \
       [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
   }
+}
+
+# Nets of a port's clock up to its first gates: the port's net and every net behind buffers and inverters on it
+proc port_clock_nets {port_name} {
+  set block [ord::get_db_block]
+  set found {}
+  set queue [list [[$block findBTerm $port_name] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set out [[$iterm getInst] findITerm Y]
+      if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+        lappend queue [$out getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Register clock pins behind the other buffers on the net that drives a hung macro clock buffer
+proc hung_sibling_pins {copy} {
+  set found {}
+  foreach iterm [[[$copy findITerm A] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $copy || ![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set out [[$inst findITerm Y] getNet]
+    foreach sink [$out getITerms] {
+      if {[[$sink getMTerm] getName] eq "CLK"} {
+        lappend found [get_pins [[$sink getInst] getName]/CLK]
+      }
+    }
+  }
+  return $found
+}
+
+# Lead of a hung macro clock pin over the registers beside it
+proc hung_gap {copy clock corner} {
+  set pin [lindex [[[$copy findITerm Y] getNet] getITerms] 0]
+  foreach iterm [[[$copy findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] ne $copy} {
+      set pin $iterm
+    }
+  }
+  set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+  set siblings [hung_sibling_pins $copy]
+  if {[llength $siblings] == 0} {
+    return [list $name ""]
+  }
+  # The first of the clocks that reaches the pin
+  foreach candidate $clock {
+    if {![catch {clock_pin_arrival $candidate [get_pins $name] $corner} arrival]} {
+      return [list $name [expr {$arrival - [clock_mean_arrival $candidate $siblings $corner]}]]
+    }
+  }
+  error "clock: none of $clock reaches $name"
+}
+
+# Move each hung macro clock buffer (clock: the clocks to try, in order) whose pin lies more than the limit from the registers beside it to the
+# nearer leaf of the few nearest that gives the smallest gap
+proc retune_hung_clock_pins {clock corner limit} {
+  set block [ord::get_db_block]
+  foreach copy_name [lsort -dictionary [array names ::macro_clock_candidates]] {
+    set copy [$block findInst $copy_name]
+    estimate_parasitics -placement
+    lassign [hung_gap $copy $clock $corner] pin gap
+    if {$gap ne "" && abs($gap) <= $limit} {
+      puts [format "clock: %s %.1f ps from the registers beside it" $pin $gap]
+      continue
+    }
+    set best_net [[$copy findITerm A] getNet]
+    set best_location [$copy getLocation]
+    set best_gap $gap
+    foreach candidate $::macro_clock_candidates($copy_name) {
+      set leaf [[[$block findNet [lindex $candidate 0]] getFirstOutput] getInst]
+      [$copy findITerm A] disconnect
+      [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+      lassign [$leaf getLocation] lx ly
+      set iterm [[[$copy findITerm Y] getNet] getITerms]
+      foreach it $iterm {
+        if {[$it getInst] ne $copy} {
+          set pbox [$it getBBox]
+          set px [expr {([$pbox xMin] + [$pbox xMax]) / 2}]
+          set py [expr {([$pbox yMin] + [$pbox yMax]) / 2}]
+        }
+      }
+      $copy setLocation [expr {($lx + $px) / 2}] [expr {($ly + $py) / 2}]
+      estimate_parasitics -placement
+      set trial [lindex [hung_gap $copy $clock $corner] 1]
+      if {$trial ne "" && ($best_gap eq "" || abs($trial) < abs($best_gap))} {
+        set best_net [[$leaf findITerm A] getNet]
+        set best_location [$copy getLocation]
+        set best_gap $trial
+      }
+    }
+    if {$best_gap eq ""} {
+      error "clock: no leaf gives $pin registers beside its buffer"
+    }
+    [$copy findITerm A] disconnect
+    [$copy findITerm A] connect $best_net
+    $copy setLocation {*}$best_location
+    puts [format "clock: %s driven from %s, %.1f ps from the registers beside it" $pin [$best_net getName] $best_gap]
+  }
+  estimate_parasitics -placement
 }

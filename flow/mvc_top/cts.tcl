@@ -11,27 +11,6 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 15 -cap_margin 15
 set_case_analysis 0 [get_ports scan_en]
 
-# Take the buffers off the outputs that a head drives straight, since the head's own output buffer drives the port.
-# A buffer there finds no row under the head and drags the video wires along the core margin.
-set head_output_buffers {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set driver [[$bterm getNet] getFirstOutput]
-  if {[$bterm getIoType] ne "OUTPUT" || $driver eq "NULL"} {
-    continue
-  }
-  set buffer [$driver getInst]
-  set input [$buffer findITerm A]
-  if {[regexp {^BUF} [[$buffer getMaster] getName]] && $input ne "NULL" && [[$input getNet] getFirstOutput] ne "NULL"
-      && [[[[[$input getNet] getFirstOutput] getInst] getMaster] isBlock]} {
-    lappend head_output_buffers [get_cells [$buffer getName]]
-  }
-}
-puts "ports: [llength $head_output_buffers] output buffers behind the heads taken off"
-if {[llength $head_output_buffers] > 0} {
-  remove_buffers $head_output_buffers
-}
-detailed_placement
-
 # Take the SRAM clock pins off, so that the builder puts no macro tree ahead of the registers
 set sram_clock_pins [detach_clock_pins $SRAM_CELLS {clk wclk rclk}]
 
@@ -70,14 +49,27 @@ pad_clock_nets [get_name [get_nets -of_objects [get_ports core_clk]]] core_clk $
 # Delay the pass-through tree to 350 ps, to match the neighbour's flops
 pad_clock_nets [get_name [get_nets -of_objects [get_ports xbus_clk]]] xbus_clk $xbus_registers 350 BUFx2_ASAP7_75t_R slow
 
-# Balance scan_clk in shift at the fast corner. It reaches each root's test mux by its own way, and the shift
-# port budgets count from the mean of all registers, which the core registers set.
+# Balance scan_clk in shift at the fast corner. The heads take scan_clk at their own pins and reach their core
+# registers through their own test muxes and trees, so every root of the top's own trees is delayed until its
+# registers lie as far behind the start as the heads' registers do. The heads' views give their own latency.
 set ::clock_tree_built 1
 add_shift_scene
 estimate_parasitics -placement
+source [file join $HEAD_DIR clock_latency_ff.tcl]
+set head_scan_pins [get_pins u_head*/scan_clk]
+set latest 0.0
+foreach pin $head_scan_pins {
+  set latest [expr {max($latest, [clock_pin_arrival scan_clk $pin shift_fast])}]
+}
+foreach pin $head_scan_pins {
+  pad_clock_pins [list $pin] scan_clk [list $pin] [expr {$latest - 3.0}] BUFx2_ASAP7_75t_R shift_fast
+}
+set head_scan_arrival [clock_mean_arrival scan_clk $head_scan_pins shift_fast]
+set shift_target [expr {$head_scan_arrival + $HEAD_LATENCY(scan_clk)}]
+puts [format "clock: scan_clk at the heads' pins %.1f ps, at their core registers about %.1f ps (fast corner)" \
+  $head_scan_arrival $shift_target]
 set apb_registers [register_clock_pins apb_clk]
-set shift_target [clock_mean_arrival scan_clk $core_registers shift_fast]
-foreach {root registers} [list u_xbus_mux $xbus_registers u_apb_mux $apb_registers] {
+foreach {root registers} [list u_core_mux $core_registers u_xbus_mux $xbus_registers u_apb_mux $apb_registers] {
   set loads {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp "${root}\[._\]u_mux\$" [$inst getName]]} {
@@ -92,11 +84,21 @@ foreach {root registers} [list u_xbus_mux $xbus_registers u_apb_mux $apb_registe
   pad_clock_pins $loads scan_clk $registers $shift_target BUFx2_ASAP7_75t_R shift_fast
 }
 
+# Keep the later repairs off the scan clock's nets, whose delays now set the balance in shift
+set scan_clock_nets [port_clock_nets scan_clk]
+foreach net $scan_clock_nets {
+  $net setDoNotTouch 1
+}
+puts "clock: [llength $scan_clock_nets] nets of scan_clk kept from repair"
+
 # Hang the SRAM clock pins beside the nearest leaf of their registers' tree, on strong buffers that make up for
 # the long wire and the large clock pin
 hang_clock_pins $sram_clock_pins BUFx12f_ASAP7_75t_SL
 
-# Move the new cells to legal sites
+# Move the new cells to legal sites, then give each SRAM clock pin that lies more than 8 ps from the registers
+# beside it the nearby leaf that brings it closest. The architecture allows 20 ps after routing.
+detailed_placement
+retune_hung_clock_pins {core_clk apb_clk} slow 8.0
 detailed_placement
 report_cts
 puts [format "clock: tuned, core_clk %.1f ps at the heads' pins and %.1f ps at the registers, xbus_clk %.1f ps" \

@@ -47,7 +47,7 @@ set head_row_width [expr {4 * $head_width + 3 * $HEAD_CHANNEL}]
 set column_width [expr {$font_width + 2 * $MACRO_HALO_X + $COLUMN_CHANNEL + max($label_width, $desc_width)}]
 set bank_row_width [expr {$column_width + 8 * $MACRO_HALO_X + 4 * (2 * $bank_width + $PAIR_CHANNEL_MIN)}]
 set core_width [expr {ceil(max($head_row_width, $bank_row_width) / 0.054) * 0.054}]
-set stack_height [expr {$head_height + $HEAD_GAP + 2 * $MACRO_HALO_Y + $font_height + $NORTH_STRIP_HEIGHT}]
+set stack_height [expr {$HEAD_BAND + $head_height + $HEAD_GAP + 2 * $MACRO_HALO_Y + $font_height + $NORTH_STRIP_HEIGHT}]
 set core_height [expr {ceil($stack_height / 0.27) * 0.27}]
 set die_width [expr {$core_width + 2 * $CORE_MARGIN}]
 set die_height [expr {$core_height + 2 * $CORE_MARGIN}]
@@ -66,7 +66,7 @@ set core_bottom $CORE_MARGIN
 set core_right [expr {$CORE_MARGIN + $core_width}]
 set core_top [expr {$CORE_MARGIN + $core_height}]
 
-# Place the heads side by side on the south edge, in name order from west to east
+# Place the heads side by side on the south edge, in name order from west to east, over the band of port buffers
 set heads [insts_of $HEAD_CELL]
 set channel [expr {($core_width - 4 * $head_width) / 3}]
 if {$channel >= 12.0} {
@@ -75,10 +75,10 @@ if {$channel >= 12.0} {
 set index 0
 foreach head $heads {
   set x [expr {floor(($core_left + $index * ($head_width + $channel)) / $HEAD_GRID) * $HEAD_GRID}]
-  fix_macro $head $x $core_bottom R0
+  fix_macro $head $x [expr {$core_bottom + $HEAD_BAND}] R0
   incr index
 }
-set head_top [expr {$core_bottom + $head_height}]
+set head_top [expr {$core_bottom + $HEAD_BAND + $head_height}]
 
 # Place the font on the west edge above the heads, pins facing east into the column
 set font_bottom [expr {$head_top + $HEAD_GAP + $MACRO_HALO_Y}]

@@ -35,6 +35,9 @@ set HEAD_CHANNEL 6.0
 # Heads stand on a 0.432 um grid, the site width and the M3 and M5 pitches together, so that their pins lie on the top's tracks.
 set HEAD_GRID 0.432
 set HEAD_GAP 5.0
+# The heads stand this far above the core's south edge, so that five rows under their halo hold the video port buffers.
+# It is a multiple of the row pitch and the M4 pitch together.
+set HEAD_BAND 6.48
 set NORTH_STRIP_HEIGHT 30.0
 set MACRO_HALO_X 2.0
 set MACRO_HALO_Y 5.0
