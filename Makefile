@@ -113,12 +113,12 @@ ci:
 
 ci-tools: check-tools
 
-# Function of the RTL, mutants at the top
+# Function of the RTL with line and branch coverage, mutants at the top
 ci-function-top:
-	$(SIGNOFF) run signoff/mvc_top.toml --only lock,design,bench,mutants -j $(MUTANT_JOBS) --out $(CI_DIR)/mvc_top.function
+	$(SIGNOFF) run signoff/mvc_top.toml --only lock,design,bench,mutants,coverage -j $(MUTANT_JOBS) --out $(CI_DIR)/mvc_top.function
 
 ci-function-head:
-	$(SIGNOFF) run signoff/mvc_head.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/mvc_head.function
+	$(SIGNOFF) run signoff/mvc_head.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(CI_DIR)/mvc_head.function
 
 # Head through placement, whose stage fails on open constraints, illegal macros and open supplies
 ci-flow-head:
