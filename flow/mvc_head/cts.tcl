@@ -9,12 +9,13 @@ repair_design -slew_margin 15 -cap_margin 15
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
-# Build core_clk and the muxed video clock from LVT buffers, which put the mean latency near 280 ps
+# Build core_clk and the muxed video clock from LVT buffers in clusters of 32 registers, which put the mean
+# latency near 280 ps (clusters of 24 gave a ninth level and 320 ps)
 set CTS_ROOT_BUFFER BUFx12f_ASAP7_75t_L
 clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf $CTS_ROOT_BUFFER \
-  -sink_clustering_size 24 \
+  -sink_clustering_size 32 \
   {*}[tool_cts_options 20]
 
 # Give a small clock net that the builder left bare a buffer of its own
