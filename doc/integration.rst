@@ -95,7 +95,7 @@ each head's glitch-free mux.
      - 100 MHz
      - tester
      - the shift clock, with core_clk, vclk_uhd and vclk_hd held low during
-       shift
+       shift; held low itself outside shift, since the heads take it raw
 
 A head's mux needs both video clocks to complete a switch. A core reset
 returns every head to vclk_uhd through the same sequence, so keep both video

@@ -22,11 +22,41 @@ report_tns
 report_worst_slack -max
 report_design_area
 
-# Fail on endpoints without a constraint
+# Fail on endpoints without a constraint. The timer counts a block's input as unconstrained when one of the
+# block's clock pins has no clock, as the heads' scan_clk pins in a functional mode; such an input still counts as
+# constrained here where a timed path reaches it.
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints
 set unconstrained [utl::teeStringEnd]
-if {[string trim $unconstrained] ne ""} {
+set open_endpoints {}
+set block_inputs {}
+foreach line [split $unconstrained "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning*" $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin ne "" && [get_property [get_cells -of_objects $pin] is_macro]} {
+    lappend block_inputs $pin
+  } else {
+    lappend open_endpoints $name
+  }
+}
+if {[llength $block_inputs] > 0} {
+  set timed {}
+  foreach path [find_timing_paths -path_delay max -to $block_inputs -group_path_count [expr {10 * [llength $block_inputs]}] \
+                  -endpoint_path_count 1] {
+    dict set timed [get_full_name [get_property $path endpoint]] 1
+  }
+  foreach pin $block_inputs {
+    if {![dict exists $timed [get_full_name $pin]]} {
+      lappend open_endpoints [get_full_name $pin]
+    }
+  }
+  puts "placement: [dict size $timed] of [llength $block_inputs] block inputs that the timer lists are timed by a path"
+}
+if {[llength $open_endpoints] > 0} {
+  puts "placement: [llength $open_endpoints] endpoints without a constraint: [lrange $open_endpoints 0 19]"
   utl::error FLW 2 "placement: unconstrained endpoints"
 }
 

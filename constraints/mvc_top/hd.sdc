@@ -8,6 +8,8 @@ source $constraints/variation.sdc
 set_case_analysis 0 [get_ports test_mode]
 # Capture through the flops' data pins, not the scan chain
 set_case_analysis 0 [get_ports scan_en]
+# The scan clock is held low outside shift, as the integration notes ask, so the heads' scan clock pins are still.
+set_case_analysis 0 [get_ports scan_clk]
 
 source $constraints/environment.sdc
 

@@ -6,10 +6,11 @@ source [file join $flow_dir common clock_tuning.tcl]
 # Put a buffer on every data port that switches. Ports held by case analysis keep their nets.
 buffer_ports -inputs -outputs
 
-# Repair the scan enable's buffer tree, which every mode holds by case analysis and the repairs therefore pass by
-unset_case_analysis [get_ports scan_en]
+# Repair the scan enable's buffer tree and the scan clock's wire to the heads and the test muxes, which the
+# functional modes hold by case analysis and the repairs therefore pass by
+unset_case_analysis [get_ports {scan_en scan_clk}]
 repair_design -slew_margin 15 -cap_margin 15
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_clk}]
 
 # Take the SRAM clock pins off, so that the builder puts no macro tree ahead of the registers
 set sram_clock_pins [detach_clock_pins $SRAM_CELLS {clk wclk rclk}]
