@@ -1149,6 +1149,13 @@ every 50 um, and each head at its M6 straps. SRAM power for the drop analysis
 is 6 mW per line-buffer bank, 4 mW for the font and 2 mW for each other SRAM,
 as estimated in the requirements.
 
+The drop analysis feeds the top only at its bumps. Each rail's bumps stand
+every 50 um on its own M9 straps, the VSS array offset by half a pitch in
+both directions (45 VDD and 48 VSS bumps on the 272.92 x 456.30 um die).
+Each bump is taken as a 16 um pad that touches its 1.6 um strap along 16 um,
+so it feeds the strap at five points 4 um apart. The points are generated from
+the routed DEF into the sign-off configuration (``make bump-sources``).
+
 .. list-table::
    :header-rows: 1
 

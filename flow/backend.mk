@@ -116,3 +116,8 @@ $(PICTURE_DIR)/mvc_top.png: $(TOP_BUILD)/final.odb scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=500 \
 		PICTURE_LEFS="$(HEAD_BUILD)/mvc_head.lef $(SRAM_LEFS)" \
 		$(LAYOUT_VIEWER) scripts/layout_picture.tcl > $(TOP_BUILD)/picture_final.log 2>&1
+
+# Feed points of the top's bump array for the sign-off's drop analysis, from the routed top
+.PHONY: bump-sources
+bump-sources: $(TOP_BUILD)/final.odb scripts/bump_sources.py
+	$(PYTHON) scripts/bump_sources.py $(TOP_BUILD)/final.def signoff/mvc_top_bumps.toml

@@ -1,6 +1,6 @@
 # mvc_top sign-off
 
-include = "signoff/mvc_top.limits.toml"
+include = ["signoff/mvc_top.limits.toml", "signoff/mvc_top_bumps.toml"]
 design = "design.json"
 
 [files]
@@ -106,7 +106,7 @@ module = "mvc_apb_hub_core"
 text = ["default: xfer_rdata <= 32'd0;"]
 reason = "the APB side sends only RING_ALLOC, STATUS and ECC_INJECT to the core side as global accesses"
 
-# Power is fed from the M9 bumps, every 50 um for each rail; the points follow the die outline.
+# Power is fed at the M9 bumps, every 50 um for each rail; the feed points are generated into signoff/mvc_top_bumps.toml.
 [power]
 mode = "uhd"
 
