@@ -317,5 +317,8 @@ The block has 20 scan chains. Chains 0 to 3 are the top's, and head ``H``
 takes chains ``4H + 4`` to ``4H + 7``. ``test_mode`` and ``scan_en`` are
 static and at 1 during shift, when a test clock mux at every clock root
 selects scan_clk. Every chain starts and ends on flops of core_clk's root.
+The shift constraints time every data input from 1 ns after the scan_clk edge
+at the port (the tester must change inputs no sooner) to 4 ns, and every output
+from the edge to 4 ns.
 With 16 span entries per head a head chain held 4,127 to 4,128 flops and a
 top chain 1,709 to 1,710, and the head chains shorten with 10 entries.

@@ -31,11 +31,11 @@ modes = ["uhd", "hd"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
 
-# Every data port in shift mode, on scan_clk
+# Every data port in shift mode, on scan_clk; the tester changes inputs no sooner than 1 ns after an edge
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [1.0, 4.0]
 output_ns = [0.0, 4.0]
 
 # SRAMs of the kit

@@ -19,12 +19,13 @@ set_case_analysis 0 [get_ports {core_clk vclk_uhd vclk_hd}]
 source $constraints/environment.sdc
 source /opt/signoff/sdc.tcl
 
-# Scan chains and every other data port, at 40% of the scan period
+# Scan chains and every other data port, at 40% of the scan period. The tester changes the inputs no sooner than
+# 1 ns after each scan_clk edge, as the integration notes ask.
 set scan_inputs [all_inputs]
 set scan_inputs [delete_from_list $scan_inputs [get_ports {core_clk vclk_uhd vclk_hd apb_clk xbus_clk scan_clk test_mode scan_en core_rst_n apb_rst_n video_rst_n}]]
 set scan_clock [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_clock -max 4000 $scan_inputs
-set_input_delay {*}$scan_clock -min 0 $scan_inputs
+set_input_delay {*}$scan_clock -min 1000 $scan_inputs
 set_output_delay {*}$scan_clock -max 4000 [all_outputs]
 set_output_delay {*}$scan_clock -min 0 [all_outputs]
 

@@ -8,8 +8,10 @@ buffer_ports -inputs -outputs
 
 # Repair the scan enable's buffer tree and the scan clock's wire to the heads and the test muxes, which the
 # functional modes hold by case analysis and the repairs therefore pass by
+# Nets longer than 150 um get repeaters too: the heads' outputs that cross the die to the ingress missed the slew
+# limit after routing (up to 344 ps against 320) with the slew margin alone.
 unset_case_analysis [get_ports {scan_en scan_clk}]
-repair_design -slew_margin 15 -cap_margin 15
+repair_design -slew_margin 15 -cap_margin 15 -max_wire_length 150
 set_case_analysis 0 [get_ports {scan_en scan_clk}]
 
 # Take the SRAM clock pins off, so that the builder puts no macro tree ahead of the registers
