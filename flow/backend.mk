@@ -16,11 +16,14 @@ cts-top: $(TOP_BUILD)/cts.odb
 route-top: $(TOP_BUILD)/route.odb
 finish-top: $(TOP_BUILD)/final.odb
 
-# Run one stage of one level on the corners it reads: $(call run_backend,LEVEL,STAGE,FOLDER,SDC,THREADS)
+# Run one stage of one level on the corners it reads: $(call run_backend,LEVEL,STAGE,FOLDER,SDC,THREADS[,VARIABLES])
+define run_backend_command
+LEVEL=$(1) BUILD_DIR=$(3) SDC=$(4) THREADS=$(5) HEAD_BUILD_DIR=$(HEAD_BUILD) PNR_OPTIONS=$(PNR_OPTIONS) $(6) \
+		$(PNR) flow/run_$(2).tcl > $(3)/$(2).log 2>&1 || (tail -20 $(3)/$(2).log; exit 1)
+endef
 define run_backend
 	@echo "flow: $(2) of $(1)"
-	LEVEL=$(1) BUILD_DIR=$(3) SDC=$(4) THREADS=$(5) HEAD_BUILD_DIR=$(HEAD_BUILD) PNR_OPTIONS=$(PNR_OPTIONS) \
-		$(PNR) flow/run_$(2).tcl > $(3)/$(2).log 2>&1 || (tail -20 $(3)/$(2).log; exit 1)
+	$(call run_backend_command,$(1),$(2),$(3),$(4),$(5),$(6))
 endef
 
 # Write a block's timing views, each corner in a session of its own: $(call run_views,LEVEL,FOLDER,SDC)
@@ -78,11 +81,21 @@ $(TOP_BUILD)/route.sha: FORCE $(TOP_BUILD)/cts.sha
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sha $(TOP_BUILD)/cts.odb
 	$(call run_backend,mvc_top,route,$(TOP_BUILD),$(TOP_SDC),$(ROUTE_THREADS))
 
-$(TOP_BUILD)/final.sha: FORCE $(TOP_BUILD)/route.sha $(HEAD_BUILD)/final.sha
-	$(call content_hash,$(TOP_BUILD)/route.sha $(HEAD_BUILD)/final.sha flow/run_finish.tcl scripts/merge_gds.py)
+# The top's routed layout is repaired on its extracted parasitics, in two sessions, before it is finished
+$(TOP_BUILD)/eco.sha: FORCE $(TOP_BUILD)/route.sha
+	$(call content_hash,$(TOP_BUILD)/route.sha flow/run_eco.tcl flow/mvc_top/eco.tcl)
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sha $(TOP_BUILD)/route.odb $(HEAD_BUILD)/final.odb
-	$(call run_backend,mvc_top,finish,$(TOP_BUILD),$(TOP_SDC),$(CTS_THREADS))
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sha $(TOP_BUILD)/route.odb
+	@echo "flow: extraction for the ECO of mvc_top"
+	ECO_PHASE=extract LEVEL=mvc_top BUILD_DIR=$(TOP_BUILD) SDC=$(TOP_SDC) THREADS=$(ROUTE_THREADS) HEAD_BUILD_DIR=$(HEAD_BUILD) \
+		PNR_OPTIONS=$(PNR_OPTIONS) $(PNR) flow/run_eco.tcl > $(TOP_BUILD)/eco_extract.log 2>&1 || (tail -20 $(TOP_BUILD)/eco_extract.log; exit 1)
+	ECO_PHASE=repair $(call run_backend_command,mvc_top,eco,$(TOP_BUILD),$(TOP_SDC),$(ROUTE_THREADS))
+
+$(TOP_BUILD)/final.sha: FORCE $(TOP_BUILD)/eco.sha $(HEAD_BUILD)/final.sha
+	$(call content_hash,$(TOP_BUILD)/eco.sha $(HEAD_BUILD)/final.sha flow/run_finish.tcl scripts/merge_gds.py)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sha $(TOP_BUILD)/eco.odb $(HEAD_BUILD)/final.odb
+	$(call run_backend,mvc_top,finish,$(TOP_BUILD),$(TOP_SDC),$(CTS_THREADS),FINISH_SOURCE=eco)
 	$(call merge_gds,$(TOP_BUILD),$(HEAD_BUILD)/mvc_head.lef $(SRAM_LEFS),$(HEAD_BUILD)/final.gds,fake(ram|regfile).*)
 
 # Clock tree targets of the routed levels, in both functional modes at the slow corner

@@ -1,11 +1,11 @@
 # Finishing stage
 
-# Read the level's settings and the routed design at both corners
+# Read the level's settings and the routed design (or its ECO, as FINISH_SOURCE names) at both corners
 set flow_dir [file dirname [file normalize [info script]]]
 set level_dir [file join $flow_dir $::env(LEVEL)]
 set out_dir $::env(BUILD_DIR)
 source [file join $level_dir settings.tcl]
-set input_db [file join $out_dir route.odb]
+set input_db [file join $out_dir [expr {[info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : "route"}].odb]
 set ::clock_tree_built 1
 source [file join $flow_dir common read_corners.tcl]
 source [file join $flow_dir common report_stage.tcl]
