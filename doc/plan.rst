@@ -1150,8 +1150,10 @@ is 6 mW per line-buffer bank, 4 mW for the font and 2 mW for each other SRAM,
 as estimated in the requirements.
 
 The drop analysis feeds the top only at its bumps. Each rail's bumps stand
-every 50 um on its own M9 straps, the VSS array offset by half a pitch in
-both directions (45 VDD and 48 VSS bumps on the 272.92 x 456.30 um die).
+every 50 um on its own M9 straps. The rails' straps alternate every 25 um,
+so the VSS array stands half a pitch from the VDD array in x, and both share
+rows that are centred on the die's height (45 VDD and 54 VSS bumps on the
+272.92 x 456.30 um die).
 Each bump is taken as a 16 um pad that touches its 1.6 um strap along 16 um,
 so it feeds the strap at five points 4 um apart. The points are generated from
 the routed DEF into the sign-off configuration (``make bump-sources``).
@@ -1168,7 +1170,7 @@ the routed DEF into the sign-off configuration (``make bump-sources``).
    * - M5
      - straps of 0.12 um every 5.4 um
      - the same, and a macro grid over each SRAM that crosses its M4 supply
-       pins
+       pins with straps of 0.12 um every 2.7 um
    * - M6
      - straps of 0.288 um every 5.4 um, which are the head's supply pins
      - the same
@@ -1178,7 +1180,7 @@ the routed DEF into the sign-off configuration (``make bump-sources``).
        straps
    * - M8
      -
-     - straps of 1.6 um, each rail every 25 um
+     - straps of 1.6 um, each rail every 12.5 um
    * - M9
      -
      - straps of 1.6 um, each rail every 50 um to match the bump array

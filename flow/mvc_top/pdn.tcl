@@ -26,9 +26,10 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $PDN_M8_M9_CUT_PITCH
 define_pdn_grid -name heads -macro -cells $HEAD_CELL -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid heads -layers {M6 M7} -cut_pitch $PDN_M6_M7_CUT_PITCH
 
-# Cross the SRAMs' M4 supply pins with M5 straps
+# Cross the SRAMs' M4 supply pins with M5 straps, at twice the density of the core's, since the banks draw the
+# most current for their area and their rows dropped furthest (2.3% on VDD with straps every 5.4 um)
 define_pdn_grid -name srams -macro -cells $SRAM_CELLS -voltage_domains CORE -halo 1.0
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch $PDN_M5_PITCH -offset 1.0
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch $PDN_SRAM_M5_PITCH -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 

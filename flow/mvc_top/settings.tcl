@@ -60,9 +60,12 @@ set PIN_EAST {xbus_out*}
 
 # Power grid
 set PDN_M5_PITCH 5.4
+set PDN_SRAM_M5_PITCH 2.7
 set PDN_M6_PITCH 5.4
 set PDN_M7_PITCH 10.8
-set PDN_M8_PITCH 25.0
+# M8 carries power only, so its straps stand twice as dense as M9's bumps need: the east banks lie 22 um from the
+# nearest VDD strap on M9 and reach it over M8
+set PDN_M8_PITCH 12.5
 set PDN_BUMP_PITCH 50.0
 set PDN_M6_M7_CUT_PITCH 0.078
 set PDN_M8_M9_CUT_PITCH 0.114
