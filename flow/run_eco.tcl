@@ -61,7 +61,12 @@ foreach inst [$block getInsts] {
 
 # Repair on the extracted parasitics, within the global routes
 global_route -start_incremental
+# Ports that the main mode holds by case analysis are freed for this repair, which otherwise passes their nets by
+unset_case_analysis [get_ports $ECO_HELD_PORTS]
 repair_design -slew_margin $ECO_SLEW_MARGIN -cap_margin $ECO_SLEW_MARGIN
+foreach {port value} $ECO_HELD_VALUES {
+  set_case_analysis $value [get_ports $port]
+}
 repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
 repair_timing -setup -setup_margin 0 -skip_pin_swap
 detailed_placement

@@ -52,7 +52,11 @@ def main():
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()
 
-    layout.write(out)
+    # Write no time stamps, so that the same layout always gives the same file, and a level's sign-off run stays
+    # bound to its GDS when the level is rebuilt unchanged
+    options = pya.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(out, options)
     print("merge: wrote %s" % out)
 
 

@@ -82,7 +82,7 @@ reason = "each head takes the raw resets and releases them through its own two-s
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "apb_rst_n", "video_rst_n"]
+from = ["core_rst_n", "apb_rst_n"]
 reason = "asserted asynchronously and released through a two-stage reset synchroniser in each domain"
 
 [[crossing]]

@@ -12,8 +12,11 @@ if {![info exists timing_view]} {
     set_case_analysis 0 [get_ports scan_en]
 } else {
     # A timing view keeps the scan clock and the scan paths beside the functional ones, so that the top times its
-    # paths into the head in shift mode too.
+    # paths into the head in shift mode too. The test muxes select either the scan clock or the functional clocks at
+    # every root, so no path runs between them; without this the view took minimum periods from such paths
+    # (scan_clk 10.24 ns, vclk_hd 13.69 ns) that the top then failed.
     source $constraints/scan_clock.sdc
+    set_clock_groups -logically_exclusive -group [get_clocks scan_clk] -group [get_clocks {core_clk vclk_uhd vclk_hd}]
 }
 
 # A timing view keeps both legs, so that the top sees the arcs of both video clocks.

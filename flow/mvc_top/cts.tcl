@@ -6,13 +6,14 @@ source [file join $flow_dir common clock_tuning.tcl]
 # Put a buffer on every data port that switches. Ports held by case analysis keep their nets.
 buffer_ports -inputs -outputs
 
-# Repair the scan enable's buffer tree and the scan clock's wire to the heads and the test muxes, which the
-# functional modes hold by case analysis and the repairs therefore pass by
+# Repair the scan enable's buffer tree, the test mode's wire and the scan clock's wire to the heads and the test
+# muxes, which the functional modes hold by case analysis and the repairs therefore pass by (the test mode's
+# wire reached the core clock's test mux at 349 ps of slew against 320)
 # Nets longer than 150 um get repeaters too: the heads' outputs that cross the die to the ingress missed the slew
 # limit after routing (up to 344 ps against 320) with the slew margin alone.
-unset_case_analysis [get_ports {scan_en scan_clk}]
+unset_case_analysis [get_ports {scan_en scan_clk test_mode}]
 repair_design -slew_margin 15 -cap_margin 15 -max_wire_length 150
-set_case_analysis 0 [get_ports {scan_en scan_clk}]
+set_case_analysis 0 [get_ports {scan_en scan_clk test_mode}]
 
 # Take the SRAM clock pins off, so that the builder puts no macro tree ahead of the registers
 set sram_clock_pins [detach_clock_pins $SRAM_CELLS {clk wclk rclk}]

@@ -8,3 +8,7 @@ set ROUTE_END_ITERATION 64
 # head output at 320.26 ps against 320 after the ECO), hold 3 ps
 set ECO_SLEW_MARGIN 10
 set ECO_HOLD_MARGIN 3
+
+# Ports that uhd holds by case analysis, with their values, freed while slew and load are repaired
+set ECO_HELD_VALUES {scan_en 0 scan_clk 0 test_mode 0}
+set ECO_HELD_PORTS [dict keys $ECO_HELD_VALUES]
