@@ -1239,11 +1239,11 @@ Known limitations
   ``ingress_ring_ready`` can see a beat dropped that had room.
 - The top without heads is 25,545 cells against its planned 16,000, before
   its hold and clock-tree cells.
-- Each SRAM clock pin should lie within 20 ps of the registers around it.
-  Banks 3 and 7 lie 21.2 and 22.1 ps behind theirs.
-- The heads' timing views carry no shift mode, so the top's own shift-mode
-  timing does not see paths into a head. Flat timing does, and finds hold
-  misses in shift mode on paths from the top into the heads' functional data
-  inputs.
+- A head has one timing view for every mode, so the top times each head
+  with the functional and the scan clock's arcs together, as two logically
+  exclusive groups. Paths inside a head are judged by the head's own sign-off
+  and by flat timing, not by the top's.
+- The shift constraints assume that the tester changes the data inputs no
+  sooner than 1 ns after a scan_clk edge.
 - SRAM timing rests on typical-only views, derated by 10%, and is an
   estimate.

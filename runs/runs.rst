@@ -86,3 +86,36 @@ area that the placer reports.
      - 0
      - 79,395 with macros and heads (66%)
      - Routing and the first full sign-off of both levels
+   * - R3c
+     - 931138a
+     - mvc_top
+     - routed, GDS merged with the heads
+     - +36.6 (SS, extracted)
+     - 0
+     - -3.4 (FF, one pass-through input)
+     - none over real capacity
+     - 0
+     - not kept: the folder was rebuilt before it was read
+     - Second full pass
+   * - R4
+     - 36dea8a (RTL of 3bdc768)
+     - mvc_head
+     - routed, GDS and views; the layout of R3 unchanged (same DEF)
+     - +26.2 (SS, extracted)
+     - 0
+     - +9.3 (FF)
+     - none
+     - 0
+     - 9,124 (65%)
+     - Second full pass
+   * - R4
+     - 36dea8a (RTL of 3bdc768)
+     - mvc_top
+     - routed, ECO, GDS merged with the heads
+     - +22.5 (SS, extracted)
+     - 0
+     - +14.1 (FF)
+     - none over real capacity (365 gcell edges over the 25% reserve)
+     - 0
+     - 79,641 with macros and heads (66%)
+     - Second full pass

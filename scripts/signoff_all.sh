@@ -25,6 +25,13 @@ else
   record build FAIL
 fi
 
+# Write the top's bump feed points from the routed top; a change shows as a change of the committed file
+if $make_command --no-print-directory bump-sources; then
+  record bump-sources PASS
+else
+  record bump-sources FAIL
+fi
+
 # Run the sign-off command on each level, the head first
 for level in mvc_head mvc_top; do
   echo "signoff-all: signoff run on $level"
