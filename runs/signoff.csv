@@ -14,3 +14,18 @@ mvc_head,setup_slack_ns,0.028864
 mvc_head,synth_cells,43107
 mvc_head,timed_endpoints,84277
 mvc_head,wire_length_um,321276
+mvc_top,bench_label_line_cycles,3865
+mvc_top,bench_line_cycles,3882
+mvc_top,cell_area_um2,5700.14
+mvc_top,core_area_um2,121400
+mvc_top,die_area_um2,124532
+mvc_top,excepted_endpoints,2472
+mvc_top,exceptions,18
+mvc_top,hold_slack_ns,0.013837
+mvc_top,max_delays_ns,3
+mvc_top,period_ns,1
+mvc_top,power_mw,108.35
+mvc_top,setup_slack_ns,0.033784
+mvc_top,synth_cells,25530
+mvc_top,timed_endpoints,62370
+mvc_top,wire_length_um,910391

@@ -87,6 +87,9 @@ proc kinds {delay count} {
 set failed 0
 set tsv [open $::env(RESULT) w]
 foreach check $checks {
+  if {$check eq "clocks"} {
+    continue
+  }
   set delay [dict get {setup max hold min} $check]
   set wns [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
   set tns [sta::time_sta_ui [sta::total_negative_slack_cmd $delay]]
@@ -117,4 +120,68 @@ foreach check $checks {
   }
 }
 close $tsv
+
+# Insertion and skew of each clock at every register clock pin of both levels, SRAM clock pins included, against
+# the requirements' bars: core_clk 600 ps and 100 ps; each head's muxed video clock 700 ps and 80 ps; the
+# pass-through flops' xbus_clk 350 within 25 ps at the slow corner. Other clocks are reported only.
+proc clock_arrivals {clock pins} {
+  set head "($clock ^) r "
+  set found {}
+  foreach pin $pins {
+    sta::redirect_string_begin
+    report_arrival -digits 3 $pin
+    set text [sta::redirect_string_end]
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+      lappend found [expr {($early + $late) / 2}]
+    }
+  }
+  return $found
+}
+proc judge_clock {label clock pins low high skew_limit} {
+  global failed
+  set times [clock_arrivals $clock $pins]
+  if {[llength $times] == 0} {
+    puts "FAIL clock $label: no arrival of $clock"
+    incr failed
+    return
+  }
+  set least [tcl::mathfunc::min {*}$times]
+  set most [tcl::mathfunc::max {*}$times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set judged [expr {$high ne ""}]
+  set ok [expr {!$judged || ($least >= $low && $most <= $high && $most - $least <= $skew_limit)}]
+  if {!$ok} {
+    incr failed
+  }
+  set verdict [expr {!$judged ? "INFO" : ($ok ? "PASS" : "FAIL")}]
+  set bar [expr {$judged ? [format " (insertion %g to %g, skew %g)" $low $high $skew_limit] : ""}]
+  puts [format "%s clock %s %s %s: %d sinks, %.1f to %.1f ps, mean %.1f, skew %.1f%s" $verdict $label $::mode \
+    $::corner [llength $times] $least $most $mean [expr {$most - $least}] $bar]
+}
+if {"clocks" in $checks} {
+  set clocks_failed_before $failed
+  foreach clock [get_clocks *] {
+    set name [get_name $clock]
+    set pins [all_registers -clock $clock -clock_pins]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    if {$name eq "core_clk"} {
+      judge_clock "core_clk, every sink" core_clk $pins 0 600 100
+    } elseif {$name in {vclk_uhd vclk_hd}} {
+      foreach head $heads {
+        set own [get_pins -quiet [lmap pin $pins { expr {[string match $head/* [get_full_name $pin]] ? [get_full_name $pin] : [continue]} }]]
+        if {[llength $own] > 0} {
+          judge_clock "$name in $head" $name $own 0 700 80
+        }
+      }
+    } elseif {$name eq "xbus_clk" && $corner eq "slow"} {
+      judge_clock "xbus_clk, pass-through flops" xbus_clk $pins 325 375 50
+    } else {
+      judge_clock "$name, every sink" $name $pins 0 "" ""
+    }
+  }
+  puts "flat timing: clocks $mode $corner, [expr {$failed - $clocks_failed_before}] failed"
+}
 puts "flat timing: $mode $corner, $failed of [llength $checks] checks failed"

@@ -49,5 +49,10 @@ grep '^create_clock -name scan_clk' "$work/sdc/shift.sdc"
 expect_failure flat-timing "setup shift slow: WNS -" env FLAT_SESSIONS="shift slow setup" $make --no-print-directory flat-timing \
     TARGETS_BUILD="$work/targets" FLAT_SDC_DIR="$work/sdc"
 
+# Give core_clk 700 ps of source latency in uhd, which puts every sink over the 600 ps of insertion
+echo 'set_clock_latency -source 700 [get_clocks core_clk]' >> "$work/sdc/uhd.sdc"
+expect_failure flat-clocks "clock core_clk, every sink uhd typical" env FLAT_SESSIONS="uhd typical clocks" \
+    $make --no-print-directory flat-timing TARGETS_BUILD="$work/targets" FLAT_SDC_DIR="$work/sdc"
+
 if [ $missed = 0 ]; then echo "bad inputs: PASS, every check failed on its bad input"; else echo "bad inputs: FAIL, $missed checks passed"; fi
 exit $missed

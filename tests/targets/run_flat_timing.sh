@@ -18,13 +18,16 @@ parasitics() {
     local spef=$signoff/$1/parasitics/$2.spef
     if [ -s "$spef" ] && [ "$spef" -nt "$3/final.v" ]; then echo "$spef"; else echo "$3/final.spef"; fi
 }
-top_spef=$(parasitics mvc_top SS "$top")
+top_spef_slow=$(parasitics mvc_top SS "$top")
+top_spef_fast=$(parasitics mvc_top FF "$top")
+top_spef_typical=$(parasitics mvc_top TT "$top")
 head_spef_slow=$(parasitics mvc_head SS "$head")
 head_spef_fast=$(parasitics mvc_head FF "$head")
+head_spef_typical=$(parasitics mvc_head TT "$head")
 
 # Copy the routed inputs first, so that a rebuild in the meantime can't split them
 echo "flat timing: copying inputs to $work"
-for file in "$top/final.v" "$head/final.v" "$top_spef" "$head_spef_slow" "$head_spef_fast"; do
+for file in "$top/final.v" "$head/final.v" "$top_spef_slow" "$top_spef_fast" "$top_spef_typical" "$head_spef_slow" "$head_spef_fast" "$head_spef_typical"; do
     if [ ! -s "$file" ]; then
         echo "flat timing: $file is missing"
         echo "flat timing: FAIL"
@@ -34,13 +37,12 @@ for file in "$top/final.v" "$head/final.v" "$top_spef" "$head_spef_slow" "$head_
 done
 cp "$top/final.v" "$work/mvc_top.v"
 cp "$head/final.v" "$work/mvc_head.v"
-cp "$top_spef" "$work/mvc_top.spef"
 cp "$top/finish.log" "$work/mvc_top_finish.log"
 cp "$head/finish.log" "$work/mvc_head_finish.log"
 
 # Prepare each corner's Liberty and head parasitics
-for corner in slow fast; do
-    tag=$([ $corner = slow ] && echo SS || echo FF)
+for corner in slow fast typical; do
+    tag=$(case $corner in slow) echo SS;; fast) echo FF;; typical) echo TT;; esac)
     dir=$work/$corner
     mkdir -p "$dir/liberty"
     for vt in RVT LVT SLVT; do
@@ -55,22 +57,27 @@ for corner in slow fast; do
     for sram in fakeram_256x128 fakeram7_2048x39 fakeram7_256x32 fakeregfile_128x64; do
         cp "$kit/$sram.lib" "$dir/liberty/"
     done
-    ln -s ../mvc_top.v ../mvc_head.v ../mvc_top.spef "$dir/"
-    if [ $corner = slow ]; then cp "$head_spef_slow" "$dir/mvc_head.spef"; else cp "$head_spef_fast" "$dir/mvc_head.spef"; fi
+    ln -s ../mvc_top.v ../mvc_head.v "$dir/"
+    case $corner in
+        slow) cp "$top_spef_slow" "$dir/mvc_top.spef"; cp "$head_spef_slow" "$dir/mvc_head.spef";;
+        fast) cp "$top_spef_fast" "$dir/mvc_top.spef"; cp "$head_spef_fast" "$dir/mvc_head.spef";;
+        typical) cp "$top_spef_typical" "$dir/mvc_top.spef"; cp "$head_spef_typical" "$dir/mvc_head.spef";;
+    esac
 done
 
 # Time setup and hold at the slow corner and hold at the fast one, in every mode
 # FLAT_SESSIONS can name fewer, each as "MODE CORNER CHECKS" with the checks joined by _
 sessions=()
+# and the clocks' insertion and skew at every corner
 for mode in uhd hd shift; do
-    sessions+=("$mode slow setup_hold" "$mode fast hold")
+    sessions+=("$mode slow setup_hold_clocks" "$mode fast hold_clocks" "$mode typical clocks")
 done
 if [ -n "${FLAT_SESSIONS:-}" ]; then
     IFS=, read -r -a sessions <<< "$FLAT_SESSIONS"
 fi
 run_session() {
     read -r mode corner checks <<< "$1"
-    MODE=$mode CORNER=$corner CHECKS=${checks/_/ } WORK_DIR=$work/$corner SDC=$sdc_dir/$mode.sdc \
+    MODE=$mode CORNER=$corner CHECKS=${checks//_/ } WORK_DIR=$work/$corner SDC=$sdc_dir/$mode.sdc \
         HEAD_CLOCKS_SDC=$head_sdc_dir/clocks.sdc RESULT=$work/${mode}_$corner.tsv \
         sta -no_init -no_splash -exit "$here/flat_timing.tcl" > "$work/${mode}_$corner.log" 2>&1
     echo "flat timing: $mode $corner session ended with status $?"
@@ -90,7 +97,7 @@ for session in "${sessions[@]}"; do
         status=1
         continue
     fi
-    grep -E '^(PASS|FAIL) |^  ' "$log"
+    grep -E '^(PASS|FAIL|INFO) |^  ' "$log"
     if grep -q '^FAIL ' "$log"; then status=1; fi
 done
 python3 "$here/compare_levels.py" "$work" build/signoff/mvc_top/report.json build/signoff/mvc_head/report.json \
