@@ -136,3 +136,158 @@ routed 749 nets again with no violation in about a minute, and left +36.6 ps
 setup, +14.1 ps hold and one slew of 320.26 ps; the slew margin is now 10%.
 The same copy put the heads' clock pins at 259.8 to 267.3 ps, so the top's
 tree now pads them to 275 ps at placement.
+
+Fixes and run R4
+----------------
+
+The fixes above went into commits 6654025 to 36dea8a; ``make finish-top``
+then rebuilt the head (its DEF equal, byte for byte, to the one that SO2
+judged; new views) and the top with the ECO stage (R4). The ECO found one
+slew miss and hold at +2.6 ps, added its buffers and routed 1,472 nets again
+with no violation; after finishing, the flow read +22.5 ps setup and +14.1 ps
+hold. ``make clock-targets-head clock-targets-top`` passed every window:
+
+.. code-block:: text
+
+   PASS core_clk at the heads' pins: 4 sinks, 265.1 to 274.2 ps, mean 267.9, skew 9.1 (window 260 to 280, skew 20)
+   PASS core_clk at the registers: 6055 sinks, 525.4 to 555.2 ps, mean 540.3, skew 29.8 (window 510 to 590, skew 80)
+   PASS core_clk at the SRAM clock pins: 11 sinks, 534.3 to 561.3 ps, mean 548.3, skew 27.0 (window 510 to 590, skew 80)
+   PASS xbus_clk at the pass-through flops: 1024 sinks, 347.5 to 357.0 ps, mean 352.3, skew 9.4 (window 325 to 375, skew 50)
+   PASS core_clk at the head's registers: 13465 sinks, 264.8 to 290.9 ps, mean 281.2, skew 26.1 (window 250 to 310, skew 60)
+   PASS vclk_uhd through both muxes: 369 sinks, 252.3 to 278.3 ps, mean 275.5, skew 25.9 (window 0 to 450, skew 80)
+   PASS vclk_hd through both muxes: 369 sinks, 277.6 to 301.1 ps, mean 293.4, skew 23.5 (window 0 to 450, skew 80)
+
+with each SRAM clock pin within 20 ps of the registers beside its buffer.
+
+Sign-off SO3 on R4
+------------------
+
+Both levels ran in full on R4 side by side (head ``-j 6``, top ``-j 8``, both
+``--record``), the head from 01:01 to 02:32 and the top from 01:19 to 02:30.
+
+.. code-block:: text
+
+   SIGNOFF PASS mvc_head: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   figures: synth_cells=43107 cell_area_um2=9048.9 power_mw=20.079 setup_slack_ns=0.028864 hold_slack_ns=0.004581
+            ir_drop_pct=0.224 lines_percent=99.61 branches_percent=99.18 mutants_percent=86.7 control_mutants_percent=90
+
+   FAIL  levels       0 of 1 items passed
+           fail mvc_head: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL mvc_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: synth_cells=25530 power_mw=108.35 setup_slack_ns=0.033784 hold_slack_ns=0.013837 ir_drop_pct=1.477
+            lines_percent=99.67 branches_percent=98.91 mutants_percent=90 control_mutants_percent=80
+
+Slack per mode and corner (ps), setup and hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - uhd SS
+     - uhd TT
+     - uhd FF
+     - hd SS
+     - hd TT
+     - hd FF
+     - shift SS
+     - shift TT
+     - shift FF
+   * - mvc_head setup
+     - +28.9
+     - +143.7
+     - +200.4
+     - +28.9
+     - +143.7
+     - +200.4
+     - +818.1
+     - +877.4
+     - +908.3
+   * - mvc_head hold
+     - +29.6
+     - +18.3
+     - +8.9
+     - +29.6
+     - +18.3
+     - +8.9
+     - +16.2
+     - +11.5
+     - +4.6
+   * - mvc_top setup
+     - +33.8
+     - +166.1
+     - +214.9
+     - +33.8
+     - +166.1
+     - +214.9
+     - +550.7
+     - +704.5
+     - +788.9
+   * - mvc_top hold
+     - +29.9
+     - +23.3
+     - +13.8
+     - +29.9
+     - +23.3
+     - +13.8
+     - +33.4
+     - +23.3
+     - +13.8
+
+The top's one failure is the order of the two runs: its levels check ran at
+02:29:55, and the head's run wrote its PASS on the same GDS at 02:32:27. Run
+alone afterwards (``signoff run signoff/mvc_top.toml --only levels --out
+build/signoff/mvc_top_levels``), the levels check passed; that run is
+partial, and the item stays on the pending list until a full run of the top
+follows a full run of the head, as ``make signoff`` orders them. Every other
+check of the top passed: slack in all three modes at SS, TT and FF,
+electrical, IR (1.48% on VDD and 1.18% on VSS at the bumps), DRC, LVS,
+routing, crossings, structure, equivalence, rtl, gatesim, coverage, mutants,
+power, clocks, sdc, constrained and exceptions. ``make ir-split`` on the two
+reports passed (VDD 1.477% at the top and 0.214% in a head, 1.692% in all;
+VSS 1.182%, 0.224%, 1.406%).
+
+Flat timing and clocks through the hierarchy on R4
+--------------------------------------------------
+
+``make flat-timing`` linked both routed netlists (255,015 instances), read
+each level's parasitics from SO3 for each corner, and timed every mode at SS
+(setup and hold), FF (hold) and TT (clocks only):
+
+.. code-block:: text
+
+   check  mode   corner      flat   head flat    head own    across  top flat   top own
+   hold   hd     fast         9.0         9.0         8.9      67.7      13.8      13.8
+   hold   hd     slow        29.9        32.0        29.6     146.0      29.9      29.9
+   hold   shift  fast         9.0         9.0         4.6      39.5      13.8      13.8
+   hold   shift  slow        32.0        32.0        16.2      66.6      33.4      33.4
+   hold   uhd    fast         9.0         9.0         8.9      67.7      13.8      13.8
+   hold   uhd    slow        29.9        32.0        29.6     146.0      29.9      29.9
+   setup  hd     slow        25.1        59.2        28.9      25.1      62.4      33.8
+   setup  shift  slow       371.7      4402.7       818.1     371.7     783.1     550.7
+   setup  uhd    slow        25.1        59.2        28.9      25.1      62.4      33.8
+   flat timing: PASS
+
+Shift-mode hold across a head's edge, -140.5 ps at FF on R2, is now +39.5 ps.
+The worst setup path runs from the top's scan inputs into a head's first
+scan flops in the functional modes (+25.1 ps). Each clock at every register
+clock pin of both levels, SRAM clock pins included:
+
+.. code-block:: text
+
+   PASS clock core_clk, every sink uhd slow: 59926 sinks, 522.7 to 567.8 ps, mean 543.2, skew 45.0
+   PASS clock core_clk, every sink uhd typical: 59926 sinks, 390.0 to 428.9 ps, mean 405.5, skew 38.8
+   PASS clock core_clk, every sink uhd fast: 59926 sinks, 315.2 to 353.2 ps, mean 328.1, skew 38.0
+   PASS clock vclk_uhd in u_head0 uhd slow: 369 sinks, 385.7 to 412.4 ps, mean 410.7, skew 26.7
+   PASS clock vclk_hd in u_head0 hd slow: 369 sinks, 410.7 to 434.0 ps, mean 428.6, skew 23.3
+   PASS clock xbus_clk, pass-through flops uhd slow: 1024 sinks, 351.1 to 359.9 ps, mean 355.3, skew 8.8
+   INFO clock scan_clk, every sink shift fast: 62744 sinks, 364.5 to 498.2 ps, mean 446.5, skew 133.7
+
+Over every head, mode and corner the muxed video clock reached at most
+435.1 ps with at most 26.7 ps of skew. The same results hold in hd. scan_clk
+is reported only: its 133.7 ps of skew at FF comes from the pass-through and
+APB trees, padded to the core registers' mean, and the flat hold in shift
+passed. Before this run the clock section was seen to fail on a bad input:
+the first run of the new script could not read arrivals (the timer's report
+went past the capture) and failed every clock item, as a check that cannot
+run must; ``make targets-bad-inputs`` holds a spoiled case (700 ps of source
+latency on core_clk) that it must fail on.
