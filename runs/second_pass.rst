@@ -289,5 +289,28 @@ APB trees, padded to the core registers' mean, and the flat hold in shift
 passed. Before this run the clock section was seen to fail on a bad input:
 the first run of the new script could not read arrivals (the timer's report
 went past the capture) and failed every clock item, as a check that cannot
-run must; ``make targets-bad-inputs`` holds a spoiled case (700 ps of source
-latency on core_clk) that it must fail on.
+run must. ``make targets-bad-inputs`` then ran every target check on a
+spoiled copy of its input, on the R4 layouts, and each failed as it must:
+
+.. code-block:: text
+
+   FAIL 4 heads, channels between them 5.62 6.05 19.97 um (under 12 um)
+   FAIL mvc_head SLVT 36.8% of 53391 cells (RVT 31388, LVT 2335, SLVT 19668; at most 28%)
+   FAIL VDD at the top 2.500% (at most 2%)
+   FAIL setup shift slow: WNS -4939.1 ps, TNS -40878163.6 ps
+   FAIL clock core_clk, every sink uhd typical: 59926 sinks, 1090.0 to 1128.9 ps, mean 1105.5, skew 38.8
+        (insertion 0 to 600, skew 100)
+   bad inputs: PASS, every check failed on its bad input
+
+What stays open
+---------------
+
+- ``make signoff`` has not run end to end; its parts ran on R4 as above. One
+  after another they take about four hours here (each level's sign-off run
+  about 70 to 90 minutes, most of it in the constraint audit of each mode,
+  the mux simulation 44 minutes, flat timing about 20).
+- The top's levels item, until a full run of the top follows a full run of
+  the head.
+- A head has one timing view for all modes; its scan and functional clocks
+  are logically exclusive groups in it. The top's own timing of each head
+  rests on that view, flat timing on the netlists.
