@@ -274,8 +274,15 @@ Floorplan and pins
 
 The block is a rectangle. The heads sit side by side along the south edge,
 the ingress pins on the north edge, APB on the west edge and the frame-store
-bus on both side edges of the north strip. The die is 272.92 x 450.09 um, with
-ten span entries per head (see *snowfall-mvc specification, Floorplan*).
+bus on both side edges of the north strip. The die is 272.92 x 456.30 um, with
+ten span entries per head (see *snowfall-mvc specification, Floorplan*). A band
+of rows 6.48 um tall lies between the die's south edge and the heads, for the
+buffers of the video outputs.
+
+The top is fed for the drop analysis at a bump array on M9: each rail's bumps
+stand every 50 um, in rows that both rails share, with the VSS columns half a
+pitch from the VDD columns (45 VDD and 54 VSS bumps). The package's bump map
+must match it.
 
 .. list-table::
    :header-rows: 1
