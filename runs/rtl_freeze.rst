@@ -8,7 +8,7 @@ this record and the README's section on it.
 What was read before the freeze, on the layouts of run R4 (commit 36dea8a,
 RTL of 3bdc768) unless named otherwise:
 
-- the sign-off command's full runs SO3 of both levels (``runs/second_pass.rst``),
+- the sign-off command's full runs SO3 of both levels (run record *Second full pass: rebuilt layouts and sign-off of both levels*),
   and SO2 of both levels on R3c;
 - flat timing of the top with its four heads, in every mode, and the clocks'
   insertion and skew through the hierarchy at every corner;
