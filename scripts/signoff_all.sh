@@ -32,20 +32,9 @@ else
   record bump-sources FAIL
 fi
 
-# Run the sign-off command on each level, the head first
-for level in mvc_head mvc_top; do
-  echo "signoff-all: signoff run on $level"
-  if signoff run "signoff/$level.toml" -j "${SIGNOFF_JOBS:-8}" --out "$out/$level" > "$out/$level.log" 2>&1; then
-    record "signoff:$level" "$(tail -1 "$out/$level.log" | awk '{ print $2 }')"
-  else
-    record "signoff:$level" FAIL
-  fi
-  tail -1 "$out/$level.log"
-done
-
-# Run the project's own checks on the final netlists and layouts
-own_checks="scan-sim fourstate-sim mux-sim flat-timing check-targets ir-split clock-targets-head clock-targets-top"
-for check in $own_checks; do
+# Run one of the project's own checks; a miss that stands in the pending list is OPEN
+own_check() {
+  local check=$1
   echo "signoff-all: $check"
   if $make_command --no-print-directory "$check" NETSIM_HEAD=build/mvc_head/final.v NETSIM_TOP=build/mvc_top/final.v \
       NETSIM_LAYOUTS= > "$out/$check.log" 2>&1; then
@@ -58,7 +47,29 @@ for check in $own_checks; do
       record "$check" FAIL
     fi
   fi
+}
+
+# The checks that read only the routed layouts and netlists run one after another beside the sign-off runs
+layout_checks="scan-sim fourstate-sim mux-sim check-targets clock-targets-head clock-targets-top"
+( for check in $layout_checks; do own_check "$check"; done ) &
+layout_checks_pid=$!
+
+# Run the sign-off command on each level, the head first
+for level in mvc_head mvc_top; do
+  echo "signoff-all: signoff run on $level"
+  if signoff run "signoff/$level.toml" -j "${SIGNOFF_JOBS:-8}" --out "$out/$level" > "$out/$level.log" 2>&1; then
+    record "signoff:$level" "$(tail -1 "$out/$level.log" | awk '{ print $2 }')"
+  else
+    record "signoff:$level" FAIL
+  fi
+  tail -1 "$out/$level.log"
 done
+
+# The checks that read the sign-off runs' parasitics and reports
+for check in flat-timing ir-split; do own_check "$check"; done
+
+# Wait for the checks on layouts and netlists
+wait "$layout_checks_pid"
 
 echo "signoff-all: results"
 cat "$summary"
