@@ -73,7 +73,7 @@ Survivors left, and why no test catches them:
    * - top 100
      - walker hit flag frozen
      - its random start value 1 only adds font prefetches
-   * - top 108, head 21
+   * - top 107, head 21
      - ring base reset
      - every ring's base is loaded by the resynchronisation before use
    * - head 6
