@@ -24,7 +24,7 @@ mvc_top,exceptions,18
 mvc_top,hold_slack_ns,0.013837
 mvc_top,max_delays_ns,3
 mvc_top,period_ns,1
-mvc_top,power_mw,108.35
+mvc_top,power_mw,188.667
 mvc_top,setup_slack_ns,0.033784
 mvc_top,synth_cells,25530
 mvc_top,timed_endpoints,62370
