@@ -119,3 +119,15 @@ area that the placer reports.
      - 0
      - 79,641 with macros and heads (66%)
      - Second full pass
+   * - R5
+     - 3a0528a (RTL of 3bdc768)
+     - both
+     - R4 rebuilt from a clean checkout by ``make signoff``: netlists, DEFs,
+       GDS and views equal to R4's byte for byte
+     - as R4
+     - 0
+     - as R4
+     - as R4
+     - 0
+     - as R4
+     - Full sign-off from a clean checkout

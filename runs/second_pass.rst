@@ -177,6 +177,11 @@ Both levels ran in full on R4 side by side (head ``-j 6``, top ``-j 8``, both
    figures: synth_cells=25530 power_mw=108.35 setup_slack_ns=0.033784 hold_slack_ns=0.013837 ir_drop_pct=1.477
             lines_percent=99.67 branches_percent=98.91 mutants_percent=90 control_mutants_percent=80
 
+The top's power of 108.35 mW in SO3 leaves out its four heads: the top counts
+each head with the power of the head's own run, which had not finished when
+the top's power check read it. With the heads it is 188.67 mW (run record
+*Full sign-off from a clean checkout*).
+
 Slack per mode and corner (ps), setup and hold:
 
 .. list-table::
