@@ -125,3 +125,75 @@ Own checks, excerpts
    PASS VDD top and head together 1.692% (at most 3%)
    PASS VSS top and head together 1.434% (at most 3%)
    ir split: PASS, 0 failed
+
+Run SO5: make signoff at commit 1c8716a
+---------------------------------------
+
+Commit 1c8716a renews the top's recorded power and changes nothing else that
+a build or a sign-off run reads. The clone of SO4 was brought to it and ran
+``make signoff`` again from 06:32, on its build folder: the content hashes
+of every stage's inputs were unchanged, so the build step rebuilt nothing
+and the sign-off runs and own checks judged the same layouts (R5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - build, bump sources
+     - 06:32 to 06:33
+     - PASS, nothing rebuilt; the bump file equal to the committed one
+   * - scan-sim, fourstate-sim, mux-sim, check-targets, clock-targets-head,
+       clock-targets-top (beside the sign-off runs)
+     - 06:33 to 07:22
+     - PASS, each, with the figures of SO4
+   * - sign-off of mvc_head
+     - 06:33 to 07:32
+     - SIGNOFF PASS, 27 checks passed
+   * - sign-off of mvc_top
+     - 07:32 to 08:40
+     - SIGNOFF PASS, 30 checks passed
+   * - flat-timing, ir-split
+     - 08:40 to 09:24
+     - PASS, each, with the figures of SO4 (flat setup +25.1 ps at SS, hold +9.0 ps at FF; VSS 1.434% top and head together)
+
+``make signoff`` exited with status 0, every step PASS in its summary. The
+runs were slower than in SO4 because the DRC runs of the next section
+shared the machine with them.
+
+.. code-block:: text
+
+   SIGNOFF PASS mvc_head: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   PASS  mutants      2 of 2 items passed, 3313 s
+   PASS  drc          3 of 3 items passed, 4091 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_line_cycles=3882 bench_label_line_cycles=3865 synth_cells=25530 die_area_um2=1.2453e+05
+            core_area_um2=1.214e+05 cell_area_um2=5700.1 wire_length_um=9.1039e+05 power_mw=188.67 period_ns=1
+            setup_slack_ns=0.033784 hold_slack_ns=0.013837 timed_endpoints=62370 exceptions=18
+            excepted_endpoints=2472 max_delays_ns=3
+   SIGNOFF PASS mvc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+DRC on other windows
+--------------------
+
+On ASAP7 the sign-off command's deck checks a sample of the die's 10 um
+windows (a fifth of them, at least 36), drawn by the run's seed, and counts
+without judging the markers of the rules that stock blocks break too. A full
+run checks the default draw. Beside SO5, ``signoff run --only drc --seed N``
+(each in its own output folder, ``-j 3``) drew other windows of the same GDS
+(the R4 layouts, equal to R5's):
+
+.. code-block:: text
+
+   mvc_head --seed 1   PASS  drc  3 of 3 items passed, 1260 s
+                       note: the deck ran on 36 of the die's 168 windows; --seed draws others
+   mvc_head --seed 2   PASS  drc  3 of 3 items passed, 1150 s
+                       note: the deck ran on 36 of the die's 168 windows; --seed draws others
+   mvc_top  --seed 1   PASS  drc  3 of 3 items passed, 6163 s
+                       note: the deck ran on 258 of the die's 1288 windows; --seed draws others
+
+No run has checked every window: with the draws overlapping, at most 108 of
+the head's 168 and 516 of the top's 1,288 windows have been checked.
