@@ -224,14 +224,32 @@ Fixed colours
      - ring number
    * - ingress_tuser
      - in
-     - 1
+     - 3
      - core_clk
-     - first beat of a frame on this ring
+     - bit 0 marks the first beat of a frame on this ring (a mark), bits 2:1
+       carry the tag of the announcement that the frame follows
    * - ingress_ring_ready
      - out
      - 16
      - core_clk
      - bit r: ring r has room for at least 8 beats
+   * - ingress_frame_start
+     - out
+     - 4
+     - core_clk
+     - bit H: pulse, head H announces a frame
+   * - ingress_frame_layout
+     - out
+     - 32
+     - core_clk
+     - bits 8H+7:8H head H's layout number, valid with the pulse and held
+       until head H's next announcement
+   * - ingress_frame_tag
+     - out
+     - 8
+     - core_clk
+     - bits 2H+1:2H head H's tag, valid with the pulse and held until head
+       H's next announcement
    * - videoH_data (H = 0 to 3)
      - out
      - 120
@@ -331,11 +349,11 @@ A beat is taken in a core_clk cycle with ``tvalid`` and ``tready`` both 1.
 ``tready`` is 0 while the core logic is in reset and for the first 2 cycles
 after the core reset ends, and is otherwise 1. The ingress writes beat data to
 ring ``tdest`` at the ring's write position and advances it by one word. A
-beat taken in cycle 0 is included in ``ring_wr_ptr``, ``ring_sof_ptr`` and
-``ring_sof_count`` at every head's ports in cycle 4. ``tlast`` is not needed
-for ring addressing, since every window line has a known length, and is
-ignored. ``tuser`` on a beat marks it as the start of a frame on that ring.
-Every ring is empty after a core reset.
+beat taken in cycle 0 is included in ``ring_wr_ptr`` at every head's ports in
+cycle 4, and so is a mark that it carries and that the ingress records, in
+``ring_sof_ptr`` and ``ring_sof_valid`` (see *Frame announcement*). ``tlast``
+is not needed for ring addressing, since every window line has a known
+length, and is ignored. Every ring is empty after a core reset.
 
 A ring word is free once the head that owns the ring, given by
 ``RING_ALLOC``, has released it. ``ingress_ring_ready`` is registered. The
@@ -347,12 +365,145 @@ occupancy from a release position that is two cycles old, so a beat sent
 past the rule above can be dropped although the head has just released a
 word for it.
 
+Frame announcement
+~~~~~~~~~~~~~~~~~~
+
+Each head announces every frame before it reads it, once after each frame
+end and once when its core side leaves a restart. The frame end and the
+restart exit are defined in *snowfall-mvc specification, Frame
+announcement*. An announcement of head ``H`` is a one-cycle pulse on
+``ingress_frame_start[H]``, with the head's layout number on
+``ingress_frame_layout`` and its tag on ``ingress_frame_tag``. The three
+outputs come from flops and are 0 after a core reset, and head ``H``'s fields
+of the layout number and the tag hold until its next announcement.
+
+The layout number counts the commits that have taken effect on the head since
+the core reset, modulo 256. An announcement carries every commit that took
+effect at or before the frame end or restart exit that it follows, and the
+head's field of ``LAYOUT`` shows the same count. The tag counts the head's
+announcements modulo 4, so the first announcement after a core reset carries
+tag 1.
+
+For each head ``H`` the scaler array must follow these rules:
+
+- On each pulse of ``ingress_frame_start[H]`` it abandons any frame that it
+  has half sent on the rings of head ``H``.
+- It then sends the announced frame, laid out as layout number
+  ``ingress_frame_layout[8H+7:8H]``, from its first line on each ring of head
+  ``H``. The first beat of each ring carries ``tuser`` =
+  ``{ingress_frame_tag[2H+1:2H], 1}``, and every other beat carries
+  ``tuser[0]`` = 0.
+- It never sends a beat of a frame of head ``H`` before the head has
+  announced that frame.
+
+A head announces only after it has asked for the last words that it reads of
+the previous frame, so in normal running the previous frame has been sent
+whole. Abandoning a frame matters after a restart or a fault.
+
+The ingress treats a mark on ring ``r``, whose owning head ``H`` is given by
+``RING_ALLOC``, as follows. Bits 2:1 of ``tuser`` are ignored on a beat
+without a mark.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mark
+     - effect
+   * - head ``H`` has not announced since the core reset
+     - written as data, the mark is discarded
+   * - its tag is head ``H``'s latest tag
+     - recorded: ``ring_sof_ptr[r]`` takes the beat's position and
+       ``ring_sof_valid[r]`` is set
+   * - any other tag
+     - written as data, not recorded, ``STATUS`` bit 11 set
+
+A beat dropped at a full ring is not recorded. At each announcement of head
+``H`` the ingress steps the head's latest tag and clears ``ring_sof_valid`` of
+every ring that the head owns, in one cycle, and only then passes the
+announcement to the ports. A mark taken in or after the cycle of the
+``ingress_frame_start[H]`` pulse is therefore compared with the new tag.
+
+At each wrap to line 0 the head aligns each of its rings to its recorded
+mark and releases every word before the mark unread. If a ring that the
+first lines need has no mark, the head waits for it, and if it still waits
+at the raster's next frame start, the head restarts and announces again with
+a new tag (*snowfall-mvc specification, Watchdog*).
+
+Announcement timing
+~~~~~~~~~~~~~~~~~~~
+
+The core side leads the raster, so a head announces each frame before the
+raster's vertical front porch ends. The time from the announcement to the
+raster's frame start is the deadline for the first beat of every ring that
+line 0 reads, less the few cycles in the last row of the cycle figures below,
+because the head restarts if it still waits for such a mark at the frame
+start. The time to line 0 is the deadline for line 0's words, after which the
+raster sends zero pixels for a word that is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from the announcement to
+     - at least
+   * - the raster's frame start
+     - ``V_FRONT x H_TOTAL`` pixel periods
+   * - the first pixel of line 0
+     - ``(V_FRONT + V_SYNC + V_BACK) x H_TOTAL`` pixel periods
+
+Here ``H_TOTAL = H_ACTIVE + H_FRONT + H_SYNC + H_BACK``. The raster sends four
+pixels per vclk_uhd clock in UHD and two per vclk_hd clock in HD, so a pixel
+period is 1.6835 ns in UHD (a quarter of 6.734 ns) and 6.734 ns in HD (half
+of 13.468 ns). After a restart the raster already counts its first
+front-porch line when the core side leaves restart, so an announcement at a
+restart exit comes later by the exit delay in the table of cycle figures
+below, and both times are that much shorter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - raster
+     - ``H_TOTAL``
+     - to the frame start
+     - to line 0
+   * - 2160p60, UHD (the defaults)
+     - 4400
+     - 35,200 pixel periods, 59.3 us
+     - 396,000 pixel periods, 666.7 us
+   * - 1080p60, HD
+     - 2200
+     - 8,800 pixel periods, 59.3 us
+     - 99,000 pixel periods, 666.7 us
+
+The cycle figures of the announcement are these. A figure marked *open* is
+not yet fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interval
+     - core cycles
+   * - the head's frame end or restart exit to ``frame_announce`` at its port
+       (the announcement delay)
+     - 4, *open* until the RTL confirms it
+   * - ``frame_announce`` at the head's port to the ``ingress_frame_start``
+       pulse
+     - *open*
+   * - start of the raster's first front-porch line to the core side's
+       restart exit (the exit delay)
+     - *open*
+   * - ``frame_announce`` to the start of the head's ring alignment pass
+     - at least 8
+   * - the first beat of a ring that line 0 reads, taken at the port, to the
+       raster's frame start, at the latest
+     - *open*
+
 ``mvc_head`` ports
 ------------------
 
 All head ports except clocks, resets and static test inputs are registered on
-both sides of the boundary. Signals named ``_valid`` or ``_pulse`` are
-single-cycle events.
+both sides of the boundary. Signals named ``_valid`` are single-cycle events,
+except the font and label requests, which are held until their grant, and
+``ring_sof_valid``, which is a level.
 
 .. list-table::
    :header-rows: 1
@@ -420,11 +571,13 @@ single-cycle events.
    * - ring_sof_ptr
      - in
      - 16 x 12
-     - position of the latest start-of-frame beat of each ring
-   * - ring_sof_count
+     - position of the latest recorded mark of each ring, meaningful while
+       the ring's ring_sof_valid bit is 1
+   * - ring_sof_valid
      - in
-     - 16 x 2
-     - number of start-of-frame beats written to each ring, modulo 4
+     - 16
+     - bit r: ring r holds a mark of its owning head's latest tag, recorded
+       after that head's latest announcement
    * - ring_rd_ptr
      - out
      - 16 x 12
@@ -458,10 +611,16 @@ single-cycle events.
      - 16 x 12
      - words of dropped windows after the last kept window of each ring,
        valid with list_done_valid
-   * - list_idle
+   * - commit_open
      - out
      - 1
-     - the head's core side is stopped, in reset or waiting for a frame start
+     - a pending commit of this head may take effect: 1 for one cycle at the
+       frame end, and in every cycle of a restart up to the restart exit
+   * - frame_announce
+     - out
+     - 1
+     - pulse: the head announces a frame, the announcement delay after its
+       frame end or restart exit
    * - font_req_valid
      - out
      - 1
@@ -628,9 +787,9 @@ write outside the map completes with PSLVERR, and reads zero.
 
    * - addresses
      - contents
-   * - 0x0000 to 0x0014
+   * - 0x0000 to 0x0018
      - global registers
-   * - 0x0018 to 0x01FC
+   * - 0x001C to 0x01FC
      - outside the map
    * - 0x0200 to 0x03FC
      - descriptors
@@ -661,8 +820,8 @@ An access is decoded in its setup phase. The wait states below hold for a
    * - ``ID``, ``WINDOW_VALID``, descriptor words, a ``COMMIT`` write that adds
        no head, and every access that ends with PSLVERR
      - 0
-   * - ``RING_ALLOC``, ``STATUS``, ``ECC_INJECT``, a ``COMMIT`` write that adds
-       a head, head registers, label store and font
+   * - ``RING_ALLOC``, ``STATUS``, ``ECC_INJECT``, ``LAYOUT``, a ``COMMIT``
+       write that adds a head, head registers, label store and font
      - 3, or 4 when the access directly follows another one of this row
    * - label store or font while the heads keep the store busy
      - one more than above
@@ -706,8 +865,10 @@ Global registers
      - 0
      - bits 3:0 commit pending per head (RO); bits 7:4 span overflow per head
        (W1C); bit 8 ring overflow (W1C); bit 9 font uncorrectable error
-       (W1C); bit 10 font corrected error (W1C). An event in the cycle of a
-       clear wins over the clear.
+       (W1C); bit 10 font corrected error (W1C); bit 11 mark_tag (W1C), set
+       when a ring takes a mark whose tag is not its owning head's latest
+       tag, once that head has announced since the core reset. An event in
+       the cycle of a clear wins over the clear.
    * - 0x0010
      - ECC_INJECT
      - RW
@@ -721,6 +882,13 @@ Global registers
      - RO
      - 0
      - reads zero, and a write is ignored without an error
+   * - 0x0018
+     - LAYOUT
+     - RO
+     - 0
+     - bits 8H+7:8H head H's layout number, the count of commits that have
+       taken effect on head H since the core reset, modulo 256. A write is
+       ignored without an error.
 
 Descriptors
 ~~~~~~~~~~~
@@ -736,12 +904,23 @@ head whose commit is pending completes with PSLVERR and is dropped. No
 descriptor write can complete while the APB side is synchronising after a
 reset, because PREADY is then low.
 
-A commit of head H takes effect when the builder starts head H's list for
-line 0, so the first line of the next frame is built from the new layout. A
-commit to a head that is stopped, in reset or waiting for a frame start takes
-effect at once. On effect, every written window of head H swaps to its new
-copy and becomes valid, and the pending bit clears. A window that has never
-been committed is not shown and its ring is not consumed.
+A commit of head H takes effect at head H's frame end, so the first line of
+the next frame is built from the new layout, and the announcement that
+follows carries it. While the head's core side is in restart (raster_enable
+at 0, a mux switch, a core or video reset, a watchdog restart, and the drain
+that ends each), a commit takes effect at once, up to the restart exit. From
+the restart exit on, a commit waits for the next frame end, also while the
+head waits for its first frame start, because the announcement that follows
+the restart exit has given the scaler array the layout that the head will
+show. On effect, every written
+window of head H swaps to its new copy and becomes valid, the pending bit
+clears, and the head's layout number counts up by one. A window that has
+never been committed is not shown and its ring is not consumed.
+
+To have the scaler array follow a commit, give it the new layout under the
+number that the commit will take, which is head H's field of ``LAYOUT`` plus
+one, modulo 256, before you write ``COMMIT``. The scaler array switches to it
+at the announcement that carries that number.
 
 Label store and font
 ~~~~~~~~~~~~~~~~~~~~
@@ -853,7 +1032,9 @@ the vertical ones (``V_ACTIVE`` to ``V_BACK``) 12 bits. They are static, so
 write them only while raster_enable is 0. In HD mode the horizontal values
 are multiples of 2, in UHD mode multiples of 4. ``V_FRONT`` must be at least
 1, so that the first frame start after a restart reaches a core side that is
-ready for it. The defaults are 2160p60 (CTA-861 VIC 97).
+ready for it. ``V_FRONT`` also sets the scaler array's deadline for the first
+beats of each frame (see *Announcement timing*). The defaults are 2160p60
+(CTA-861 VIC 97).
 For 1080p60 (VIC 16) set 1920, 88, 44, 148 and 1080, 4, 5, 36.
 
 Requests that meet
@@ -885,9 +1066,33 @@ Requests that meet
    * - one ring
      - two windows
      - allowed when they never overlap in columns on a line
+   * - a head's commit
+     - commit request and the head's ``commit_open`` pulse at its frame end,
+       both seen by the core side in one cycle
+     - the commit waits for the next frame end, because its pending bit is
+       set on the core side only in the next cycle
+   * - a head's tag and valid bits
+     - announcement and the recording of a mark on one of its rings, in one
+       cycle
+     - the announcement wins. The valid bits clear and the mark is compared
+       with the new tag, so it is recorded only if it carries that tag, and
+       otherwise sets ``STATUS`` bit 11.
+   * - a head's announcement
+     - announcement and core_rst_n
+     - the reset wins: nothing is announced, and the tags, layout numbers,
+       port registers and valid bits are cleared
+   * - a head's announcement
+     - announcement and video_rst_n
+     - the announcement stands. The head then restarts and announces again at
+       its restart exit with the next tag.
+   * - a head's announcement
+     - announcement and apb_rst_n
+     - the announcement stands, and the APB reset drops a pending commit as
+       usual
    * - any port
      - an access in the first cycle after its reset ends
-     - ingress: tready is 0 for two cycles, then beats are accepted. APB: the
+     - ingress: tready is 0 for two cycles, then beats are accepted, and
+       marks on a head's rings are discarded until that head announces. APB: the
        access waits with PREADY low until the register hub is synchronised,
        and completes about 7 APB cycles after both resets are released.
        Heads: register accesses complete normally.
@@ -905,19 +1110,24 @@ Resets
      - ingress, rings, builder, font and label server, every head's core side
        and registers, the global registers, window valid and front-select bits,
        and through each crossing's own synchroniser the APB side of the hub and
-       each head's video side
+       each head's video side. Tags, layout numbers, the announcement ports,
+       valid bits and each head's record of having announced are cleared, so
+       marks are discarded until the head's first announcement. Each head
+       announces at its restart exit with tag 1, and with layout number 0
+       unless a commit took effect during the restart.
      - SRAM contents. The mux of every head returns to vclk_uhd.
    * - apb_rst_n
      - APB slave, written bits, held low word, pending commits (dropped) and
        the hub handshake on both sides
      - window valid and front-select bits (the APB side reads them back
        before it accepts a descriptor write), global and head registers,
-       rings
+       rings, and every tag, layout number, announcement port and valid bit
    * - video_rst_n
      - each head's raster and the read side of its output FIFO, and through
-       the FIFO's own synchroniser its write side; the head's core side then
-       waits for the next frame start
-     - everything else, including each head's video clock mux and request
-       credits
+       the FIFO's own synchroniser its write side. Each head restarts and
+       announces at its restart exit with its next tag, then waits for the
+       next frame start.
+     - everything else, including each head's video clock mux, request
+       credits, tag and layout number
 
 The frame-store pass-through flops are cleared by no reset.
