@@ -7,7 +7,9 @@ them in sixteen line-buffer rings, and composes four independent video heads
 of up to 16 windows each. Every head draws borders, tally colours, glyph
 labels and audio level bars over its windows, blends them with 8-bit alpha
 and sends four pixels per video clock to its output. A host sets the layout
-over APB.
+over APB. Each head announces every frame to the scaler array with the number
+of its layout, and the scaler array sends the frame after the announcement,
+so that a committed layout is followed from a known frame.
 
 This specification is normative for the RTL, the reference model and the
 testbench. Ports, registers and word formats are given in *snowfall-mvc
@@ -33,8 +35,8 @@ placed four times.
    * - mvc_top
      - ingress
      - ``mvc_ingress``
-     - AXI4-Stream slave, ring write positions, free space, start-of-frame
-       marks
+     - AXI4-Stream slave, ring write positions, free space, frame
+       announcements, tags and start-of-frame marks
    * - mvc_top
      - line-buffer crossbar
      - ``mvc_lb_xbar``
@@ -152,16 +154,17 @@ owns rings ``2H``, ``2H+1``, ``2H+8`` and ``2H+9``, which lie in banks ``H`` and
 ring carries one window line for every enabled, committed window of its head
 that names the ring and covers the line, in order of ``x0`` (and of window
 number on equal ``x0``). The scaler array sends these lines whole, and marks
-with ``tuser`` the first beat of the first window line of each frame. Windows
-that share a ring must not overlap in columns.
+the first beat of each frame on the ring with ``tuser`` bit 0 and the tag of
+the frame's announcement in bits 2:1 (see *Frame announcement*). Windows that
+share a ring must not overlap in columns.
 
 Write side
 ~~~~~~~~~~
 
-The ingress keeps for each ring its write position ``W`` (words written) and
-the position ``S`` and count of its latest start-of-frame beat. The write path
-never stalls. A beat passes these stages, counted from the cycle in which it
-is taken:
+The ingress keeps for each ring its write position ``W`` (words written), the
+position ``S`` of its latest recorded mark and a bit that says whether that
+mark is valid for the current frame. The write path never stalls. A beat
+passes these stages, counted from the cycle in which it is taken:
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +180,7 @@ is taken:
    * - 3
      - crossbar write register, bank written at the end of the cycle
    * - 4
-     - ``ring_wr_ptr``, ``ring_sof_ptr`` and ``ring_sof_count`` include the
+     - ``ring_wr_ptr``, ``ring_sof_ptr`` and ``ring_sof_valid`` include the
        beat
 
 A beat for ring ``r`` is accepted while the ring holds fewer than 128 words,
@@ -227,18 +230,99 @@ not they have arrived. ``R`` can therefore lead ``W``. The ingress then writes
 the late words to positions that are already free, and the head never reads
 them.
 
-Start of frame
+Frame announcement
+~~~~~~~~~~~~~~~~~~
+
+A head announces every frame before it reads it, and the scaler array sends
+each frame only after its announcement. The head announces once after each
+frame end and once when its core side leaves a restart. Its ``frame_announce``
+pulse reaches the top's own registers, and the top sends the announcement
+with the head's layout number and tag on ``ingress_frame_start``,
+``ingress_frame_layout`` and ``ingress_frame_tag`` (see *snowfall-mvc
+interface, Frame announcement*).
+
+The frame end of a head comes when the walker's last column of line
+``v_active - 1`` has passed the fetch unit's issue stage and no line-buffer
+read of the head is outstanding. Every word of the frame that the head reads
+has then been asked for and has returned. The frame end is not taken earlier,
+when the builder sends the list of the last active line, because the walker
+has then not yet read the last one or two lines, whose words are still
+arriving (a ring holds 512 pixels). An announcement at that point would let
+the scaler array abandon words that the head still has to read. The head
+therefore asks for the list of line 0 only after the announcement, which
+costs one list build in the vertical blanking and nothing on an active line.
+
+The restart exit comes when the core side leaves restart, at step 3 of the
+restart sequence, once no read or list request of the head is outstanding
+(see *Restart*). The announcement follows the frame end or the restart exit
+after the announcement delay (see *snowfall-mvc interface, Announcement
+timing*), which is long enough that the layout number sent with it counts a
+commit that took effect at that frame end or during the restart.
+
+The top keeps for each head a 2-bit tag and an 8-bit layout number. The tag
+steps at each announcement of the head, so the first announcement after a
+core reset carries tag 1. The layout number steps at each commit that takes
+effect on the head, and ``LAYOUT`` shows it. Both wrap and are cleared by the
+core reset.
+
+The ingress learns each announcement from the head's ``frame_announce``
+through the top's registers. In one cycle it steps the head's latest tag and
+clears ``ring_sof_valid`` of every ring that the head owns, and only then
+passes the announcement to the ports. A beat with ``tuser`` bit 0 at 1 on
+ring ``r``, accepted into the ring, is a mark, and is handled by the tag that
+it carries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mark on ring ``r`` of head ``H``
+     - effect
+   * - head ``H`` has not announced since the core reset
+     - written as data, the mark is discarded
+   * - the tag is head ``H``'s latest tag
+     - recorded: ``S`` takes the beat's position and ``ring_sof_valid[r]`` is
+       set
+   * - any other tag
+     - written as data, not recorded, ``STATUS`` bit 11 (``mark_tag``) set
+
+An announcement and the recording of a mark in one cycle are resolved for the
+announcement: the valid bits clear and the mark is compared with the new tag.
+A dropped beat is never recorded. Since marks are discarded after a core
+reset until the head's first announcement, a tag sent before the reset cannot
+match.
+
+Ring alignment
 ~~~~~~~~~~~~~~
 
-When a head's core side starts after a reset, a mode switch or a raster
-enable, every ring of the head is out of step. At the first frame start the
-head resynchronises its rings, one ring per cycle in 20 cycles. For each
-ring, if the latest start-of-frame beat lies at or after ``R`` and before
-``W``, ``C`` and ``R`` move to it at once. Otherwise ``R`` is set to ``W`` on
-each visit of the scanner, so that everything that arrives is released, until
-the start-of-frame count changes. ``C`` and ``R`` then move to the new ``S``.
-The walker holds at the first column of a run while the ring of any entry in
-the run is still out of step.
+A head aligns each of its rings to the mark of its latest tag at the start of
+every frame, so the marks and words of an earlier announcement are never
+shown. After a frame end the alignment pass starts at least 8 cycles after
+the announcement, so that the cleared valid bits have reached the head, and
+after a restart it runs at the first raster frame start. The pass visits one
+ring per cycle in the scanner's order, in 20 cycles, and line 0 starts only
+when it is done. For each ring of the head:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ring's mark
+     - action
+   * - ``ring_sof_valid[r]`` is 1 and ``S`` lies at or after ``R`` and before
+       ``W``
+     - ``C``, ``R`` and the ring's line base move to ``S``, and the ring is in
+       step
+   * - ``ring_sof_valid[r]`` is 1 and ``S`` lies before ``R``
+     - the ring goes out of step, and the head notes a stale lock, which
+       restarts it at the next raster frame start (see *Watchdog*)
+   * - ``ring_sof_valid[r]`` is 0
+     - the ring goes out of step
+
+While a ring is out of step, ``R`` is set to ``W`` on each visit of the
+scanner, so every word before the mark is released unread. When
+``ring_sof_valid[r]`` rises, ``C`` and ``R`` move to ``S`` and the ring is in
+step. The walker holds at the first column of a run while the ring of any
+entry in the run is out of step. No read is outstanding at a frame end, and
+elsewhere a ring's release never passes a read that has not returned.
 
 Line-buffer crossbar
 --------------------
@@ -320,21 +404,32 @@ copy that is not in front, and set the window's written bit on the APB side.
 Writing ``COMMIT`` sets the pending bit of each head that it names, and sends
 the head's written bits to the core side through the register hub.
 
-The commit takes effect when the builder starts the head's list for line 0.
-The builder then pulses the head's commit apply in the cycle after it picks
-the head, the new selects are visible in the next cycle, and the first
-descriptor read comes three cycles after the pulse. A commit to a head whose
-``list_idle`` is 1 (in the core side's registered copy) takes effect within 2
-cycles of reaching the core side. A head drops ``list_idle`` no later than it
-raises ``list_req_valid`` for line 0, so a commit applied at once never
-races the builder's list for line 0.
+A pending commit of a head takes effect at the head's frame end, or at once
+while the head's core side is in restart, up to its restart exit (see *Frame
+announcement*). The head shows both with ``commit_open``, which is 1 for one
+cycle at each frame end and in every cycle of a restart up to the restart
+exit, and the core side of the hub applies a pending commit of the head when
+its registered copy of ``commit_open`` is 1. A commit whose request reaches
+the core side in the cycle in which it sees the frame end's ``commit_open``
+waits for the next frame end, because the head's pending bit on the core
+side is set only in the next cycle.
 
-The commit flips the front select of each written window and sets its valid
-bit. The effect returns to the APB side through a pulse synchroniser per
-head, and 2 to 3 APB cycles later the APB side flips its own copy of the
-selects and clears the head's pending and written bits. While a commit is
-pending, descriptor writes to the head are refused with PSLVERR. APB is never
-stalled by a commit.
+From the restart exit on, a commit waits for the next frame end, also while
+the head waits for its first raster frame start. The announcement that
+follows the restart exit has then given the scaler array the layout that the
+head will show, and a commit applied after it would have the head read a
+layout that the scaler array does not send. The announcement follows the
+frame end or the restart exit by the announcement delay, so its layout
+number counts the commit, and the head asks for the list of line 0 only
+after the announcement, so the builder reads line 0's descriptors from the
+new copies.
+
+The commit flips the front select of each written window, sets its valid bit
+and steps the head's layout number. The effect returns to the APB side through
+a pulse synchroniser per head, and 2 to 3 APB cycles later the APB side flips
+its own copy of the selects and clears the head's pending and written bits.
+While a commit is pending, descriptor writes to the head are refused with
+PSLVERR. APB is never stalled by a commit.
 
 Register hub
 ------------
@@ -437,10 +532,11 @@ Line sequence
 ~~~~~~~~~~~~~
 
 The core side of a head works one line at a time. After a restart (see
-*Restart*) it waits for a frame start with ``list_idle`` at 1. The frame start
-drops ``list_idle``, asks for the list of line 0 and resynchronises the rings.
-Line 0 starts when both are complete. For every line the head then follows
-this sequence:
+*Restart*) it announces its first frame and waits for a raster frame start. A
+frame start that comes before the announcement is not taken, and the head
+waits for the next one. At the frame start the head asks for the list of
+line 0 and aligns its rings (see *Ring alignment*). Line 0 starts when both
+are complete. For every line the head then follows this sequence:
 
 .. list-table::
    :header-rows: 1
@@ -449,7 +545,8 @@ this sequence:
      - condition
    * - ``list_req_valid`` for line ``n + 1``
      - line ``n`` has started, the pixel stream has taken its first column
-       and the overlay's back bank is free
+       and the overlay's back bank is free, and for line 0 the head has
+       announced the frame
    * - list complete
      - 19 cycles after ``list_done_valid``, once ``list_ring_skip`` has been
        added, one ring per cycle
@@ -460,9 +557,12 @@ this sequence:
      - 8 cycles after the start conditions are met (table swap, two cycles to
        load the first run, and the stages to the walk stream)
 
-After line ``v_active - 1`` the line number wraps to 0 and the head goes on
-without waiting for a frame start, and counts ``FRAME_COUNT`` at the first
-walk column of line 0.
+After line ``v_active - 1`` the head reaches its frame end (see *Frame
+announcement*), raises ``commit_open`` for one cycle and announces the next
+frame after the announcement delay. It then aligns its rings and asks for the
+list of line 0, and line 0 starts when both are complete, without waiting for
+a raster frame start. The head counts ``FRAME_COUNT`` at the first walk
+column of line 0.
 
 Walker and fetch pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -643,7 +743,9 @@ passed to the core side through a pulse synchroniser. After a restart the
 raster starts at the first front-porch line, so the first frame start comes
 ``v_front`` lines later. Program the raster so that ``v_front`` is at least 1,
 each line lasts at least ``h_active + 800`` core cycles, and the vertical sync
-and back porch together last at least 1,000 core cycles.
+and back porch together last at least 1,000 core cycles. The front porch also
+sets the time that the scaler array has for the first beats of each frame
+(see *snowfall-mvc interface, Announcement timing*).
 
 Until the first frame start after a restart, the raster keeps its sync timing
 but holds ``de`` and ``data`` at 0. From that frame start the video is clean.
@@ -727,9 +829,10 @@ Restart and resets
 Restart
 ~~~~~~~
 
-A head restarts after a core reset, a video reset or a switch of the mux, and
-stays in restart while ``raster_enable`` is 0. The core side asserts its
-restart and asks the video side to hold:
+A head restarts after a core reset, a video reset or a switch of the mux, or
+when its watchdog fires (see *Watchdog*), and stays in restart while
+``raster_enable`` is 0. The core side asserts its restart and asks the video
+side to hold:
 
 .. list-table::
    :header-rows: 1
@@ -753,7 +856,8 @@ restart and asks the video side to hold:
      - waits for the answer to fall, then ends the restart
      - starts counting from the first front-porch line and drops its answer
    * - 4
-     - waits for the next frame start and begins line 0
+     - leaves restart (the restart exit) and announces, then waits for the
+       next frame start, aligns its rings and begins line 0
      - sends the frame start ``v_front`` lines after step 3
 
 During a restart the head drops returned words and absorbs list entries of an
@@ -762,6 +866,30 @@ grant and its data is dropped. Request credits are counted through a restart,
 and only a core reset sets them back to 4. ``HEAD_STATUS.running`` is set when
 the core side begins its first frame after a restart and is cleared by the
 next restart.
+
+Watchdog
+~~~~~~~~
+
+A head must not wait for the scaler array while the scaler array waits for
+the head's next announcement. A lost or misplaced mark, a dropped beat or a
+short frame would otherwise stop the head until the host cleared and set
+``raster_enable``. At each raster frame start while its core side runs, the
+head therefore restarts when any of these holds:
+
+- it has passed no frame end since the previous raster frame start, or since
+  it began to run,
+- the walker holds because a ring that it needs is out of step, waiting for
+  its mark,
+- the ring alignment noted a stale lock since the previous raster frame
+  start.
+
+The restart is the one that clearing and setting ``raster_enable`` causes,
+the video side included. The head announces again at the restart exit, with a
+new tag, and aligns every ring at the next raster frame start, so such a
+fault disturbs the frames up to the raster frame start at which the watchdog
+fires and the one that the restart takes. With ``fifo_bypass`` set the core
+side runs free and passes its frame ends faster than the raster, so only the
+other two causes can fire. No status bit records a watchdog restart.
 
 Resets
 ~~~~~~
@@ -854,7 +982,8 @@ that the 280 ps of the head's own tree is not charged to the ports.
      - clock
      - input delay (min, max)
      - output delay (min, max)
-   * - ``lb_*``, ``ring_*``, ``list_*``, ``font_*``, ``label_*``, ``reg_*``
+   * - ``lb_*``, ``ring_*``, ``list_*``, ``font_*``, ``label_*``, ``reg_*``,
+       ``commit_open``, ``frame_announce``
      - core_clk
      - 0, 600 ps
      - 0, 600 ps
@@ -871,8 +1000,10 @@ that the 280 ps of the head's own tree is not charged to the ports.
      - 0, 4,000 ps
      - 0, 4,000 ps
 
-The top's port budgets are those of the requirements. Its scan ports take
-the ingress budget in the functional modes. No clock group covers a real
+The top's port budgets are those of the requirements. The announcement outputs
+(``ingress_frame_start``, ``ingress_frame_layout`` and ``ingress_frame_tag``)
+lie under the ingress prefix and take its budget of 450 ps, and the scan ports
+take the same budget in the functional modes. No clock group covers a real
 crossing. Every crossing between unrelated clocks is bounded by a maximum
 delay that ignores clock latency, with hold removed, and the bound is the
 period of the faster clock of the pair.
@@ -943,7 +1074,7 @@ entries the head still has 13,825 registers, more than half of 24,000 before
 any of the logic that loads and reads them. Nothing was added to reach a
 number.
 
-A later run on the current RTL at 16 entries gave 53,138 head cells, and the
+A later run on the frozen RTL at 16 entries gave 53,138 head cells, and the
 top without heads 25,465 cells against its planned 16,000. The units that
 grew most are these:
 
@@ -982,7 +1113,9 @@ grew most are these:
      - 2,000
 
 The blend, the output FIFO and raster, the pass-through and the clock control
-are within their plan.
+are within their plan. All these runs came before the frame announcement was
+added to the RTL, and so did the outline, scan and layout figures that
+follow from them.
 
 Floorplan
 ---------
@@ -1027,8 +1160,8 @@ over the four heads and their three channels:
 With 6 um channels between heads, each head is (268.45 - 3 x 6) / 4 = 62.6 um
 wide, rounded to 62.64 um on the site grid. A narrower head would leave the
 bank row wider than the heads, and a wider one makes the die wider while its
-height stays set by the font. The head's north edge carries 1,226 pins, which
-need at least 50.4 um at two-track spacing on M3 and M5.
+height stays set by the font. The head's north edge carries 1,211 pins, which
+need at least 49.8 um at two-track spacing on M3 and M5.
 
 The head's height follows from its cells at 58% start utilization, with each
 flop counted at the area of its scan twin, because the flops are swapped for
@@ -1224,16 +1357,30 @@ A head's four chains pass through the top's ``scan_in`` and ``scan_out`` ports
 Known limitations
 -----------------
 
-- The scaler array cannot tell in which frame a committed layout takes
-  effect, so a window can be shown for a frame at its old scale. A fix needs
-  a port that announces the commit.
-- A head aligns a ring to its start-of-frame marks only when it restarts. A
-  dropped beat, or window lines sent for another layout than the committed
-  one, leave the ring's windows displaced until the next restart, which the
-  host can force by clearing and setting ``raster_enable``.
-- The output FIFO's read side stops after a lead of 1,024 words. A core side
-  that falls that far behind (or ``fifo_bypass`` held for a long time) can
-  then move the picture until the next restart.
+- A head realigns its rings to their marks once a frame, at the wrap to line
+  0, and its watchdog acts only at a raster frame start. This replaces the
+  alignment at a restart only, which left a ring displaced until the host
+  restarted the head. A dropped beat still displaces the windows of its ring
+  for the rest of its frame. When the head then waits for a word that the
+  scaler array will not send, or a mark is lost or misplaced, or a frame is
+  short, the output is wrong or blank up to the next raster frame start and
+  through the frame that the restart takes. The restart takes the raster back
+  to its first front-porch line, so the sink also sees one frame of irregular
+  sync timing, and no status bit records it.
+- The tag has two bits, so a mark sent for the fourth announcement before the
+  latest one carries the latest tag and is taken as current.
+- The output FIFO's read side stops after a lead of 1,024 words. A watchdog
+  restart clears both FIFO pointers and restarts the raster, so it ends the
+  lead whenever it fires. After a long underflow it fires when the read side
+  missed more words past its lead than the FIFO and the pixel pipeline before
+  it hold (16 words and about 9 more), because the core side is then still
+  short of its frame end at the next raster frame start. A smaller excess
+  moves the picture by at most those 25 words, and the core side passes its
+  frame end in time. ``fifo_bypass`` held for a long time and then cleared
+  leaves the core side's frames at any phase to the raster's, with one frame
+  end in each raster frame. In both cases the watchdog need not fire, and the
+  picture can stay moved until the next restart, which the host can force by
+  clearing and setting ``raster_enable``.
 - The ingress decides on a release position that is two cycles old, and the
   heads publish theirs up to 20 cycles late. A scaler array that sends past
   ``ingress_ring_ready`` can see a beat dropped that had room.
