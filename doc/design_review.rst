@@ -6,7 +6,9 @@ requirements and the plan. Each finding below is a failing case that they
 worked through the plan, with the fix that the plan and the specification
 took and the bench run or layout run that covers it. Bench runs are named by
 their ``+test=`` argument. Cases R14 to R19 came from a second reading of the
-plan and the requirements.
+plan and the requirements. Cases R20 to R24 came from a review of the frame
+announcement that closes R15, made with the requirements, the plan and the
+specification.
 
 .. list-table::
    :header-rows: 1
@@ -48,8 +50,8 @@ plan and the requirements.
      - The builder prepares line 0 of the next frame from the old layout, so
        after a commit every new window is one line late.
      - serious
-     - The commit takes effect when the builder starts the head's list for
-       line 0.
+     - The commit takes effect at the head's frame end, and the head asks for
+       the list of line 0 only after it has announced the frame (see R15).
      - ``layout``: layout change with line 0 of the next frame checked
    * - R5
      - A label read and a font read through the shared server take about 20
@@ -132,10 +134,16 @@ plan and the requirements.
      - The scaler array cannot tell in which frame a committed layout starts,
        so a window can be shown at the old scale.
      - serious
-     - None yet. The rule that the scaler array follows the committed layout
-       from the frame in which it takes effect cannot be met without a port
-       that announces it.
-     - open
+     - Each head announces every frame on ``ingress_frame_start`` with its
+       layout number and a 2-bit tag, and the scaler array sends each frame
+       from its first line after the announcement, with the tag on each
+       ring's first beat. A commit takes effect at the head's frame end, once
+       the last column has been issued and every read has returned, so the
+       announcement that follows carries it and no word that the head still
+       reads is abandoned.
+     - a commit that resizes and moves a window in mid-frame, with the scaler
+       model following the announcement and every pixel of the next frames
+       checked against the model (not yet run)
    * - R16
      - The builder released a dropped window's line while earlier data of
        the ring was still in use.
@@ -167,3 +175,60 @@ plan and the requirements.
      - A second throughput run sets ``fifo_bypass``, so no cycle is
        subtracted.
      - ``throughput``
+   * - R20
+     - A lost, early or misplaced mark, a dropped beat or a short frame
+       stopped the head for good. The head waited for a mark or a word, and
+       the scaler array waited for an announcement that needs the head's
+       frame end.
+     - serious
+     - At each raster frame start a head restarts as after a
+       ``raster_enable`` toggle when it has passed no frame end since the
+       previous one, waits for a mark, or found a mark behind its release
+       position. It then announces again and realigns every ring.
+     - a dropped mark, a dropped beat and a short frame, each with no hang and
+       the picture right again within two frames (not yet run)
+   * - R21
+     - A commit during the wait after a restart took effect without an
+       announcement, so the head read 960 words a line of the new layout
+       while the scaler array sent 480 of the announced one.
+     - serious
+     - A commit takes effect at once only while the core side is in restart,
+       up to its restart exit. After the announcement it waits for the next
+       frame end, also while the head waits for its first frame start.
+     - a commit during the wait after a ``raster_enable`` toggle, pixels
+       checked (not yet run)
+   * - R22
+     - A restart while a ring held the mark of an earlier announcement aligned
+       the head to a stale frame, so the first frame after a mux switch was
+       shifted or the scaler array ran one announcement behind.
+     - serious
+     - Each announcement carries a 2-bit tag that the scaler array puts on
+       each ring's first beat. The head aligns only to a mark of its latest
+       tag, recorded after its latest announcement, and releases older words
+       unread. A mark of another tag sets ``STATUS`` bit 11, and after a core
+       reset the ingress discards marks until the head's first announcement.
+     - a mux switch, a ``raster_enable`` toggle and a video reset while a ring
+       holds an old mark, with the first frame after each clean; an early and
+       a stale mark that set ``STATUS`` bit 11; each reset alone in
+       mid-traffic with one announcement for each frame start (not yet run)
+   * - R23
+     - The time from the announcement to line 0 is long only on the default
+       rasters. A raster with one front-porch line leaves the scaler array a
+       few microseconds for a frame's first beats.
+     - minor
+     - The interface gives the times from the announcement to the raster's
+       frame start and to line 0 as formulas of the raster registers, with
+       the figures of both default rasters.
+     - the formulas in *snowfall-mvc interface, Announcement timing*, which
+       no run checks
+   * - R24
+     - The top's port constraints named the ingress outputs one by one, so
+       new outputs would have gone unconstrained, and the top could not see a
+       head's frame end or restart exit.
+     - minor
+     - The head gains ``frame_announce`` and ``commit_open`` and is hardened
+       again. The port constraints of both levels and the head's pin plan take
+       the new ports.
+     - the port constraints of both levels, and the early sign-off of both
+       levels in CI with its check for unconstrained endpoints (not yet run
+       on the changed RTL)
