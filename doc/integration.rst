@@ -121,34 +121,48 @@ in any order. After release you will see the following:
   then stays 1, and every ring is empty.
 - APB accesses wait with PREADY low until the register hub has read the
   window selects back, about 7 APB cycles after both resets are released.
-- Each head waits with its video outputs at 0 until ``raster_enable`` is set.
+- Each head waits with its video outputs at 0 until ``raster_enable`` is set,
+  and announces its first frame when it then leaves restart.
 
-A core reset alone clears the rings, the layout's valid bits and every
-register, so the host must program the block again. An APB reset alone drops
-the held descriptor low word, the written bits and any pending commit, but
-keeps the committed layout running, so the host writes the windows of a lost
-commit again. A video reset alone restarts the heads' rasters and their core
-sides from the next frame start.
+A core reset alone clears the rings, the layout's valid bits, every register
+and the heads' tags and layout numbers, so the host must program the block
+again, and each head's next announcement carries tag 1. An APB reset alone
+drops the held descriptor low word, the written bits and any pending commit,
+but keeps the committed layout running and its announcements unchanged, so
+the host writes the windows of a lost commit again. A video reset alone
+restarts the heads' rasters and their core sides, and each head announces
+again with its next tag and runs from the next frame start.
 
 Scaler array at ingress
 -----------------------
 
 The ingress port runs on core_clk with 450 ps of the period for the scaler
-array's side of every input and output. ``ingress_tready`` and
-``ingress_ring_ready`` come from flops. The scaler array must meet these
-rules:
+array's side of every input and output. ``ingress_tready``,
+``ingress_ring_ready`` and the announcement outputs (``ingress_frame_start``,
+``ingress_frame_layout`` and ``ingress_frame_tag``) come from flops. The
+scaler array must meet these rules:
 
 - It sends to ring ``r`` only while ``ingress_ring_ready[r]`` is 1, and sends
   the ring no beat later than the fifth cycle after the cycle in which the
   bit falls (*snowfall-mvc interface, Ingress*).
+- It sends a frame of head ``H`` only after the head has announced it with a
+  pulse on ``ingress_frame_start[H]``, and sends the frame laid out as the
+  layout number on ``ingress_frame_layout``, from its first line. On each
+  announcement it abandons any frame that it has half sent on the head's
+  rings.
 - On each displayed line, a ring carries one whole window line of
-  ``ceil(width / 4)`` beats for every enabled, committed window of the owning
-  head that names the ring and covers the line, in order of ``x0``. Windows
-  that are hidden by a higher layer, dropped by the list builder or clipped at
+  ``ceil(width / 4)`` beats for every enabled window of the announced layout
+  that names the ring and covers the line, in order of ``x0``. Windows that
+  are hidden by a higher layer, dropped by the list builder or clipped at
   ``h_active`` are sent all the same.
-- ``tuser`` marks the first beat of the first window line of each frame on
-  every ring. A head that restarts waits for this mark on each of its rings
-  before it shows the ring's windows.
+- The first beat of each ring's frame carries ``tuser`` = ``{tag, 1}``, with
+  the tag from ``ingress_frame_tag``, and every other beat carries
+  ``tuser[0]`` = 0.
+- It sends the first beat of every ring that line 0 reads before the
+  raster's frame start, and line 0's words before the raster reaches line 0.
+  With the default rasters this leaves at least 59.3 us and 666.7 us after
+  the announcement. Both times shrink with ``V_FRONT`` and are given as
+  formulas in *snowfall-mvc interface, Announcement timing*.
 - ``tlast`` marks the last beat of each window line as AXI4-Stream expects,
   although the block does not use it. Bits 31 and 30 of every lane are 0.
 - Rings are given to heads by ``RING_ALLOC``. By default head ``H`` owns rings
@@ -158,12 +172,12 @@ rules:
 The port carries one ring word of 4 pixels per cycle. Four heads that each
 show one full-screen UHD window need 3.75 pixels per cycle of it.
 
-The scaler array cannot observe in which frame a committed layout takes
-effect, and a head aligns its rings to the ``tuser`` marks only when it
-restarts (see *snowfall-mvc specification, Known limitations*). A dropped
-beat, or a frame sent for another layout than the one the head shows, leaves
-the ring's windows displaced until the head restarts. To recover, clear and
-set the head's ``raster_enable``.
+A head aligns its rings to their marks at the start of every frame, so a
+dropped beat displaces a ring's windows only for the rest of its frame. A head
+that waits for a mark at the raster's frame start, or has not finished its
+frame by then, restarts and announces again with a new tag, so a lost mark or
+a short frame costs at most two frames and needs no action from the host.
+``STATUS`` bit 8 records a dropped beat and bit 11 a mark with a stale tag.
 
 Video sink
 ----------
@@ -214,19 +228,26 @@ Program the block in this order after the resets are released:
    followed by its high word (``0x0204 + 8w``), with no other access between
    them, and set its enable bit.
 6. Write ``COMMIT`` with a bit for each head. The heads are stopped, so the
-   commit takes effect at once. Read ``STATUS`` until bits 3:0 are 0.
-7. Start the scaler array on the committed layout. You can do this before or
-   after the next step, because each head waits for the ring marks.
-8. Set ``CONTROL.raster_enable``, keeping ``hd``. The first frame start comes
+   commit takes effect at once. Read ``STATUS`` until bits 3:0 are 0, and
+   read ``LAYOUT`` for each head's layout number (1 after the first commit).
+7. Start the scaler array with the committed layout under that number,
+   before the next step, so that it sees each head's first announcement. It
+   sends nothing to a head until then.
+8. Set ``CONTROL.raster_enable``, keeping ``hd``. The head leaves restart and
+   announces its first frame with tag 1, the first frame start comes
    ``v_front`` lines later, and ``HEAD_STATUS.running`` rises when the head
    begins its first frame.
 9. After the first frame, read ``STATUS`` and each ``HEAD_STATUS`` to see that
    no ring, span list or FIFO overflowed or ran dry.
 
 To change the layout while a head runs, write the descriptors of the windows
-that change and then ``COMMIT``. Wait until the head's pending bit clears
-before you write to that head's descriptors again, because those writes are
-refused with PSLVERR while it is set. The label store and the font are held
+that change, give the scaler array the new layout under the head's field of
+``LAYOUT`` plus one (modulo 256), and then write ``COMMIT``. The commit takes
+effect at the head's next frame end, and the announcement that follows
+carries the new number, from which the scaler array sends the new layout.
+Wait until the head's pending bit clears before you write to that head's
+descriptors again, because those writes are refused with PSLVERR while it is
+set. The label store and the font are held
 in one copy each and are read as each line's list is loaded, so a change of
 an attribute, a label or a glyph shows from the next line and not from the
 next frame.
