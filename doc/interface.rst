@@ -397,8 +397,9 @@ For each head ``H`` the scaler array must follow these rules:
   announced that frame.
 
 A head announces only after it has asked for the last words that it reads of
-the previous frame, so in normal running the previous frame has been sent
-whole. Abandoning a frame matters after a restart or a fault.
+the previous frame, so in normal running the scaler array has by then sent
+every word of that frame that the head reads. Abandoning a frame matters
+after a restart or a fault.
 
 The ingress treats a mark on ring ``r``, whose owning head ``H`` is given by
 ``RING_ALLOC``, as follows. Bits 2:1 of ``tuser`` are ignored on a beat
@@ -425,7 +426,7 @@ announcement to the ports. A mark taken in or after the cycle of the
 
 At each wrap to line 0 the head aligns each of its rings to its recorded
 mark and releases every word before the mark unread. If a ring that the
-first lines need has no mark, the head waits for it, and if it still waits
+walker needs has no mark yet, the head waits for it, and if it still waits
 at the raster's next frame start, the head restarts and announces again with
 a new tag (*snowfall-mvc specification, Watchdog*).
 

@@ -268,28 +268,13 @@ core reset.
 The ingress learns each announcement from the head's ``frame_announce``
 through the top's registers. In one cycle it steps the head's latest tag and
 clears ``ring_sof_valid`` of every ring that the head owns, and only then
-passes the announcement to the ports. A beat with ``tuser`` bit 0 at 1 on
-ring ``r``, accepted into the ring, is a mark, and is handled by the tag that
-it carries:
-
-.. list-table::
-   :header-rows: 1
-
-   * - mark on ring ``r`` of head ``H``
-     - effect
-   * - head ``H`` has not announced since the core reset
-     - written as data, the mark is discarded
-   * - the tag is head ``H``'s latest tag
-     - recorded: ``S`` takes the beat's position and ``ring_sof_valid[r]`` is
-       set
-   * - any other tag
-     - written as data, not recorded, ``STATUS`` bit 11 (``mark_tag``) set
-
-An announcement and the recording of a mark in one cycle are resolved for the
-announcement: the valid bits clear and the mark is compared with the new tag.
-A dropped beat is never recorded. Since marks are discarded after a core
-reset until the head's first announcement, a tag sent before the reset cannot
-match.
+passes the announcement to the ports. It records a mark (a beat with
+``tuser`` bit 0 at 1) in ``S`` and sets the ring's valid bit only when the
+mark carries the owning head's latest tag. Any other mark is written as data,
+and one whose tag differs sets ``STATUS`` bit 11 (``mark_tag``). After a core
+reset the ingress discards marks until the head's first announcement, so a
+tag sent before the reset cannot match. The rules are given in full in
+*snowfall-mvc interface, Frame announcement*.
 
 Ring alignment
 ~~~~~~~~~~~~~~
