@@ -124,7 +124,12 @@
       "+test=columns",
       "+test=resets",
       "+test=modes",
-      "+test=registers"
+      "+test=registers",
+      "+test=commit_resize +limit_us=300",
+      "+test=drop_mark +limit_us=300",
+      "+test=drop_beat +limit_us=300",
+      "+test=short_frame +limit_us=300",
+      "+test=old_mark +limit_us=300"
     ]
   },
   "spec": "doc/plan.rst",

@@ -47,6 +47,13 @@ package mvc_bench_pkg;
     bit ring_stall[RINGS];
     int ring_frame[RINGS];
     longint beats_accepted[RINGS];
+
+    // Scaler faults and layout switches, each cleared by the scaler model once applied
+    bit ring_switch[RINGS];
+    bit drop_mark[RINGS];
+    bit drop_beat[RINGS];
+    bit short_frame[RINGS];
+    int faults_done;
     bit present_at_release;
     bit probe_request;
     bit probe_done;
@@ -86,7 +93,12 @@ package mvc_bench_pkg;
         ring_stall[r] = 1'b0;
         ring_frame[r] = 0;
         beats_accepted[r] = 0;
+        ring_switch[r] = 1'b0;
+        drop_mark[r] = 1'b0;
+        drop_beat[r] = 1'b0;
+        short_frame[r] = 1'b0;
       end
+      faults_done = 0;
       xbus_checked = 0;
       scaler_reload = 1'b0;
       present_at_release = 1'b0;

@@ -73,24 +73,61 @@ module mvc_scaler_model (
 
   function automatic void present(int ring);
     segment_t s;
+    bit mark;
     s = segments[ring][segment[ring]];
+    mark = segment[ring] == 0 && beat[ring] == 0;
+    if (mark && state.drop_mark[ring]) begin
+      mark = 1'b0;
+      state.drop_mark[ring] = 1'b0;
+      state.faults_done++;
+      $display("%t: scaler: ring %0d frame %0d sent without its mark", $realtime, ring, state.ring_frame[ring]);
+    end
     tdata <= beat_data(ring);
     tdest <= 4'(ring);
-    tuser <= segment[ring] == 0 && beat[ring] == 0;
+    tuser <= mark;
     tlast <= beat[ring] == s.beats - 1;
     tvalid <= 1'b1;
     current = ring;
   endfunction
 
+  // Begin the ring's next frame, from the committed layout once a switch is asked for
+  function automatic void next_frame(int ring);
+    segment[ring] = 0;
+    state.ring_frame[ring]++;
+    if (state.ring_switch[ring]) begin
+      model.ring_segments(ring, segments[ring]);
+      state.ring_switch[ring] = 1'b0;
+      $display("%t: scaler: ring %0d switched layout at its frame %0d", $realtime, ring, state.ring_frame[ring]);
+    end
+  endfunction
+
   function automatic void advance(int ring);
+    int size;
+    size = segments[ring].size();
     beat[ring]++;
     if (beat[ring] == segments[ring][segment[ring]].beats) begin
       beat[ring] = 0;
       segment[ring]++;
-      if (segment[ring] == segments[ring].size()) begin
-        segment[ring] = 0;
-        state.ring_frame[ring]++;
+      if (segment[ring] == size) begin
+        next_frame(ring);
+      end else if (state.short_frame[ring] && segments[ring][segment[ring]].line == segments[ring][size - 1].line) begin
+        $display("%t: scaler: ring %0d frame %0d cut before its line %0d", $realtime, ring, state.ring_frame[ring],
+                 segments[ring][segment[ring]].line);
+        state.short_frame[ring] = 1'b0;
+        state.faults_done++;
+        next_frame(ring);
       end
+    end
+  endfunction
+
+  // Skip one beat in the second half of a frame, as if the ring had lost it
+  function automatic void skip_beat(int ring);
+    if (state.drop_beat[ring] && 2 * segment[ring] >= segments[ring].size() && beat[ring] > 0) begin
+      $display("%t: scaler: ring %0d frame %0d lost beat %0d of its line %0d", $realtime, ring, state.ring_frame[ring],
+               beat[ring], segments[ring][segment[ring]].line);
+      state.drop_beat[ring] = 1'b0;
+      state.faults_done++;
+      advance(ring);
     end
   endfunction
 
@@ -129,6 +166,16 @@ module mvc_scaler_model (
     if (state != null && model != null && state.scaler_reload && !tvalid) begin
       load();
       state.scaler_reload = 1'b0;
+    end
+    if (state != null && model != null) begin
+      for (int r = 0; r < RINGS; r++) begin
+        if (state.ring_switch[r] && segments[r].size() == 0) begin
+          model.ring_segments(r, segments[r]);
+          segment[r] = 0;
+          beat[r] = 0;
+          state.ring_switch[r] = 1'b0;
+        end
+      end
     end
     if (state == null || model == null) begin
       tvalid <= 1'b0;
@@ -179,6 +226,7 @@ module mvc_scaler_model (
           if (can_send(ring, ignore_ready)) begin
             found = 1'b1;
             last_ring = ring;
+            skip_beat(ring);
             present(ring);
           end
         end

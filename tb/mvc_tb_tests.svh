@@ -779,6 +779,137 @@
       $display("%t: head 1 recovered from its empty ring, %0d zero words", $realtime, state.zero_words[1]);
     endtask
 
+    // Frame period of a head's raster
+    function real frame_ns(int head);
+      raster_t r;
+      real pixel_ns;
+      r = model.raster[head];
+      pixel_ns = r.hd ? 6.734 : 1.6835;
+      return pixel_ns * (r.h_active + r.h_front + r.h_sync + r.h_back) * (r.v_active + r.v_front + r.v_sync + r.v_back);
+    endfunction
+
+    // Wait for the scaler model to apply the faults asked of it
+    task wait_faults(int count, int limit_us);
+      realtime started;
+      started = $realtime;
+      while (state.faults_done < count) begin
+        @(posedge bus.core_clk);
+        if ($realtime - started > 1000.0 * limit_us) begin
+          state.fail($sformatf("scaler applied %0d of %0d faults within %0d us", state.faults_done, count, limit_us));
+          break;
+        end
+      end
+    endtask
+
+    // Rearm a head's monitor two frames after a disturbance and expect clean frames from there
+    task expect_recovery(int head, string what);
+      realtime started;
+      #(2.0 * frame_ns(head));
+      model.restart(head);
+      state.armed[head] = 1'b1;
+      started = $realtime;
+      while (!state.clean[head]) begin
+        @(posedge bus.apb_clk);
+        if ($realtime - started > 1.5 * frame_ns(head) + 2000.0) begin
+          state.fail($sformatf("head %0d: no frame start within three frames of %s", head, what));
+          return;
+        end
+      end
+      wait_frames(4'(1 << head), 2, int'(3.0 * frame_ns(head) / 1000.0) + 20);
+      $display("%t: head %0d showed two frames after %s", $realtime, head, what);
+    endtask
+
+    // A head with a full-screen window on ring 1 and a small window on ring 0, whose ring holds more than a frame
+    function void small_window_head(int head);
+      model.raster[head] = short_raster(256, 8, 1'b0);
+      set_window(head, 0, make_window(0, 256, 0, 8, 0, 2 * head + 1), make_attribute(0, 0, 0, 1'b0, 1'b0, 0));
+      set_window(head, 1, make_window(16, 64, 2, 4, 1, 2 * head), make_attribute(96, 1, 1, 1'b0, 1'b0, 0));
+    endfunction
+
+    // Resize and move a window in mid-frame while the scaler runs ahead, and check the frames after the commit
+    task test_commit_resize();
+      window_t window;
+      int frame;
+      small_window_head(0);
+      bring_up(4'b0001);
+      wait_frames(4'b0001, 2, 100);
+
+      safe_point(0, frame);
+      window = written[0].windows[1];
+      window.x0 = 120;
+      window.width = 96;
+      window.y0 = 1;
+      window.height = 6;
+      write_window(0, 1, window);
+      apb_write(COMMIT, 32'h1);
+      check_in_time(0, frame);
+      take_commit(0, frame + 1);
+      state.ring_switch[0] = 1'b1;
+      $display("%t: head 0 window 1 resized and moved for frame %0d, scaler switches at its next frame", $realtime,
+               frame + 1);
+      wait_commit_clear(4'b0001, 30000);
+      wait_frames(4'b0001, 3, 100);
+    endtask
+
+    // Lose a mark, a beat or the last line of a frame on ring 0 and expect the picture back within two frames
+    task test_stream_fault(string fault);
+      small_window_head(0);
+      bring_up(4'b0001);
+      wait_frames(4'b0001, 2, 100);
+      wait_line(0, state.frame[0], 2, 100);
+      disarm(0);
+      case (fault)
+        "mark": state.drop_mark[0] = 1'b1;
+        "beat": state.drop_beat[0] = 1'b1;
+        default: state.short_frame[0] = 1'b1;
+      endcase
+      wait_faults(1, 50);
+      expect_recovery(0, {"a lost ", fault});
+    endtask
+
+    // Restart head 0 while ring 0 holds the mark of a frame not yet shown, and check the first frame after it
+    task test_old_mark();
+      logic [31:0] value;
+      model.raster[0] = short_raster(256, 8, 1'b0);
+      set_window(0, 0, make_window(0, 256, 0, 8, 0, 1), make_attribute(0, 0, 0, 1'b0, 1'b0, 0));
+      set_window(0, 1, make_window(64, 64, 6, 2, 1, 0), make_attribute(0, 0, 0, 1'b0, 1'b0, 0));
+      bring_up(4'b0001);
+      wait_frames(4'b0001, 2, 100);
+
+      // Switch the video clock at line 3, then back
+      for (int pass = 0; pass < 2; pass++) begin
+        wait_line(0, state.frame[0], 3, 100);
+        switch_mode(0);
+        wait_frames(4'b0001, 1, 100);
+      end
+
+      // Toggle raster_enable at line 3
+      wait_line(0, state.frame[0], 3, 100);
+      disarm(0);
+      apb_write(head_register(0, CONTROL), control_word(0, 1'b0));
+      #300;
+      apb_read(head_register(0, HEAD_STATUS), value);
+      if (value[1]) begin
+        state.fail("head 0: HEAD_STATUS.running is set after raster_enable was cleared");
+      end
+      start_head(0);
+      $display("%t: head 0 raster_enable toggled at line 3", $realtime);
+      wait_frames(4'b0001, 1, 100);
+
+      // Video reset at line 3
+      wait_line(0, state.frame[0], 3, 100);
+      state.video_rst_n = 1'b0;
+      disarm(0);
+      #100;
+      apb_align();
+      state.video_rst_n = 1'b1;
+      model.restart(0);
+      state.quiet[0] = 1'b1;
+      state.armed[0] = 1'b1;
+      $display("%t: video reset at head 0 line 3", $realtime);
+      wait_frames(4'b0001, 2, 100);
+    endtask
+
     // No ring overflows while the scaler keeps to ingress_ring_ready, and no head misses a word where its video is checked
     task check_status(bit underflow_allowed);
       logic [31:0] value;
@@ -807,6 +938,11 @@
         "resets": test_resets();
         "modes": test_modes();
         "registers": test_registers();
+        "commit_resize": test_commit_resize();
+        "drop_mark": test_stream_fault("mark");
+        "drop_beat": test_stream_fault("beat");
+        "short_frame": test_stream_fault("line");
+        "old_mark": test_old_mark();
         default: state.fail($sformatf("unknown test %s", test));
       endcase
       check_status(test == "throughput" || test == "labels");
