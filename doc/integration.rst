@@ -160,9 +160,10 @@ scaler array must meet these rules:
   ``tuser[0]`` = 0.
 - It sends the first beat of every ring that line 0 reads before the
   raster's frame start, and line 0's words before the raster reaches line 0.
-  With the default rasters this leaves at least 59.3 us and 666.7 us after
-  the announcement. Both times shrink with ``V_FRONT`` and are given as
-  formulas in *snowfall-mvc interface, Announcement timing*.
+  With the default rasters this leaves about 59.3 us and 666.7 us after the
+  announcement. Both times follow from the raster registers, as given in
+  *snowfall-mvc interface, Announcement timing*, and a short ``V_FRONT``
+  leaves little time for the first beats.
 - ``tlast`` marks the last beat of each window line as AXI4-Stream expects,
   although the block does not use it. Bits 31 and 30 of every lane are 0.
 - Rings are given to heads by ``RING_ALLOC``. By default head ``H`` owns rings

@@ -1360,7 +1360,7 @@ Known limitations
   missed more words past its lead than the FIFO and the pixel pipeline before
   it hold (16 words and about 9 more), because the core side is then still
   short of its frame end at the next raster frame start. A smaller excess
-  moves the picture by at most those 25 words, and the core side passes its
+  moves the picture by at most about 25 words, and the core side passes its
   frame end in time. ``fifo_bypass`` held for a long time and then cleared
   leaves the core side's frames at any phase to the raster's, with one frame
   end in each raster frame. In both cases the watchdog need not fire, and the
