@@ -141,9 +141,10 @@ specification.
        the last column has been issued and every read has returned, so the
        announcement that follows carries it and no word that the head still
        reads is abandoned.
-     - a commit that resizes and moves a window in mid-frame, with the scaler
-       model following the announcement and every pixel of the next frames
-       checked against the model (not yet run)
+     - ``commit_resize``: a commit in mid-frame that moves and resizes a
+       window, every pixel of the next frames checked against the model. It
+       fails on the frozen RTL as the case predicts (run A1 in *Frame
+       announcement runs*) and is not yet run on the changed RTL.
    * - R16
      - The builder released a dropped window's line while earlier data of
        the ring was still in use.
@@ -185,8 +186,9 @@ specification.
        ``raster_enable`` toggle when it has passed no frame end since the
        previous one, waits for a mark, or found a mark behind its release
        position. It then announces again and realigns every ring.
-     - a dropped mark, a dropped beat and a short frame, each with no hang and
-       the picture right again within two frames (not yet run)
+     - ``drop_mark``, ``drop_beat`` and ``short_frame``: one fault on a ring
+       in the second half of a frame, no hang, and two frames checked from
+       two frame periods after the fault. Not yet run on the changed RTL.
    * - R21
      - A commit during the wait after a restart took effect without an
        announcement, so the head read 960 words a line of the new layout
@@ -196,7 +198,7 @@ specification.
        up to its restart exit. After the announcement it waits for the next
        frame end, also while the head waits for its first frame start.
      - a commit during the wait after a ``raster_enable`` toggle, pixels
-       checked (not yet run)
+       checked (no run yet)
    * - R22
      - A restart while a ring held the mark of an earlier announcement aligned
        the head to a stale frame, so the first frame after a mux switch was
@@ -207,10 +209,12 @@ specification.
        tag, recorded after its latest announcement, and releases older words
        unread. A mark of another tag sets ``STATUS`` bit 11, and after a core
        reset the ingress discards marks until the head's first announcement.
-     - a mux switch, a ``raster_enable`` toggle and a video reset while a ring
-       holds an old mark, with the first frame after each clean; an early and
-       a stale mark that set ``STATUS`` bit 11; each reset alone in
-       mid-traffic with one announcement for each frame start (not yet run)
+     - ``old_mark``: a mux switch to HD and back, a ``raster_enable`` toggle
+       and a video reset while a ring holds marks of frames not yet shown,
+       with the first frame after each checked. Not yet run on the changed
+       RTL. An early and a stale mark that set ``STATUS`` bit 11, and each
+       reset alone in mid-traffic with one announcement for each frame
+       start, have no run yet.
    * - R23
      - The time from the announcement to line 0 is long only on the default
        rasters. A raster with one front-porch line leaves the scaler array a
