@@ -242,9 +242,15 @@ with the head's layout number and tag on ``ingress_frame_start``,
 interface, Frame announcement*).
 
 The frame end of a head comes when the walker's last column of line
-``v_active - 1`` has passed the fetch unit's issue stage and no line-buffer
-read of the head is outstanding. Every word of the frame that the head reads
-has then been asked for and has returned. The frame end is not taken earlier,
+``v_active - 1`` has passed the fetch unit's issue stage, no line-buffer
+read of the head is outstanding, and on every ring of the head that is in
+step the write position has reached the release position. Every word of the
+frame that the head reads has then been asked for and has returned. The last
+condition is needed because the head releases the words of hidden and
+clipped windows without reading them, so at the end of the walk a release
+position can lead the write position. An announcement then would let the
+scaler array abandon words that the head has already passed, and the next
+mark would land behind the release position. The frame end is not taken earlier,
 when the builder sends the list of the last active line, because the walker
 has then not yet read the last one or two lines, whose words are still
 arriving (a ring holds 512 pixels). An announcement at that point would let
