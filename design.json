@@ -102,6 +102,7 @@
       "tb/mvc_tests_pkg.sv",
       "tb/mvc_scaler_model.sv",
       "tb/mvc_video_monitor.sv",
+      "tb/mvc_announce_check.sv",
       "tb/mvc_xbus_check.sv",
       "tb/mvc_tb.sv",
       "sim/cells/AO22x2_ASAP7_75t_R.sv",

@@ -167,9 +167,11 @@ package mvc_model_pkg;
     bit font_known[2048];
     bit font_bad[2048];
 
-    // Layout per displayed frame: from_frame[h][k] starts layouts[h][k]
+    // Layouts by layout number, and the number of each displayed frame: from_frame[h][k] starts number[h][k]
     mvc_layout committed[HEADS];
-    mvc_layout layouts[HEADS][$];
+    int layout_count[HEADS];
+    mvc_layout numbered[HEADS][int];
+    int number[HEADS][$];
     int from_frame[HEADS][$];
 
     // Prepared line of each head
@@ -186,8 +188,8 @@ package mvc_model_pkg;
       ring_alloc = 32'hFA50FA50;
       for (int h = 0; h < HEADS; h++) begin
         raster[h] = default_raster();
-        committed[h] = new();
         prepared_line[h] = -1;
+        clear_layouts(h);
       end
       for (int w = 0; w < HEADS * WINDOWS; w++) begin
         attribute[w] = '0;
@@ -235,28 +237,58 @@ package mvc_model_pkg;
       end
     endfunction
 
-    // Commit and frame schedule
-    function void restart(int head);
-      layouts[head].delete();
+    // Layout numbers as the core reset leaves them
+    function void clear_layouts(int head);
+      committed[head] = new();
+      layout_count[head] = 0;
+      numbered[head].delete();
+      numbered[head][0] = committed[head].copy();
+      number[head].delete();
       from_frame[head].delete();
-      layouts[head].push_back(committed[head].copy());
+    endfunction
+
+    // A commit that takes effect: the next layout number, shown from a displayed frame (-1 for the next restart)
+    function void take_effect(int head, mvc_layout layout, int frame);
+      committed[head] = layout.copy();
+      layout_count[head]++;
+      numbered[head][layout_count[head] % 256] = committed[head];
+      if (frame >= 0) begin
+        number[head].push_back(layout_count[head]);
+        from_frame[head].push_back(frame);
+      end
+    endfunction
+
+    function void restart(int head);
+      number[head].delete();
+      from_frame[head].delete();
+      number[head].push_back(layout_count[head]);
       from_frame[head].push_back(0);
     endfunction
 
-    function void schedule(int head, int frame, mvc_layout layout);
-      layouts[head].push_back(layout.copy());
-      from_frame[head].push_back(frame);
-    endfunction
-
-    function mvc_layout layout_for(int head, int frame);
-      mvc_layout found;
-      found = committed[head];
-      for (int k = 0; k < layouts[head].size(); k++) begin
+    function int number_for(int head, int frame);
+      int found;
+      found = layout_count[head];
+      for (int k = 0; k < number[head].size(); k++) begin
         if (from_frame[head][k] <= frame) begin
-          found = layouts[head][k];
+          found = number[head][k];
         end
       end
       return found;
+    endfunction
+
+    function mvc_layout layout_for(int head, int frame);
+      return numbered[head][number_for(head, frame) % 256];
+    endfunction
+
+    function mvc_layout layout_numbered(int head, int layout_number);
+      if (!numbered[head].exists(layout_number)) begin
+        if (model_errors < 4) begin
+          $display("ERROR: model: head %0d has no layout number %0d", head, layout_number);
+        end
+        model_errors++;
+        return committed[head];
+      end
+      return numbered[head][layout_number];
     endfunction
 
     // Span list of a line: kept windows, lowest priority dropped first
@@ -429,13 +461,11 @@ package mvc_model_pkg;
       return blend(column_overlay[head][column], column_alpha[head][column], video);
     endfunction
 
-    // Window lines that a ring carries in one frame, in order
-    function void ring_segments(int ring, ref segment_t segments[$]);
+    // Window lines that a ring carries in one frame of a layout, in order
+    function void ring_segments(int ring, mvc_layout layout, ref segment_t segments[$]);
       int head;
-      mvc_layout layout;
       segments.delete();
       head = ring_owner(ring);
-      layout = committed[head];
       for (int line = 0; line < raster[head].v_active; line++) begin
         int order[$];
         for (int i = 0; i < WINDOWS; i++) begin

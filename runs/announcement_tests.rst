@@ -86,4 +86,5 @@ The early and stale marks, the commit during the wait after a restart (R21)
 and the announcements around each reset need the new ports and are left to
 the runs on the new RTL.
 
-The fourteen runs together took 54.4 s, against 27 s for the nine before.
+The fourteen runs together took 54.4 s, of which the nine runs from before
+took 36.0 s on the same machine.

@@ -31,7 +31,6 @@ package mvc_bench_pkg;
     bit quiet[HEADS];
     bit check_data[HEADS];
     bit tolerate_zero[HEADS];
-    bit first_ring_frame[HEADS];
     int frame[HEADS];
     int line[HEADS];
     int frames_done[HEADS];
@@ -41,18 +40,23 @@ package mvc_bench_pkg;
     // Frame-store pass-through
     longint xbus_checked;
 
+    // Announcements seen by the scaler model, counted from the start of the run
+    int announcements[HEADS];
+    int announced_layout[HEADS];
+    logic [1:0] announced_tag[HEADS];
+
     // Scaler model
-    bit scaler_reload;
     bit ring_on[RINGS];
     bit ring_stall[RINGS];
     int ring_frame[RINGS];
     longint beats_accepted[RINGS];
 
-    // Scaler faults and layout switches, each cleared by the scaler model once applied
-    bit ring_switch[RINGS];
+    // Scaler faults, each cleared by the scaler model once applied
     bit drop_mark[RINGS];
     bit drop_beat[RINGS];
     bit short_frame[RINGS];
+    bit early_mark[RINGS];
+    bit stale_mark[RINGS];
     int faults_done;
     bit present_at_release;
     bit probe_request;
@@ -81,7 +85,9 @@ package mvc_bench_pkg;
         quiet[h] = 1'b0;
         check_data[h] = 1'b1;
         tolerate_zero[h] = 1'b0;
-        first_ring_frame[h] = 1'b0;
+        announcements[h] = 0;
+        announced_layout[h] = 0;
+        announced_tag[h] = '0;
         frame[h] = -1;
         line[h] = -1;
         frames_done[h] = 0;
@@ -93,14 +99,14 @@ package mvc_bench_pkg;
         ring_stall[r] = 1'b0;
         ring_frame[r] = 0;
         beats_accepted[r] = 0;
-        ring_switch[r] = 1'b0;
         drop_mark[r] = 1'b0;
         drop_beat[r] = 1'b0;
         short_frame[r] = 1'b0;
+        early_mark[r] = 1'b0;
+        stale_mark[r] = 1'b0;
       end
       faults_done = 0;
       xbus_checked = 0;
-      scaler_reload = 1'b0;
       present_at_release = 1'b0;
       probe_request = 1'b0;
       probe_done = 1'b0;

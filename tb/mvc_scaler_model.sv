@@ -6,22 +6,29 @@ module mvc_scaler_model (
   output logic         tvalid,
   output logic         tlast,
   output logic [3:0]   tdest,
-  output logic         tuser,
+  output logic [2:0]   tuser,
   input  logic         tready,
-  input  logic [15:0]  ring_ready
+  input  logic [15:0]  ring_ready,
+  input  logic [3:0]   frame_start,
+  input  logic [31:0]  frame_layout,
+  input  logic [7:0]   frame_tag
 );
 
   import mvc_model_pkg::*;
   import mvc_bench_pkg::state;
   import mvc_bench_pkg::model;
 
+  localparam int HEADS = 4;
   localparam int RINGS = 16;
 
   segment_t segments[RINGS][$];
   int segment[RINGS];
   int beat[RINGS];
+  bit sending[RINGS];
+  logic [1:0] tag[RINGS];
   int last_ring;
   int current;
+  bit current_counts;
   int cycles_since_release;
   bit held_in_reset;
   int probe_sent;
@@ -33,28 +40,22 @@ module mvc_scaler_model (
     tvalid = 1'b0;
     tlast = 1'b0;
     tdest = '0;
-    tuser = 1'b0;
+    tuser = '0;
     last_ring = RINGS - 1;
     current = 0;
+    current_counts = 1'b0;
     cycles_since_release = 0;
     held_in_reset = 1'b0;
     probing = 1'b0;
     for (int r = 0; r < RINGS; r++) begin
       segment[r] = 0;
       beat[r] = 0;
+      sending[r] = 1'b0;
+      tag[r] = '0;
     end
   end
 
-  // Load the streams of the committed layouts
-  function automatic void load();
-    for (int r = 0; r < RINGS; r++) begin
-      model.ring_segments(r, segments[r]);
-      segment[r] = 0;
-      beat[r] = 0;
-    end
-  endfunction
-
-  function automatic logic [127:0] beat_data(int ring);
+  function automatic logic [127:0] beat_data(int ring, int frame);
     segment_t s;
     logic [127:0] word;
     int head;
@@ -65,40 +66,84 @@ module mvc_scaler_model (
       int column;
       column = 4 * beat[ring] + lane;
       if (column < s.width) begin
-        word[32 * lane +: 30] = model.ring_pixel(head, s.index, state.ring_frame[ring], s.row, column);
+        word[32 * lane +: 30] = model.ring_pixel(head, s.index, frame, s.row, column);
       end
     end
     return word;
   endfunction
 
+  // Abandon the rings' half-sent frames and begin the announced one
+  function automatic void announce(int head, int layout_number, logic [1:0] announced_tag);
+    mvc_layout layout;
+    state.announcements[head]++;
+    state.announced_layout[head] = layout_number;
+    state.announced_tag[head] = announced_tag;
+    layout = model.layout_numbered(head, layout_number);
+    for (int r = 0; r < RINGS; r++) begin
+      if (model.ring_owner(r) == head) begin
+        model.ring_segments(r, layout, segments[r]);
+        segment[r] = 0;
+        beat[r] = 0;
+        tag[r] = announced_tag;
+        sending[r] = segments[r].size() > 0;
+        state.ring_frame[r] = state.announcements[head];
+        if (tvalid && current == r) begin
+          current_counts = 1'b0;
+        end
+      end
+    end
+  endfunction
+
   function automatic void present(int ring);
     segment_t s;
     bit mark;
+    logic [1:0] mark_tag;
     s = segments[ring][segment[ring]];
     mark = segment[ring] == 0 && beat[ring] == 0;
+    mark_tag = tag[ring];
     if (mark && state.drop_mark[ring]) begin
       mark = 1'b0;
       state.drop_mark[ring] = 1'b0;
       state.faults_done++;
       $display("%t: scaler: ring %0d frame %0d sent without its mark", $realtime, ring, state.ring_frame[ring]);
     end
-    tdata <= beat_data(ring);
+    if (mark && state.stale_mark[ring]) begin
+      mark_tag = tag[ring] - 2'd1;
+      state.stale_mark[ring] = 1'b0;
+      state.faults_done++;
+      $display("%t: scaler: ring %0d frame %0d marked with the previous tag %0d", $realtime, ring, state.ring_frame[ring],
+               mark_tag);
+    end
+    tdata <= beat_data(ring, state.ring_frame[ring]);
     tdest <= 4'(ring);
-    tuser <= mark;
+    tuser <= mark ? {mark_tag, 1'b1} : 3'b000;
     tlast <= beat[ring] == s.beats - 1;
     tvalid <= 1'b1;
     current = ring;
+    current_counts = 1'b1;
   endfunction
 
-  // Begin the ring's next frame, from the committed layout once a switch is asked for
-  function automatic void next_frame(int ring);
+  // Send the first beat of the ring's next frame before its announcement, with the tag that it will carry
+  function automatic void present_early(int ring);
     segment[ring] = 0;
-    state.ring_frame[ring]++;
-    if (state.ring_switch[ring]) begin
-      model.ring_segments(ring, segments[ring]);
-      state.ring_switch[ring] = 1'b0;
-      $display("%t: scaler: ring %0d switched layout at its frame %0d", $realtime, ring, state.ring_frame[ring]);
-    end
+    beat[ring] = 0;
+    tdata <= beat_data(ring, state.ring_frame[ring] + 1);
+    tdest <= 4'(ring);
+    tuser <= {tag[ring] + 2'd1, 1'b1};
+    tlast <= segments[ring][0].beats == 1;
+    tvalid <= 1'b1;
+    current = ring;
+    current_counts = 1'b0;
+    state.early_mark[ring] = 1'b0;
+    state.faults_done++;
+    $display("%t: scaler: ring %0d sent the mark of its next frame with tag %0d before the announcement", $realtime, ring,
+             tag[ring] + 2'd1);
+  endfunction
+
+  function automatic void end_frame(int ring);
+    sending[ring] = 1'b0;
+    segment[ring] = 0;
+    beat[ring] = 0;
   endfunction
 
   function automatic void advance(int ring);
@@ -109,13 +154,13 @@ module mvc_scaler_model (
       beat[ring] = 0;
       segment[ring]++;
       if (segment[ring] == size) begin
-        next_frame(ring);
+        end_frame(ring);
       end else if (state.short_frame[ring] && segments[ring][segment[ring]].line == segments[ring][size - 1].line) begin
         $display("%t: scaler: ring %0d frame %0d cut before its line %0d", $realtime, ring, state.ring_frame[ring],
                  segments[ring][segment[ring]].line);
         state.short_frame[ring] = 1'b0;
         state.faults_done++;
-        next_frame(ring);
+        end_frame(ring);
       end
     end
   endfunction
@@ -132,7 +177,8 @@ module mvc_scaler_model (
   endfunction
 
   function automatic bit can_send(int ring, bit ignore_ready);
-    return state.ring_on[ring] && !state.ring_stall[ring] && segments[ring].size() > 0 && (ring_ready[ring] || ignore_ready);
+    return state.ring_on[ring] && !state.ring_stall[ring] && (ring_ready[ring] || ignore_ready)
+           && (sending[ring] || (state.early_mark[ring] && segments[ring].size() > 0));
   endfunction
 
   // Ready must stay low through reset and for two cycles after it
@@ -159,24 +205,10 @@ module mvc_scaler_model (
     end
   end
 
-  // Send beats round-robin over the ready rings
+  // Follow the announcements and send beats round-robin over the ready rings
   always @(posedge core_clk) begin
     bit accepted;
     accepted = tvalid && tready && core_rst_n;
-    if (state != null && model != null && state.scaler_reload && !tvalid) begin
-      load();
-      state.scaler_reload = 1'b0;
-    end
-    if (state != null && model != null) begin
-      for (int r = 0; r < RINGS; r++) begin
-        if (state.ring_switch[r] && segments[r].size() == 0) begin
-          model.ring_segments(r, segments[r]);
-          segment[r] = 0;
-          beat[r] = 0;
-          state.ring_switch[r] = 1'b0;
-        end
-      end
-    end
     if (state == null || model == null) begin
       tvalid <= 1'b0;
     end else if (probing) begin
@@ -194,7 +226,7 @@ module mvc_scaler_model (
           end else begin
             tdata <= {4{32'(probe_sent)}};
             tdest <= 4'(state.probe_ring);
-            tuser <= 1'b0;
+            tuser <= '0;
             tlast <= 1'b1;
             tvalid <= 1'b1;
           end
@@ -203,7 +235,14 @@ module mvc_scaler_model (
     end else begin
       if (accepted) begin
         state.beats_accepted[current]++;
-        advance(current);
+        if (current_counts) begin
+          advance(current);
+        end
+      end
+      for (int h = 0; h < HEADS; h++) begin
+        if (frame_start[h] === 1'b1) begin
+          announce(h, int'(frame_layout[8 * h +: 8]), frame_tag[2 * h +: 2]);
+        end
       end
       if (tvalid && !accepted) begin
         // Hold the beat until it is taken
@@ -226,8 +265,16 @@ module mvc_scaler_model (
           if (can_send(ring, ignore_ready)) begin
             found = 1'b1;
             last_ring = ring;
-            skip_beat(ring);
-            present(ring);
+            if (!sending[ring]) begin
+              present_early(ring);
+            end else begin
+              skip_beat(ring);
+              if (sending[ring]) begin
+                present(ring);
+              end else begin
+                found = 1'b0;
+              end
+            end
           end
         end
         if (!found) begin

@@ -20,8 +20,11 @@ module mvc_tb;
   logic         ingress_tready;
   logic         ingress_tlast;
   logic [3:0]   ingress_tdest;
-  logic         ingress_tuser;
+  logic [2:0]   ingress_tuser;
   logic [15:0]  ingress_ring_ready;
+  logic [3:0]   ingress_frame_start;
+  logic [31:0]  ingress_frame_layout;
+  logic [7:0]   ingress_frame_tag;
 
   // Video
   logic [119:0] video_data[4];
@@ -130,66 +133,80 @@ module mvc_tb;
   end
 
   mvc_top dut (
-    .core_clk           (core_clk),
-    .vclk_uhd           (vclk_uhd),
-    .vclk_hd            (vclk_hd),
-    .apb_clk            (apb_clk),
-    .xbus_clk           (xbus_clk),
-    .scan_clk           (scan_clk),
-    .core_rst_n         (core_rst_n),
-    .apb_rst_n          (apb_rst_n),
-    .video_rst_n        (video_rst_n),
-    .ingress_tdata      (ingress_tdata),
-    .ingress_tvalid     (ingress_tvalid),
-    .ingress_tready     (ingress_tready),
-    .ingress_tlast      (ingress_tlast),
-    .ingress_tdest      (ingress_tdest),
-    .ingress_tuser      (ingress_tuser),
-    .ingress_ring_ready (ingress_ring_ready),
-    .video0_data        (video_data[0]),
-    .video0_de          (video_de[0]),
-    .video0_hs          (video_hs[0]),
-    .video0_vs          (video_vs[0]),
-    .video1_data        (video_data[1]),
-    .video1_de          (video_de[1]),
-    .video1_hs          (video_hs[1]),
-    .video1_vs          (video_vs[1]),
-    .video2_data        (video_data[2]),
-    .video2_de          (video_de[2]),
-    .video2_hs          (video_hs[2]),
-    .video2_vs          (video_vs[2]),
-    .video3_data        (video_data[3]),
-    .video3_de          (video_de[3]),
-    .video3_hs          (video_hs[3]),
-    .video3_vs          (video_vs[3]),
-    .apb_psel           (apb_psel),
-    .apb_penable        (apb_penable),
-    .apb_pwrite         (apb_pwrite),
-    .apb_paddr          (apb_paddr),
-    .apb_pwdata         (apb_pwdata),
-    .apb_pstrb          (apb_pstrb),
-    .apb_pprot          (apb_pprot),
-    .apb_prdata         (apb_prdata),
-    .apb_pready         (apb_pready),
-    .apb_pslverr        (apb_pslverr),
-    .xbus_in            (xbus_in),
-    .xbus_out           (xbus_out),
-    .scan_in            (scan_in),
-    .scan_out           (scan_out),
-    .scan_en            (scan_en),
-    .test_mode          (test_mode)
+    .core_clk             (core_clk),
+    .vclk_uhd             (vclk_uhd),
+    .vclk_hd              (vclk_hd),
+    .apb_clk              (apb_clk),
+    .xbus_clk             (xbus_clk),
+    .scan_clk             (scan_clk),
+    .core_rst_n           (core_rst_n),
+    .apb_rst_n            (apb_rst_n),
+    .video_rst_n          (video_rst_n),
+    .ingress_tdata        (ingress_tdata),
+    .ingress_tvalid       (ingress_tvalid),
+    .ingress_tready       (ingress_tready),
+    .ingress_tlast        (ingress_tlast),
+    .ingress_tdest        (ingress_tdest),
+    .ingress_tuser        (ingress_tuser),
+    .ingress_ring_ready   (ingress_ring_ready),
+    .ingress_frame_start  (ingress_frame_start),
+    .ingress_frame_layout (ingress_frame_layout),
+    .ingress_frame_tag    (ingress_frame_tag),
+    .video0_data          (video_data[0]),
+    .video0_de            (video_de[0]),
+    .video0_hs            (video_hs[0]),
+    .video0_vs            (video_vs[0]),
+    .video1_data          (video_data[1]),
+    .video1_de            (video_de[1]),
+    .video1_hs            (video_hs[1]),
+    .video1_vs            (video_vs[1]),
+    .video2_data          (video_data[2]),
+    .video2_de            (video_de[2]),
+    .video2_hs            (video_hs[2]),
+    .video2_vs            (video_vs[2]),
+    .video3_data          (video_data[3]),
+    .video3_de            (video_de[3]),
+    .video3_hs            (video_hs[3]),
+    .video3_vs            (video_vs[3]),
+    .apb_psel             (apb_psel),
+    .apb_penable          (apb_penable),
+    .apb_pwrite           (apb_pwrite),
+    .apb_paddr            (apb_paddr),
+    .apb_pwdata           (apb_pwdata),
+    .apb_pstrb            (apb_pstrb),
+    .apb_pprot            (apb_pprot),
+    .apb_prdata           (apb_prdata),
+    .apb_pready           (apb_pready),
+    .apb_pslverr          (apb_pslverr),
+    .xbus_in              (xbus_in),
+    .xbus_out             (xbus_out),
+    .scan_in              (scan_in),
+    .scan_out             (scan_out),
+    .scan_en              (scan_en),
+    .test_mode            (test_mode)
   );
 
   mvc_scaler_model u_scaler (
-    .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
-    .tdata      (ingress_tdata),
-    .tvalid     (ingress_tvalid),
-    .tlast      (ingress_tlast),
-    .tdest      (ingress_tdest),
-    .tuser      (ingress_tuser),
-    .tready     (ingress_tready),
-    .ring_ready (ingress_ring_ready)
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .tdata        (ingress_tdata),
+    .tvalid       (ingress_tvalid),
+    .tlast        (ingress_tlast),
+    .tdest        (ingress_tdest),
+    .tuser        (ingress_tuser),
+    .tready       (ingress_tready),
+    .ring_ready   (ingress_ring_ready),
+    .frame_start  (ingress_frame_start),
+    .frame_layout (ingress_frame_layout),
+    .frame_tag    (ingress_frame_tag)
+  );
+
+  mvc_announce_check u_announce (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .frame_start  (ingress_frame_start),
+    .frame_layout (ingress_frame_layout),
+    .frame_tag    (ingress_frame_tag)
   );
 
   for (genvar h = 0; h < 4; h++) begin : gen_monitor

@@ -81,9 +81,6 @@
         model.raster[h].background = 30'(32'h0010_0401 * (h + 1));
         set_window(h, 0, make_window(0, 3840, 0, 4, 0, 2 * h), make_attribute(255, 1, h, 1'b0, 1'b1, 128 + 20 * h));
         state.check_data[h] = !bypass;
-
-        // Expect ring frame 0 first, because a ring holds no more than the start of its first frame when the head starts
-        state.first_ring_frame[h] = 1'b1;
       end
       bring_up(4'hF);
       for (int h = 0; h < 4; h++) begin
@@ -446,7 +443,7 @@
       apb_check(head_register(2, CONTROL), 32'h0, "CONTROL of head 2 after the core reset");
       apb_check(head_register(3, H_ACTIVE), 32'd3840, "H_ACTIVE of head 3 after the core reset");
       for (int h = 0; h < 4; h++) begin
-        model.committed[h] = new();
+        model.clear_layouts(h);
       end
       for (int h = 0; h < 4; h++) begin
         program_raster(h);
@@ -555,9 +552,14 @@
       apb_check(WINDOW_VALID, 32'h0, "WINDOW_VALID after a write");
       apb_write(ID, 32'h0);
       apb_check(ID, ID_VALUE, "ID after a write");
+      apb_check(LAYOUT, 32'h0, "LAYOUT reset value");
+      apb_write(LAYOUT, 32'hFFFF_FFFF);
+      apb_check(LAYOUT, 32'h0, "LAYOUT after a write");
       apb_write(COMMIT, 32'h0);
       apb_write(head_register(3, BACKGROUND), 32'h0);
       commit(4'b1000, 1000);
+      take_commit(3, -1);
+      apb_check(LAYOUT, 32'h0100_0000, "LAYOUT after a commit of the stopped head 3");
       for (int h = 0; h < 4; h++) begin
         for (int n = H_ACTIVE; n <= V_BACK; n++) begin
           apb_write(head_register(h, n), 32'hFFFF_FFFF);
@@ -637,7 +639,7 @@
       apb_check(head_register(0, BACKGROUND), 32'h0000_0155, "BACKGROUND after a dropped write");
       begin
         logic [15:0] outside[7];
-        outside = '{16'h0018, 16'h0100, 16'h0800, 16'h0FFC, 16'h1400, 16'h4000, 16'hFFFC};
+        outside = '{16'h001C, 16'h0100, 16'h0800, 16'h0FFC, 16'h1400, 16'h4000, 16'hFFFC};
         foreach (outside[k]) begin
           apb_expect_error(1'b0, outside[k], 32'h0, 4'h0, "read outside the map");
           apb_expect_error(1'b1, outside[k], 32'hFFFF_FFFF, 4'hF, "write outside the map");
@@ -844,9 +846,7 @@
       apb_write(COMMIT, 32'h1);
       check_in_time(0, frame);
       take_commit(0, frame + 1);
-      state.ring_switch[0] = 1'b1;
-      $display("%t: head 0 window 1 resized and moved for frame %0d, scaler switches at its next frame", $realtime,
-               frame + 1);
+      $display("%t: head 0 window 1 resized and moved for frame %0d", $realtime, frame + 1);
       wait_commit_clear(4'b0001, 30000);
       wait_frames(4'b0001, 3, 100);
     endtask
@@ -913,9 +913,21 @@
     // No ring overflows while the scaler keeps to ingress_ring_ready, and no head misses a word where its video is checked
     task check_status(bit underflow_allowed);
       logic [31:0] value;
+      logic [31:0] layouts;
       apb_read(STATUS, value);
       if (value[8]) begin
         state.fail("STATUS shows a ring overflow although the scaler kept to ingress_ring_ready");
+      end
+      if (value[11]) begin
+        state.fail("STATUS shows a mark with a stale tag although the scaler kept to the announcements");
+      end
+
+      // Compare LAYOUT with the commits that took effect, once none is pending
+      if (value[3:0] == 4'h0) begin
+        for (int h = 0; h < 4; h++) begin
+          layouts[8 * h +: 8] = 8'(model.layout_count[h]);
+        end
+        apb_check(LAYOUT, layouts, "LAYOUT at the end of the run");
       end
       for (int h = 0; h < 4; h++) begin
         if (started[h] && !underflow_allowed) begin
@@ -945,5 +957,6 @@
         "old_mark": test_old_mark();
         default: state.fail($sformatf("unknown test %s", test));
       endcase
-      check_status(test == "throughput" || test == "labels");
+      check_status(test == "throughput" || test == "labels" || test == "drop_mark" || test == "drop_beat"
+                   || test == "short_frame");
     endtask

@@ -16,6 +16,7 @@ package mvc_tests_pkg;
     localparam logic [15:0] STATUS = 16'h000C;
     localparam logic [15:0] ECC_INJECT = 16'h0010;
     localparam logic [15:0] WINDOW_VALID = 16'h0014;
+    localparam logic [15:0] LAYOUT = 16'h0018;
     localparam logic [15:0] DESCRIPTORS = 16'h0200;
     localparam logic [15:0] LABELS = 16'h0400;
     localparam logic [15:0] HEAD_BLOCK = 16'h1000;
@@ -196,11 +197,9 @@ package mvc_tests_pkg;
       wait_commit_clear(heads, limit_ns);
     endtask
 
+    // A commit that takes effect, shown from a displayed frame or from the next restart (-1)
     function void take_commit(int head, int frame);
-      model.committed[head] = written[head].copy();
-      if (frame >= 0) begin
-        model.schedule(head, frame, model.committed[head]);
-      end
+      model.take_effect(head, written[head], frame);
     endfunction
 
     task write_attributes(int head, int index);
@@ -318,12 +317,8 @@ package mvc_tests_pkg;
       return r;
     endfunction
 
-    // Load the scaler with the committed layouts and start the rings that carry something
+    // Let the scaler send on every ring once the heads announce
     task start_scaler();
-      state.scaler_reload = 1'b1;
-      while (state.scaler_reload) begin
-        @(posedge bus.core_clk);
-      end
       for (int r = 0; r < 16; r++) begin
         state.ring_on[r] = 1'b1;
       end

@@ -14,7 +14,6 @@ module mvc_video_monitor #(
   import mvc_bench_pkg::state;
   import mvc_bench_pkg::model;
 
-  localparam int RINGS = 16;
   localparam int PRINTED = 6;
   localparam realtime NARROWEST = 3.367;
 
@@ -32,8 +31,8 @@ module mvc_video_monitor #(
   int active_line;
   bit previous_vs;
   bit was_armed;
-  bit ring_known[RINGS];
-  int ring_offset[RINGS];
+  int shown_announcement;
+  int announcements_at_start;
   int timing_errors;
   int pixel_errors;
   int quiet_errors;
@@ -74,41 +73,23 @@ module mvc_video_monitor #(
     state.clean[HEAD] = 1'b1;
     state.frame[HEAD] = 0;
     state.line[HEAD] = -1;
+    begin_frame();
   endfunction
 
-  // Find the frame of a ring whose frame is not known yet
-  function automatic bit settle_ring(int ring, int column, pixel_t got, output pixel_t expected);
-    int newest;
-    int hits;
-    int tried;
-    int chosen;
-    newest = state.ring_frame[ring];
-    hits = 0;
-    tried = 0;
-    chosen = -1;
-    expected = model.expect_pixel(HEAD, column, newest);
-    for (int candidate = newest; candidate >= 0 && candidate >= newest - 80; candidate--) begin
-      tried++;
-      if (model.expect_pixel(HEAD, column, candidate) === got) begin
-        hits++;
-        if (chosen < 0) begin
-          chosen = candidate;
-        end
-      end
+  // Take the latest announcement as the frame's, and check its layout number against the model
+  function automatic void begin_frame();
+    int expected;
+    if (frame > 0 && state.check_data[HEAD] && state.announcements[HEAD] - announcements_at_start != 1) begin
+      report(timing_errors, $sformatf("frame %0d begins after %0d announcements since the frame before, not one", frame,
+                                      state.announcements[HEAD] - announcements_at_start));
     end
-    if (hits == 0) begin
-      return 1'b0;
+    announcements_at_start = state.announcements[HEAD];
+    shown_announcement = state.announcements[HEAD];
+    expected = model.number_for(HEAD, frame) % 256;
+    if (state.check_data[HEAD] && state.announced_layout[HEAD] != expected) begin
+      report(timing_errors, $sformatf("frame %0d follows an announcement of layout %0d, expected %0d", frame,
+                                      state.announced_layout[HEAD], expected));
     end
-    if (hits < tried || tried == 1) begin
-      ring_known[ring] = 1'b1;
-      ring_offset[ring] = chosen - frame;
-      if (state.first_ring_frame[HEAD] && ring_offset[ring] != 0) begin
-        report(pixel_errors, $sformatf("ring %0d shows its frame %0d in displayed frame %0d, not the frame whose start was in the ring",
-                                       ring, chosen, frame));
-      end
-    end
-    expected = got;
-    return 1'b1;
   endfunction
 
   function automatic void check_pixels();
@@ -123,7 +104,6 @@ module mvc_video_monitor #(
       pixel_t expected;
       int column;
       int ring;
-      bit matched;
       got = word[30 * lane +: 30];
       if (lane >= lanes) begin
         if (got !== '0) begin
@@ -133,16 +113,8 @@ module mvc_video_monitor #(
       end
       column = position * lanes + lane;
       ring = model.column_ring(HEAD, column);
-      if (ring < 0) begin
-        expected = model.expect_pixel(HEAD, column, 0);
-        matched = expected === got;
-      end else if (ring_known[ring]) begin
-        expected = model.expect_pixel(HEAD, column, frame + ring_offset[ring]);
-        matched = expected === got;
-      end else begin
-        matched = settle_ring(ring, column, got, expected);
-      end
-      if (!matched) begin
+      expected = model.expect_pixel(HEAD, column, shown_announcement);
+      if (expected !== got) begin
         report(pixel_errors, $sformatf("frame %0d line %0d column %0d: expected %h got %h (window %0d, ring %0d)",
                                        frame, active_line, column, expected, got, model.column_window[HEAD][column], ring));
       end
@@ -179,6 +151,7 @@ module mvc_video_monitor #(
         frame++;
         state.frame[HEAD] = frame;
         state.frames_done[HEAD]++;
+        begin_frame();
       end
       active_line = line_number - first_active;
       if (active_line >= raster.v_active) begin
@@ -206,9 +179,6 @@ module mvc_video_monitor #(
       if (!was_armed) begin
         was_armed = 1'b1;
         previous_vs = 1'b1;
-        for (int r = 0; r < RINGS; r++) begin
-          ring_known[r] = 1'b0;
-        end
       end
       if (vs === 1'b1 && !previous_vs) begin
         start_frame();

@@ -29,6 +29,9 @@ module fourstate_tb;
 
   wire         ingress_tready;
   wire [15:0]  ingress_ring_ready;
+  wire [3:0]   ingress_frame_start;
+  wire [31:0]  ingress_frame_layout;
+  wire [7:0]   ingress_frame_tag;
   wire [119:0] video_data [HEADS];
   wire         video_de [HEADS];
   wire         video_hs [HEADS];
@@ -48,58 +51,61 @@ module fourstate_tb;
 
   // Keep every input idle and known
   mvc_top dut (
-    .core_clk           (core_clk),
-    .vclk_uhd           (vclk_uhd),
-    .vclk_hd            (vclk_hd),
-    .apb_clk            (apb_clk),
-    .xbus_clk           (xbus_clk),
-    .scan_clk           (1'b0),
-    .core_rst_n         (core_rst_n),
-    .apb_rst_n          (apb_rst_n),
-    .video_rst_n        (video_rst_n),
-    .ingress_tdata      ('0),
-    .ingress_tvalid     (1'b0),
-    .ingress_tready     (ingress_tready),
-    .ingress_tlast      (1'b0),
-    .ingress_tdest      ('0),
-    .ingress_tuser      (1'b0),
-    .ingress_ring_ready (ingress_ring_ready),
-    .video0_data        (video_data[0]),
-    .video0_de          (video_de[0]),
-    .video0_hs          (video_hs[0]),
-    .video0_vs          (video_vs[0]),
-    .video1_data        (video_data[1]),
-    .video1_de          (video_de[1]),
-    .video1_hs          (video_hs[1]),
-    .video1_vs          (video_vs[1]),
-    .video2_data        (video_data[2]),
-    .video2_de          (video_de[2]),
-    .video2_hs          (video_hs[2]),
-    .video2_vs          (video_vs[2]),
-    .video3_data        (video_data[3]),
-    .video3_de          (video_de[3]),
-    .video3_hs          (video_hs[3]),
-    .video3_vs          (video_vs[3]),
-    .apb_psel           (apb_psel),
-    .apb_penable        (apb_penable),
-    .apb_pwrite         (1'b0),
-    .apb_paddr          (apb_paddr),
-    .apb_pwdata         ('0),
-    .apb_pstrb          ('0),
-    .apb_pprot          ('0),
-    .apb_prdata         (apb_prdata),
-    .apb_pready         (apb_pready),
-    .apb_pslverr        (apb_pslverr),
-    .xbus_in            ('0),
-    .xbus_out           (xbus_out),
-    .scan_in            ('0),
-    .scan_out           (scan_out),
-    .scan_en            (1'b0),
-    .test_mode          (1'b0)
+    .core_clk             (core_clk),
+    .vclk_uhd             (vclk_uhd),
+    .vclk_hd              (vclk_hd),
+    .apb_clk              (apb_clk),
+    .xbus_clk             (xbus_clk),
+    .scan_clk             (1'b0),
+    .core_rst_n           (core_rst_n),
+    .apb_rst_n            (apb_rst_n),
+    .video_rst_n          (video_rst_n),
+    .ingress_tdata        ('0),
+    .ingress_tvalid       (1'b0),
+    .ingress_tready       (ingress_tready),
+    .ingress_tlast        (1'b0),
+    .ingress_tdest        ('0),
+    .ingress_tuser        (3'b000),
+    .ingress_ring_ready   (ingress_ring_ready),
+    .ingress_frame_start  (ingress_frame_start),
+    .ingress_frame_layout (ingress_frame_layout),
+    .ingress_frame_tag    (ingress_frame_tag),
+    .video0_data          (video_data[0]),
+    .video0_de            (video_de[0]),
+    .video0_hs            (video_hs[0]),
+    .video0_vs            (video_vs[0]),
+    .video1_data          (video_data[1]),
+    .video1_de            (video_de[1]),
+    .video1_hs            (video_hs[1]),
+    .video1_vs            (video_vs[1]),
+    .video2_data          (video_data[2]),
+    .video2_de            (video_de[2]),
+    .video2_hs            (video_hs[2]),
+    .video2_vs            (video_vs[2]),
+    .video3_data          (video_data[3]),
+    .video3_de            (video_de[3]),
+    .video3_hs            (video_hs[3]),
+    .video3_vs            (video_vs[3]),
+    .apb_psel             (apb_psel),
+    .apb_penable          (apb_penable),
+    .apb_pwrite           (1'b0),
+    .apb_paddr            (apb_paddr),
+    .apb_pwdata           ('0),
+    .apb_pstrb            ('0),
+    .apb_pprot            ('0),
+    .apb_prdata           (apb_prdata),
+    .apb_pready           (apb_pready),
+    .apb_pslverr          (apb_pslverr),
+    .xbus_in              ('0),
+    .xbus_out             (xbus_out),
+    .scan_in              ('0),
+    .scan_out             (scan_out),
+    .scan_en              (1'b0),
+    .test_mode            (1'b0)
   );
 
   // Control outputs by clock, each sampled on the falling edge of its own clock once it has settled
-  localparam int CONTROLS = 4 + 3 * HEADS;
+  localparam int CONTROLS = 5 + 3 * HEADS;
 
   logic checking_core = 1'b0;
   logic checking_apb = 1'b0;
@@ -121,6 +127,7 @@ module fourstate_tb;
     if (checking_core) begin
       sample(0, {15'b0, ingress_tready});
       sample(1, ingress_ring_ready);
+      sample(4 + 3 * HEADS, {12'b0, ingress_frame_start});
     end
   end
 
@@ -190,6 +197,7 @@ module fourstate_tb;
       control_name[5 + 3 * head] = $sformatf("video%0d_hs", head);
       control_name[6 + 3 * head] = $sformatf("video%0d_vs", head);
     end
+    control_name[4 + 3 * HEADS] = "ingress_frame_start";
     for (int index = 0; index < CONTROLS; index++) begin
       unknown_samples[index] = 0;
     end
