@@ -130,7 +130,10 @@
       "+test=drop_mark +limit_us=300",
       "+test=drop_beat +limit_us=300",
       "+test=short_frame +limit_us=300",
-      "+test=old_mark +limit_us=300"
+      "+test=old_mark +limit_us=300",
+      "+test=early_mark +limit_us=300",
+      "+test=stale_mark +limit_us=300",
+      "+test=restart_commit +limit_us=300"
     ]
   },
   "spec": "doc/plan.rst",

@@ -338,6 +338,7 @@
       window_t window;
       int frame;
       int accepted_before;
+      int announced;
       for (int h = 0; h < 4; h++) begin
         model.raster[h] = short_raster(128, 4, 1'b0);
         set_window(h, 0, make_window(0, 64, 0, 4, 0, 2 * h), make_attribute(200, 1, h, 1'b0, 1'b0, 0));
@@ -374,6 +375,7 @@
       if (status[3:0] != 4'h0) begin
         state.fail($sformatf("STATUS shows commits %b pending after the APB reset", status[3:0]));
       end
+      apb_check(LAYOUT, layout_word(), "LAYOUT after the APB reset");
       written[0].windows[0] = model.committed[0].windows[0];
       wait_frames(4'hF, 2, 100);
       $display("%t: video unchanged after the APB reset", $realtime);
@@ -431,6 +433,8 @@
       first_after_reset = 1'b1;
       apb_check(ID, ID_VALUE, "ID in the first cycle after the core reset");
       state.present_at_release = 1'b0;
+      announced = state.announcements[1];
+      state.early_mark[2] = 1'b1;
       value = 0;
       for (int r = 0; r < 16; r++) begin
         value += 32'(state.beats_accepted[r]);
@@ -440,6 +444,13 @@
       end
       apb_check(RING_ALLOC, RING_ALLOC_DEFAULT, "RING_ALLOC after the core reset");
       apb_check(STATUS, 32'h0, "STATUS after the core reset");
+      apb_check(LAYOUT, 32'h0, "LAYOUT after the core reset");
+
+      // The ingress must discard a mark that comes before the head's first announcement
+      wait_faults(1, 20);
+      if (state.announcements[1] != announced) begin
+        state.fail("bench: head 1 announced before the scaler sent its early mark");
+      end
       apb_check(head_register(2, CONTROL), 32'h0, "CONTROL of head 2 after the core reset");
       apb_check(head_register(3, H_ACTIVE), 32'd3840, "H_ACTIVE of head 3 after the core reset");
       for (int h = 0; h < 4; h++) begin
@@ -867,7 +878,7 @@
       expect_recovery(0, {"a lost ", fault});
     endtask
 
-    // Restart head 0 while ring 0 holds the mark of a frame not yet shown, and check the first frame after it
+    // Restart head 0 at line 3, while ring 0 holds the unread mark of the frame being shown, and check the frame after
     task test_old_mark();
       logic [31:0] value;
       model.raster[0] = short_raster(256, 8, 1'b0);
@@ -910,10 +921,93 @@
       wait_frames(4'b0001, 2, 100);
     endtask
 
+    // A mark with the tag of the next announcement, sent before it, or with the previous tag; either sets STATUS bit 11
+    task test_mark_tag(bit early);
+      logic [31:0] value;
+      small_window_head(0);
+      bring_up(4'b0001);
+      wait_frames(4'b0001, 2, 100);
+      apb_check(STATUS, 32'h0, "STATUS before the bad mark");
+      wait_line(0, state.frame[0], 2, 100);
+      if (early) begin
+        state.early_mark[0] = 1'b1;
+        wait_faults(1, 50);
+        wait_frames(4'b0001, 2, 100);
+      end else begin
+        disarm(0);
+        state.stale_mark[0] = 1'b1;
+        wait_faults(1, 50);
+        expect_recovery(0, "a mark with the previous tag");
+      end
+      apb_read(STATUS, value);
+      if (value[11] !== 1'b1) begin
+        state.fail($sformatf("STATUS %h after %s mark, expected bit 11", value, early ? "an early" : "a stale"));
+      end
+      apb_write(STATUS, 32'h0000_0800);
+      apb_check(STATUS, 32'h0, "STATUS after clearing bit 11");
+    endtask
+
+    // Commit while the head waits for its first frame start after a raster_enable toggle (R21)
+    task test_restart_commit();
+      logic [31:0] value;
+      window_t window;
+      int seen;
+      realtime started;
+      small_window_head(0);
+      model.raster[0].v_front = 3;
+      bring_up(4'b0001);
+      wait_frames(4'b0001, 2, 100);
+
+      wait_line(0, state.frame[0], 2, 100);
+      disarm(0);
+      apb_write(head_register(0, CONTROL), control_word(0, 1'b0));
+      #300;
+      seen = state.announcements[0];
+      start_head(0);
+
+      // Commit once the restart exit is announced
+      started = $realtime;
+      while (state.announcements[0] == seen) begin
+        @(posedge bus.apb_clk);
+        if ($realtime - started > 20000.0) begin
+          state.fail("head 0 did not announce within 20 us of raster_enable");
+          return;
+        end
+      end
+      apb_align();
+      window = written[0].windows[1];
+      window.x0 = 140;
+      window.width = 100;
+      window.y0 = 0;
+      window.height = 8;
+      write_window(0, 1, window);
+      apb_write(COMMIT, 32'h1);
+      apb_read(STATUS, value);
+      if (!value[0]) begin
+        state.fail("commit of head 0 took effect at once after the announcement that ended its restart");
+      end
+      apb_check(LAYOUT, layout_word(), "LAYOUT while the commit waits for the frame end");
+      if (state.clean[0]) begin
+        state.fail("bench: the commit was written after the first frame start, not in the wait");
+      end
+      take_commit(0, 1);
+      $display("%t: head 0 window 1 resized and moved during the wait after the restart, for frame 1", $realtime);
+      wait_commit_clear(4'b0001, 30000);
+      wait_frames(4'b0001, 3, 100);
+    endtask
+
+    // LAYOUT as the model counts the commits
+    function logic [31:0] layout_word();
+      logic [31:0] word;
+      for (int h = 0; h < 4; h++) begin
+        word[8 * h +: 8] = 8'(model.layout_count[h]);
+      end
+      return word;
+    endfunction
+
     // No ring overflows while the scaler keeps to ingress_ring_ready, and no head misses a word where its video is checked
     task check_status(bit underflow_allowed);
       logic [31:0] value;
-      logic [31:0] layouts;
       apb_read(STATUS, value);
       if (value[8]) begin
         state.fail("STATUS shows a ring overflow although the scaler kept to ingress_ring_ready");
@@ -924,10 +1018,7 @@
 
       // Compare LAYOUT with the commits that took effect, once none is pending
       if (value[3:0] == 4'h0) begin
-        for (int h = 0; h < 4; h++) begin
-          layouts[8 * h +: 8] = 8'(model.layout_count[h]);
-        end
-        apb_check(LAYOUT, layouts, "LAYOUT at the end of the run");
+        apb_check(LAYOUT, layout_word(), "LAYOUT at the end of the run");
       end
       for (int h = 0; h < 4; h++) begin
         if (started[h] && !underflow_allowed) begin
@@ -955,8 +1046,11 @@
         "drop_beat": test_stream_fault("beat");
         "short_frame": test_stream_fault("line");
         "old_mark": test_old_mark();
+        "early_mark": test_mark_tag(1'b1);
+        "stale_mark": test_mark_tag(1'b0);
+        "restart_commit": test_restart_commit();
         default: state.fail($sformatf("unknown test %s", test));
       endcase
       check_status(test == "throughput" || test == "labels" || test == "drop_mark" || test == "drop_beat"
-                   || test == "short_frame");
+                   || test == "short_frame" || test == "stale_mark");
     endtask
