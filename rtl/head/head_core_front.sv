@@ -10,6 +10,7 @@ module head_core_front #(
   input  logic [12:0]  h_active,
   input  logic [11:0]  v_active,
   output logic         core_quiet,
+  output logic         watchdog,
   output logic         line_begin,
   output logic         frame_begin,
 
@@ -45,7 +46,7 @@ module head_core_front #(
 
   input  logic [191:0] ring_wr_ptr,
   input  logic [191:0] ring_sof_ptr,
-  input  logic [31:0]  ring_sof_count,
+  input  logic [15:0]  ring_sof_valid,
   output logic [191:0] ring_rd_ptr,
 
   output logic         list_req_valid,
@@ -55,7 +56,8 @@ module head_core_front #(
   input  logic         list_done_valid,
   input  logic [4:0]   list_done_count,
   input  logic [191:0] list_ring_skip,
-  output logic         list_idle
+  output logic         commit_open,
+  output logic         frame_announce
 );
 
   localparam int N = SPAN_ENTRIES;
@@ -70,7 +72,9 @@ module head_core_front #(
   logic                pix_first_taken;
   logic                resync_start;
   logic                resync_done;
+  logic                stale_lock;
   logic                reads_pending;
+  logic                walk_hold;
   logic [4:0]          list_done_count_q;
   logic [191:0]        list_ring_skip_q;
 
@@ -107,7 +111,9 @@ module head_core_front #(
     .list_done_valid   (list_done_valid),
     .list_done_count   (list_done_count),
     .list_ring_skip    (list_ring_skip),
-    .list_idle         (list_idle),
+    .commit_open       (commit_open),
+    .frame_announce    (frame_announce),
+    .watchdog          (watchdog),
     .list_wr_valid_q   (list_wr_valid_q),
     .list_wr_entry_q   (list_wr_entry_q),
     .list_done_valid_q (list_done_valid_q),
@@ -126,6 +132,8 @@ module head_core_front #(
     .resync_start      (resync_start),
     .resync_done       (resync_done),
     .reads_pending     (reads_pending),
+    .walk_hold         (walk_hold),
+    .stale_lock        (stale_lock),
     .core_quiet        (core_quiet)
   );
 
@@ -147,6 +155,7 @@ module head_core_front #(
     .line_zero         (line_zero),
     .stall             (stall),
     .ring_in_step      (ring_in_step),
+    .walk_hold         (walk_hold),
     .col_valid         (col_valid),
     .col_first         (col_first),
     .col_last          (col_last),
@@ -182,6 +191,7 @@ module head_core_front #(
     .scan_run          (scan_run),
     .resync_start      (resync_start),
     .resync_done       (resync_done),
+    .stale_lock        (stale_lock),
     .reads_pending     (reads_pending),
     .col_valid         (col_valid),
     .col_first         (col_first),
@@ -222,7 +232,7 @@ module head_core_front #(
     .lb_rsp_data       (lb_rsp_data),
     .ring_wr_ptr       (ring_wr_ptr),
     .ring_sof_ptr      (ring_sof_ptr),
-    .ring_sof_count    (ring_sof_count),
+    .ring_sof_valid    (ring_sof_valid),
     .ring_rd_ptr       (ring_rd_ptr)
   );
 

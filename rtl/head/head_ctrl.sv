@@ -27,6 +27,7 @@ module head_ctrl (
   input  logic        core_quiet,
   input  logic        ovl_quiet,
   input  logic        video_held,
+  input  logic        watchdog,
   output logic        core_restart,
   output logic        video_restart,
   input  logic        video_frame_start,
@@ -186,6 +187,7 @@ module head_ctrl (
 
   // Step the restart sequence.
   // The video side is released only when the core side is quiet, and the core side only once the video side runs.
+  // The core side's watchdog restarts the head as a raster_enable toggle does.
   typedef enum logic [1:0] {
     RESTART_HOLD,
     RESTART_RELEASE,
@@ -196,7 +198,7 @@ module head_ctrl (
   restart_state_t restart_next;
   logic           restart_cause;
 
-  assign restart_cause = ~raster_enable | switching | cross_rst;
+  assign restart_cause = ~raster_enable | switching | cross_rst | watchdog;
 
   always_comb begin
     restart_next = restart_state;

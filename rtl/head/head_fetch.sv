@@ -9,6 +9,7 @@ module head_fetch #(
   input  logic                        scan_run,
   input  logic                        resync_start,
   output logic                        resync_done,
+  output logic                        stale_lock,
   output logic                        reads_pending,
 
   input  logic                        col_valid,
@@ -55,7 +56,7 @@ module head_fetch #(
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [191:0]                ring_wr_ptr,
   input  logic [191:0]                ring_sof_ptr,
-  input  logic [31:0]                 ring_sof_count,
+  input  logic [15:0]                 ring_sof_valid,
   output logic [191:0]                ring_rd_ptr
 );
 
@@ -69,7 +70,7 @@ module head_fetch #(
   logic [119:0] rsp_data_q;
   logic [11:0]  write_pos [16];
   logic [11:0]  sof_pos   [16];
-  logic [1:0]   sof_count [16];
+  logic [15:0]  sof_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -93,38 +94,24 @@ module head_fetch #(
       for (int r = 0; r < 16; r++) begin
         write_pos[r] <= 12'd0;
         sof_pos[r]   <= 12'd0;
-        sof_count[r] <= 2'd0;
       end
+      sof_valid <= '0;
     end else begin
       for (int r = 0; r < 16; r++) begin
         write_pos[r] <= ring_wr_ptr[12*r +: 12];
         sof_pos[r]   <= ring_sof_ptr[12*r +: 12];
-        sof_count[r] <= ring_sof_count[2*r +: 2];
       end
+      sof_valid <= ring_sof_valid;
     end
   end
 
-  // Note each ring's first start-of-frame beat since reset.
-  // The ingress resets a ring's start-of-frame position to 0, which is also a real position,
-  // so a ring can lock to a start of frame only once its count has moved.
-  logic [15:0] sof_written;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      sof_written <= '0;
-    end else begin
-      for (int r = 0; r < 16; r++) begin
-        if (sof_count[r] != 2'd0) begin
-          sof_written[r] <= 1'b1;
-        end
-      end
-    end
-  end
-
-  // Ring state
+  // Ring state.
+  // A ring's mark is valid once the ingress has recorded a mark of the head's latest
+  // announcement; sof_seen keeps the valid bit of the ring's last visit, so that a ring out of
+  // step takes only a mark that arrived since.
   logic [11:0] release_pos [16];
   logic [11:0] ring_base   [16];
-  logic [1:0]  sof_seen    [16];
+  logic [15:0] sof_seen;
   logic [15:0] in_step;
 
   assign ring_in_step = in_step;
@@ -603,9 +590,8 @@ module head_fetch #(
   logic [15:0]  s1_from_free;
   logic [11:0]  s1_write;
   logic [11:0]  s1_sof;
-  logic [1:0]   s1_count;
-  logic [1:0]   s1_seen;
-  logic         s1_written;
+  logic         s1_mark;
+  logic         s1_seen;
   logic [11:0]  s1_release;
 
   always_ff @(posedge clk) begin
@@ -631,9 +617,8 @@ module head_fetch #(
     s1_from_free  <= from_free;
     s1_write      <= write_pos[scan_ring];
     s1_sof        <= sof_pos[scan_ring];
-    s1_count      <= sof_count[scan_ring];
+    s1_mark       <= sof_valid[scan_ring];
     s1_seen       <= sof_seen[scan_ring];
-    s1_written    <= sof_written[scan_ring];
     s1_release    <= release_pos[scan_ring];
   end
 
@@ -644,7 +629,6 @@ module head_fetch #(
   logic [15:0] s1_oldest;
   logic [11:0] s1_oldest_pos;
   logic signed [11:0] s1_sof_lead;
-  logic [11:0] s1_write_lead;
   logic        s1_in_range;
 
   assign s1_borrow = s1_column[1:0] < s1_lane;
@@ -674,9 +658,9 @@ module head_fetch #(
     end
   end
 
-  assign s1_sof_lead   = s1_sof - s1_release;
-  assign s1_write_lead = s1_write - s1_sof;
-  assign s1_in_range   = s1_written && (s1_sof_lead >= 12'sd0) && !s1_write_lead[11] && (s1_write_lead != 12'd0);
+  // A valid mark has been written, so it always lies behind the write position
+  assign s1_sof_lead = s1_sof - s1_release;
+  assign s1_in_range = s1_sof_lead >= 12'sd0;
 
   // Add the base
   logic        s2_valid;
@@ -688,10 +672,10 @@ module head_fetch #(
   logic        s2_bounded;
   logic [11:0] s2_oldest_pos;
   logic        s2_in_range;
-  logic        s2_changed;
+  logic        s2_mark;
+  logic        s2_rise;
   logic [11:0] s2_write;
   logic [11:0] s2_sof;
-  logic [1:0]  s2_count;
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -710,10 +694,10 @@ module head_fetch #(
     s2_bounded    <= s1_unreturned != 16'd0;
     s2_oldest_pos <= s1_oldest_pos;
     s2_in_range   <= s1_in_range;
-    s2_changed    <= s1_count != s1_seen;
+    s2_mark       <= s1_mark;
+    s2_rise       <= s1_mark && !s1_seen;
     s2_write      <= s1_write;
     s2_sof        <= s1_sof;
-    s2_count      <= s1_count;
   end
 
   // Bound the release
@@ -725,10 +709,10 @@ module head_fetch #(
   logic        s3_bounded;
   logic [11:0] s3_oldest_pos;
   logic        s3_in_range;
-  logic        s3_changed;
+  logic        s3_mark;
+  logic        s3_rise;
   logic [11:0] s3_write;
   logic [11:0] s3_sof;
-  logic [1:0]  s3_count;
   logic [11:0] s3_ahead;
   logic [11:0] s3_release;
 
@@ -748,10 +732,10 @@ module head_fetch #(
     s3_bounded    <= s2_bounded;
     s3_oldest_pos <= s2_oldest_pos;
     s3_in_range   <= s2_in_range;
-    s3_changed    <= s2_changed;
+    s3_mark       <= s2_mark;
+    s3_rise       <= s2_rise;
     s3_write      <= s2_write;
     s3_sof        <= s2_sof;
-    s3_count      <= s2_count;
   end
 
   // Hold the release at the oldest read that has not returned
@@ -760,15 +744,26 @@ module head_fetch #(
 
   assign resync_done = s3_valid && s3_resync && s3_ring == 4'd15;
 
-  // Update release positions, bases and start-of-frame lock
+  // Note a valid mark behind the release position in the alignment pass
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stale_lock <= 1'b0;
+    end else begin
+      stale_lock <= s3_valid && s3_resync && s3_mark && !s3_in_range;
+    end
+  end
+
+  // Update release positions, bases and start-of-frame lock.
+  // The alignment pass takes a valid mark at or ahead of the release position; any other ring
+  // goes out of step, releases what is written and takes the next mark that becomes valid.
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int r = 0; r < 16; r++) begin
         release_pos[r] <= 12'd0;
         ring_base[r]   <= 12'd0;
-        sof_seen[r]    <= 2'd0;
       end
-      in_step <= '0;
+      sof_seen <= '0;
+      in_step  <= '0;
     end else begin
       if (line_end) begin
         for (int r = 0; r < 16; r++) begin
@@ -779,8 +774,9 @@ module head_fetch #(
       end
 
       if (s3_valid) begin
+        sof_seen[s3_ring] <= s3_mark;
         if (s3_resync) begin
-          if (s3_in_range) begin
+          if (s3_mark && s3_in_range) begin
             release_pos[s3_ring] <= s3_sof;
             ring_base[s3_ring]   <= s3_sof;
             in_step[s3_ring]     <= 1'b1;
@@ -788,10 +784,9 @@ module head_fetch #(
             release_pos[s3_ring] <= s3_write;
             ring_base[s3_ring]   <= s3_write;
             in_step[s3_ring]     <= 1'b0;
-            sof_seen[s3_ring]    <= s3_count;
           end
         end else if (!s3_in_step) begin
-          if (s3_changed) begin
+          if (s3_rise) begin
             release_pos[s3_ring] <= s3_sof;
             ring_base[s3_ring]   <= s3_sof;
             in_step[s3_ring]     <= 1'b1;

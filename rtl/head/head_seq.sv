@@ -13,7 +13,9 @@ module head_seq (
   input  logic         list_done_valid,
   input  logic [4:0]   list_done_count,
   input  logic [191:0] list_ring_skip,
-  output logic         list_idle,
+  output logic         commit_open,
+  output logic         frame_announce,
+  output logic         watchdog,
 
   output logic         list_wr_valid_q,
   output logic [75:0]  list_wr_entry_q,
@@ -35,8 +37,17 @@ module head_seq (
   output logic         resync_start,
   input  logic         resync_done,
   input  logic         reads_pending,
+  input  logic         walk_hold,
+  input  logic         stale_lock,
   output logic         core_quiet
 );
+
+  // Cycles from the frame end or restart exit, shown by commit_open, to the announcement,
+  // and from the announcement to the ring alignment pass. The announcement comes once the
+  // top's layout number counts a commit that took effect with commit_open, and the pass once
+  // the valid bits that the announcement clears at the ingress have reached the fetch unit.
+  localparam int ANNOUNCE_DELAY = 2;
+  localparam int SETTLE         = 8;
 
   typedef enum logic [1:0] {
     DRAIN,
@@ -59,6 +70,17 @@ module head_seq (
   logic [11:0] last_line;
   logic        request;
   logic        start;
+  logic        drain_done;
+  logic        frame_end;
+  logic        end_wait;
+  logic        list_last;
+  logic        line_last;
+  logic        wrap_hold;
+  logic        settled;
+  logic        frame_ended;
+  logic        stale_seen;
+  logic [ANNOUNCE_DELAY-1:0] announce_line;
+  logic [3:0]  settle_count;
 
   // Register the list inputs
   always_ff @(posedge clk) begin
@@ -102,9 +124,35 @@ module head_seq (
 
   // The next list is asked for once the pixel stream has reached the line just started, so
   // that ovl_back_free is no longer the value from before that line's first walk column.
-  assign request = (state == RUN) && !have_list && (first_owed == 2'd0) && back_free_q;
+  // Line 0's list is asked for only after the frame's announcement.
+  assign request = (state == RUN) && !have_list && !wrap_hold && (first_owed == 2'd0) && back_free_q;
   assign start   = (state == RUN) && !line_active && have_list && !list_pending && list_complete
                    && back_ready_q && !resyncing;
+
+  // The core side leaves restart once its reads and its list are done. Its frame ends once the
+  // last column of the last active line has passed the issue stage and no read is outstanding;
+  // core_quiet is a cycle late, and end_wait is set a cycle after that column, so the quiet
+  // flag already counts the column's own read.
+  assign drain_done = (state == DRAIN) && !core_restart && !reads_pending && !list_pending;
+  assign frame_end  = (state == RUN) && !core_restart && end_wait && core_quiet;
+  assign settled    = (announce_line == '0) && (settle_count == 4'd0);
+
+  // Announce after each frame end and restart exit, then let the valid bits settle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      announce_line  <= '0;
+      settle_count   <= 4'd0;
+      frame_announce <= 1'b0;
+    end else begin
+      announce_line  <= {announce_line[ANNOUNCE_DELAY-2:0], frame_end || drain_done};
+      frame_announce <= announce_line[ANNOUNCE_DELAY-1];
+      if (announce_line[ANNOUNCE_DELAY-1]) begin
+        settle_count <= 4'(SETTLE);
+      end else if (settle_count != 4'd0) begin
+        settle_count <= settle_count - 4'd1;
+      end
+    end
+  end
 
   // Step the sequencer
   always_ff @(posedge clk) begin
@@ -118,6 +166,10 @@ module head_seq (
       next_line    <= 12'd0;
       list_line    <= 12'd0;
       resync_start <= 1'b0;
+      list_last    <= 1'b0;
+      line_last    <= 1'b0;
+      wrap_hold    <= 1'b0;
+      end_wait     <= 1'b0;
     end else begin
       resync_start <= 1'b0;
 
@@ -131,16 +183,19 @@ module head_seq (
         line_active <= 1'b0;
         resyncing   <= 1'b0;
         first_owed  <= 2'd0;
+        wrap_hold   <= 1'b0;
+        end_wait    <= 1'b0;
       end else begin
         case (state)
           DRAIN: begin
-            if (!reads_pending && !list_pending) begin
+            if (drain_done) begin
               state <= WAIT_FRAME;
             end
           end
 
+          // A frame start before the announcement has settled is not taken
           WAIT_FRAME: begin
-            if (frame_start) begin
+            if (frame_start && settled) begin
               state        <= RUN;
               resyncing    <= 1'b1;
               resync_start <= 1'b1;
@@ -150,8 +205,19 @@ module head_seq (
           end
 
           default: begin
+            // Align the rings again after each frame end, once the announcement has settled
             if (resync_done) begin
               resyncing <= 1'b0;
+            end else if (frame_end) begin
+              resyncing <= 1'b1;
+            end
+
+            if (resyncing && settle_count == 4'd1) begin
+              resync_start <= 1'b1;
+            end
+
+            if (frame_announce) begin
+              wrap_hold <= 1'b0;
             end
 
             if (request) begin
@@ -160,16 +226,26 @@ module head_seq (
               list_line    <= next_line;
               if (next_line == last_line) begin
                 next_line <= 12'd0;
+                list_last <= 1'b1;
+                wrap_hold <= 1'b1;
               end else begin
                 next_line <= next_line + 12'd1;
+                list_last <= 1'b0;
               end
             end
 
             if (start) begin
               have_list   <= 1'b0;
               line_active <= 1'b1;
+              line_last   <= list_last;
             end else if (line_end_q) begin
               line_active <= 1'b0;
+            end
+
+            if (line_end_q && line_last) begin
+              end_wait <= 1'b1;
+            end else if (frame_end) begin
+              end_wait <= 1'b0;
             end
 
             if (start && !pix_first_q) begin
@@ -209,15 +285,40 @@ module head_seq (
     end
   end
 
-  // Drive the status flags
+  // Restart the head at a raster frame start when the frame has not ended since the last one,
+  // the walker waits for a mark, or a ring took a stale lock
   always_ff @(posedge clk) begin
     if (rst) begin
-      list_idle  <= 1'b1;
-      core_quiet <= 1'b1;
-      flush      <= 1'b1;
-      scan_run   <= 1'b0;
+      watchdog    <= 1'b0;
+      frame_ended <= 1'b0;
+      stale_seen  <= 1'b0;
     end else begin
-      list_idle  <= core_restart || state != RUN;
+      watchdog <= (state == RUN) && !core_restart && frame_start
+                  && (!(frame_ended || frame_end) || walk_hold || stale_seen || stale_lock);
+      if (core_restart || state != RUN || frame_start) begin
+        frame_ended <= 1'b0;
+        stale_seen  <= 1'b0;
+      end else begin
+        if (frame_end) begin
+          frame_ended <= 1'b1;
+        end
+        if (stale_lock) begin
+          stale_seen <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Drive the status flags.
+  // A pending commit may take effect at the frame end and in every cycle of a restart up to its exit.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      commit_open <= 1'b1;
+      core_quiet  <= 1'b1;
+      flush       <= 1'b1;
+      scan_run    <= 1'b0;
+    end else begin
+      commit_open <= core_restart || state == DRAIN || frame_end;
       core_quiet <= !reads_pending && !list_pending;
       flush      <= core_restart || state != RUN;
       scan_run   <= !core_restart && state == RUN;

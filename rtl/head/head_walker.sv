@@ -21,6 +21,7 @@ module head_walker #(
   input  logic                        line_zero,
   input  logic                        stall,
   input  logic [15:0]                 ring_in_step,
+  output logic                        walk_hold,
 
   output logic                        col_valid,
   output logic                        col_first,
@@ -401,6 +402,15 @@ module head_walker #(
           walking <= 1'b0;
         end
       end
+    end
+  end
+
+  // Show a walker that holds at a run start for a ring out of step
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      walk_hold <= 1'b0;
+    end else begin
+      walk_hold <= walking && hold;
     end
   end
 

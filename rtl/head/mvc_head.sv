@@ -26,7 +26,7 @@ module mvc_head #(
   input  logic [127:0] lb_rsp_data,
   input  logic [191:0] ring_wr_ptr,
   input  logic [191:0] ring_sof_ptr,
-  input  logic [31:0]  ring_sof_count,
+  input  logic [15:0]  ring_sof_valid,
   output logic [191:0] ring_rd_ptr,
   output logic         list_req_valid,
   output logic [11:0]  list_req_line,
@@ -35,7 +35,8 @@ module mvc_head #(
   input  logic         list_done_valid,
   input  logic [4:0]   list_done_count,
   input  logic [191:0] list_ring_skip,
-  output logic         list_idle,
+  output logic         commit_open,
+  output logic         frame_announce,
   output logic         font_req_valid,
   output logic [10:0]  font_req_addr,
   input  logic         font_req_grant,
@@ -97,6 +98,7 @@ module mvc_head #(
   logic [29:0]  background;
   logic [29:0]  border_color;
   logic         core_quiet;
+  logic         watchdog;
   logic         ovl_quiet;
   logic         video_held;
   logic         core_restart;
@@ -140,6 +142,7 @@ module mvc_head #(
     .core_quiet        (core_quiet),
     .ovl_quiet         (ovl_quiet),
     .video_held        (video_held),
+    .watchdog          (watchdog),
     .core_restart      (core_restart),
     .video_restart     (video_restart),
     .video_frame_start (video_frame_start),
@@ -191,7 +194,7 @@ module mvc_head #(
     .lb_rsp_data       (lb_rsp_data),
     .ring_wr_ptr       (ring_wr_ptr),
     .ring_sof_ptr      (ring_sof_ptr),
-    .ring_sof_count    (ring_sof_count),
+    .ring_sof_valid    (ring_sof_valid),
     .ring_rd_ptr       (ring_rd_ptr),
     .list_req_valid    (list_req_valid),
     .list_req_line     (list_req_line),
@@ -200,8 +203,10 @@ module mvc_head #(
     .list_done_valid   (list_done_valid),
     .list_done_count   (list_done_count),
     .list_ring_skip    (list_ring_skip),
-    .list_idle         (list_idle),
+    .commit_open       (commit_open),
+    .frame_announce    (frame_announce),
     .core_quiet        (core_quiet),
+    .watchdog          (watchdog),
     .line_begin        (line_begin),
     .frame_begin       (frame_begin),
     .list_wr_valid_q   (list_wr_valid_q),
