@@ -23,13 +23,14 @@ module mvc_apb_hub (
   output logic [63:0]  desc_read_data,
   output logic [63:0]  win_front,
   output logic [63:0]  win_valid,
-  input  logic [3:0]   commit_apply,
-  input  logic [3:0]   head_list_idle,
+  input  logic [3:0]   head_commit_open,
 
   // Global registers and events
   output logic [31:0]  ring_alloc,
+  output logic [31:0]  layout,
   input  logic [3:0]   span_overflow,
   input  logic         ring_overflow,
+  input  logic         mark_tag,
 
   // Head register buses
   output logic [3:0]   reg_req_valid,
@@ -113,13 +114,14 @@ module mvc_apb_hub (
     .xfer_rdata         (xfer_rdata),
     .win_front          (win_front),
     .win_valid          (win_valid),
-    .commit_apply       (commit_apply),
-    .head_list_idle     (head_list_idle),
+    .head_commit_open   (head_commit_open),
     .commit_done        (commit_done_core),
+    .layout             (layout),
     .ring_alloc         (ring_alloc),
     .ecc_inject         (ecc_inject),
     .span_overflow      (span_overflow),
     .ring_overflow      (ring_overflow),
+    .mark_tag           (mark_tag),
     .font_corrected     (font_corrected),
     .font_uncorrectable (font_uncorrectable),
     .reg_req_valid      (reg_req_valid),

@@ -75,7 +75,7 @@ module mvc_apb_hub_apb (
   logic       desc_high;
   logic [1:0] desc_head;
 
-  assign region_global = (paddr[15:5] == 11'd0) && (paddr[4:2] <= 3'd5);
+  assign region_global = (paddr[15:5] == 11'd0) && (paddr[4:2] <= 3'd6);
   assign region_desc = (paddr[15:9] == 7'b0000001);
   assign region_label = (paddr[15:10] == 6'b000001);
   assign region_head = (paddr[15:10] == 6'b000100);
@@ -199,6 +199,8 @@ module mvc_apb_hub_apb (
                 end
                 3'd5: begin
                 end
+                // RING_ALLOC, STATUS, ECC_INJECT and LAYOUT live on the core side, where a
+                // write to a read-only register is ignored
                 default: begin
                   status_read <= !pwrite && (paddr[4:2] == 3'd3);
                   ready_q <= 1'b0;

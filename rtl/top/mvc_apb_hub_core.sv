@@ -18,15 +18,16 @@ module mvc_apb_hub_core (
   // Window selects and commit
   output logic [63:0]  win_front,
   output logic [63:0]  win_valid,
-  input  logic [3:0]   commit_apply,
-  input  logic [3:0]   head_list_idle,
+  input  logic [3:0]   head_commit_open,
   output logic [3:0]   commit_done,
+  output logic [31:0]  layout,
 
   // Global registers and events
   output logic [31:0]  ring_alloc,
   output logic [13:0]  ecc_inject,
   input  logic [3:0]   span_overflow,
   input  logic         ring_overflow,
+  input  logic         mark_tag,
   input  logic         font_corrected,
   input  logic         font_uncorrectable,
 
@@ -73,17 +74,17 @@ module mvc_apb_hub_core (
     .q        (req_sync)
   );
 
-  // Register the head answers and idle flags at the boundary
+  // Register the head answers and commit windows at the boundary
   logic [3:0]  head_rsp_valid;
-  logic [3:0]  idle;
+  logic [3:0]  window_open;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       head_rsp_valid <= 4'd0;
-      idle <= 4'd0;
+      window_open <= 4'd0;
     end else begin
       head_rsp_valid <= reg_rsp_valid;
-      idle <= head_list_idle;
+      window_open <= head_commit_open;
     end
   end
 
@@ -108,9 +109,10 @@ module mvc_apb_hub_core (
   logic       ring_overflow_seen;
   logic       font_uncorrectable_seen;
   logic       font_corrected_seen;
+  logic       mark_tag_seen;
   logic [31:0] status;
 
-  assign status = {21'd0, font_corrected_seen, font_uncorrectable_seen, ring_overflow_seen,
+  assign status = {20'd0, mark_tag_seen, font_corrected_seen, font_uncorrectable_seen, ring_overflow_seen,
                    span_overflow_seen, 4'd0};
 
   always_ff @(posedge clk) begin
@@ -128,9 +130,9 @@ module mvc_apb_hub_core (
   end
 
   // Set status bits on events and clear them on a one written
-  logic [6:0] status_clear;
+  logic [7:0] status_clear;
 
-  assign status_clear = write_status ? xfer_wdata[10:4] : 7'd0;
+  assign status_clear = write_status ? xfer_wdata[11:4] : 8'd0;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -138,20 +140,24 @@ module mvc_apb_hub_core (
       ring_overflow_seen <= 1'b0;
       font_uncorrectable_seen <= 1'b0;
       font_corrected_seen <= 1'b0;
+      mark_tag_seen <= 1'b0;
     end else begin
       span_overflow_seen <= (span_overflow_seen & ~status_clear[3:0]) | span_overflow;
       ring_overflow_seen <= (ring_overflow_seen && !status_clear[4]) || ring_overflow;
       font_uncorrectable_seen <= (font_uncorrectable_seen && !status_clear[5]) || font_uncorrectable;
       font_corrected_seen <= (font_corrected_seen && !status_clear[6]) || font_corrected;
+      mark_tag_seen <= (mark_tag_seen && !status_clear[7]) || mark_tag;
     end
   end
 
-  // Hold each head's commit until its list starts at line 0 or the head is idle
+  // Hold each head's commit until the head opens its commit window, at its frame end or in
+  // its restart. A commit that arrives in a cycle of the window sets its pending bit only at
+  // the end of that cycle, so a one-cycle window at a frame end does not take it.
   logic [3:0]  commit_pending;
   logic [15:0] commit_mask [4];
   logic [3:0]  apply;
 
-  assign apply = commit_pending & (commit_apply | idle);
+  assign apply = commit_pending & window_open;
 
   always_ff @(posedge clk) begin
     if (hub_rst) begin
@@ -173,6 +179,19 @@ module mvc_apb_hub_core (
     for (int h = 0; h < 4; h++) begin
       if (start && (xfer_op == OP_COMMIT) && xfer_commit[h]) begin
         commit_mask[h] <= written[16*h +: 16];
+      end
+    end
+  end
+
+  // Count the commits that took effect on each head
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      layout <= 32'd0;
+    end else begin
+      for (int h = 0; h < 4; h++) begin
+        if (apply[h]) begin
+          layout[8*h +: 8] <= layout[8*h +: 8] + 8'd1;
+        end
       end
     end
   end
@@ -253,6 +272,7 @@ module mvc_apb_hub_core (
         3'd1: xfer_rdata <= ring_alloc;
         3'd3: xfer_rdata <= status;
         3'd4: xfer_rdata <= {17'd0, ecc_inject[13:7], 1'b0, ecc_inject[6:0]};
+        3'd6: xfer_rdata <= layout;
         default: xfer_rdata <= 32'd0;
       endcase
     end else if ((state == S_HEAD) && reg_rsp_valid[head]) begin

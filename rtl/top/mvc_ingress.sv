@@ -7,14 +7,20 @@ module mvc_ingress (
   output logic         ingress_tready,
   input  logic         ingress_tlast,
   input  logic [3:0]   ingress_tdest,
-  input  logic         ingress_tuser,
+  input  logic [2:0]   ingress_tuser,
   output logic [15:0]  ingress_ring_ready,
+  output logic [3:0]   ingress_frame_start,
+  output logic [31:0]  ingress_frame_layout,
+  output logic [7:0]   ingress_frame_tag,
   input  logic [31:0]  ring_alloc,
+  input  logic [3:0]   head_announce,
+  input  logic [31:0]  layout,
   input  logic [767:0] head_rd_ptr,
   output logic [191:0] ring_wr_ptr,
   output logic [191:0] ring_sof_ptr,
-  output logic [31:0]  ring_sof_count,
+  output logic [15:0]  ring_sof_valid,
   output logic         ring_overflow,
+  output logic         mark_tag,
   output logic         lb_wr_valid,
   output logic [2:0]   lb_wr_bank,
   output logic [7:0]   lb_wr_addr,
@@ -41,11 +47,50 @@ module mvc_ingress (
 
   assign ingress_tready = ready_q & ~rst;
 
+  // Announcements.
+  // The heads' announcements are registered here first. A head's tag steps and its rings'
+  // valid bits clear in the cycle after, on the same edge as the port registers, so the
+  // scaler array sees an announcement only once the ingress has taken it. The layout numbers
+  // come from the hub and are registered once more beside the ports.
+  localparam int HEADS = 4;
+
+  logic [HEADS-1:0] announce_q;
+  logic [1:0]       tag [HEADS];
+  logic [HEADS-1:0] announced;
+  logic [31:0]      layout_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      announce_q <= '0;
+      announced <= '0;
+      layout_q <= '0;
+      ingress_frame_start <= '0;
+      ingress_frame_layout <= '0;
+      ingress_frame_tag <= '0;
+      for (int h = 0; h < HEADS; h++) begin
+        tag[h] <= 2'd0;
+      end
+    end else begin
+      announce_q <= head_announce;
+      layout_q <= layout;
+      ingress_frame_start <= announce_q;
+      for (int h = 0; h < HEADS; h++) begin
+        if (announce_q[h]) begin
+          tag[h] <= tag[h] + 2'd1;
+          announced[h] <= 1'b1;
+          ingress_frame_tag[2 * h +: 2] <= tag[h] + 2'd1;
+          ingress_frame_layout[8 * h +: 8] <= layout_q[8 * h +: 8];
+        end
+      end
+    end
+  end
+
   // Beat register
   logic         beat_valid;
   logic [127:0] beat_data;
   logic [3:0]   beat_ring;
   logic         beat_sof;
+  logic [1:0]   beat_tag;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -59,7 +104,8 @@ module mvc_ingress (
   always_ff @(posedge clk) begin
     beat_data <= ingress_tdata;
     beat_ring <= ingress_tdest;
-    beat_sof <= ingress_tuser;
+    beat_sof <= ingress_tuser[0];
+    beat_tag <= ingress_tuser[2:1];
   end
 
   // Owning head's release position
@@ -74,7 +120,7 @@ module mvc_ingress (
   // Published ring state
   logic [11:0] write_pos [RINGS];
   logic [11:0] sof_pos [RINGS];
-  logic [1:0]  sof_count [RINGS];
+  logic [RINGS-1:0] sof_valid;
 
   // Beats decided in the last three cycles and not yet in the bank
   logic [RINGS-1:0] accept;
@@ -83,6 +129,10 @@ module mvc_ingress (
   logic [RINGS-1:0] accept_q3;
   logic             accept_sof_q;
   logic             accept_sof_q2;
+  logic [1:0]       accept_tag_q;
+  logic [1:0]       accept_tag_q2;
+  logic [1:0]       accept_owner_q;
+  logic [1:0]       accept_owner_q2;
 
   // Fill level flags
   // Each flag compares the occupancy of the cycle before with a threshold
@@ -163,9 +213,40 @@ module mvc_ingress (
   end
 
   always_ff @(posedge clk) begin
+    accept_tag_q <= beat_tag;
+    accept_tag_q2 <= accept_tag_q;
+    accept_owner_q <= ring_alloc[2 * beat_ring +: 2];
+    accept_owner_q2 <= accept_owner_q;
+  end
+
+  always_ff @(posedge clk) begin
     lb_wr_bank <= beat_ring[3:1];
     lb_wr_addr <= {beat_ring[0], next_address[beat_ring]};
     lb_wr_data <= beat_data;
+  end
+
+  // Judge a mark against its owning head's latest tag.
+  // An announcement in the cycle of the mark is taken first, so the mark meets the new tag.
+  // Before a head's first announcement since the core reset its marks are plain data.
+  logic       owner_announce;
+  logic [1:0] owner_tag;
+  logic       owner_announced;
+  logic       mark_valid;
+  logic       mark_match;
+  logic       record;
+  logic [RINGS-1:0] clear;
+
+  assign owner_announce = announce_q[accept_owner_q2];
+  assign owner_tag = owner_announce ? tag[accept_owner_q2] + 2'd1 : tag[accept_owner_q2];
+  assign owner_announced = announced[accept_owner_q2] | owner_announce;
+  assign mark_valid = accept_sof_q2 & owner_announced;
+  assign mark_match = accept_tag_q2 == owner_tag;
+  assign record = mark_valid & mark_match;
+
+  always_comb begin
+    for (int r = 0; r < RINGS; r++) begin
+      clear[r] = announce_q[ring_alloc[2 * r +: 2]];
+    end
   end
 
   // Publish once the word is in the bank
@@ -176,18 +257,24 @@ module mvc_ingress (
       for (int r = 0; r < RINGS; r++) begin
         write_pos[r] <= '0;
         sof_pos[r] <= '0;
-        sof_count[r] <= '0;
       end
+      sof_valid <= '0;
+      mark_tag <= 1'b0;
     end else begin
       for (int r = 0; r < RINGS; r++) begin
         if (accept_q2[r]) begin
           write_pos[r] <= write_pos[r] + 12'd1;
-          if (accept_sof_q2) begin
+          if (record) begin
             sof_pos[r] <= write_pos[r];
-            sof_count[r] <= sof_count[r] + 2'd1;
           end
         end
+        if (accept_q2[r] && record) begin
+          sof_valid[r] <= 1'b1;
+        end else if (clear[r]) begin
+          sof_valid[r] <= 1'b0;
+        end
       end
+      mark_tag <= (|accept_q2) & mark_valid & ~mark_match;
     end
   end
 
@@ -196,9 +283,10 @@ module mvc_ingress (
     for (int r = 0; r < RINGS; r++) begin
       ring_wr_ptr[12 * r +: 12] = write_pos[r];
       ring_sof_ptr[12 * r +: 12] = sof_pos[r];
-      ring_sof_count[2 * r +: 2] = sof_count[r];
     end
   end
+
+  assign ring_sof_valid = sof_valid;
 
   // Line ends are not needed for ring addressing
   logic unused_tlast;

@@ -11,13 +11,11 @@ module mvc_list_builder #(
   output logic [3:0]   head_done_valid,
   output logic [19:0]  head_done_count,
   output logic [767:0] head_ring_skip,
-  input  logic [3:0]   head_list_idle,
   output logic         desc_read_enable,
   output logic [6:0]   desc_read_addr,
   input  logic [63:0]  desc_read_data,
   input  logic [63:0]  win_front,
   input  logic [63:0]  win_valid,
-  output logic [3:0]   commit_apply,
   output logic [3:0]   span_overflow
 );
 
@@ -29,7 +27,6 @@ module mvc_list_builder #(
 
   typedef enum logic [2:0] {
     IDLE,
-    COMMIT_WAIT,
     SCAN,
     SCAN_DRAIN,
     THRESHOLD,
@@ -58,12 +55,6 @@ module mvc_list_builder #(
       end
     end
   end
-
-  // Idle heads need no action here
-  // The hub applies a pending commit of an idle head by itself, and a request
-  // of an idle head stays pending, since the head waits for its answer.
-  logic [HEADS-1:0] unused_list_idle;
-  assign unused_list_idle = head_list_idle;
 
   // Reserved descriptor bits
   logic [4:0] unused_reserved;
@@ -144,7 +135,6 @@ module mvc_list_builder #(
 
   // Sequencer
   logic [3:0] scan_index;
-  logic [1:0] wait_count;
   logic [4:0] found;
   logic [4:0] layer_hist [WINDOWS];
   logic [3:0] walk_layer;
@@ -184,17 +174,14 @@ module mvc_list_builder #(
       head <= 2'd3;
       line <= '0;
       scan_index <= '0;
-      wait_count <= '0;
       walk_layer <= '0;
       walk_total <= '0;
       dropping <= 1'b0;
       cut_layer <= '0;
       cut_quota <= '0;
-      commit_apply <= '0;
       span_overflow <= '0;
       head_done_valid <= '0;
     end else begin
-      commit_apply <= '0;
       span_overflow <= '0;
       head_done_valid <= '0;
       case (state)
@@ -204,19 +191,6 @@ module mvc_list_builder #(
           if (pending != '0) begin
             head <= next_head;
             line <= pending_line[next_head];
-            if (pending_line[next_head] == 12'd0) begin
-              commit_apply[next_head] <= 1'b1;
-              wait_count <= 2'd2;
-              state <= COMMIT_WAIT;
-            end else begin
-              state <= SCAN;
-            end
-          end
-        end
-        COMMIT_WAIT: begin
-          // Wait two cycles so that the hub's new front selects are read
-          wait_count <= wait_count - 2'd1;
-          if (wait_count == 2'd1) begin
             state <= SCAN;
           end
         end

@@ -16,8 +16,11 @@ module mvc_top (
   output logic         ingress_tready,
   input  logic         ingress_tlast,
   input  logic [3:0]   ingress_tdest,
-  input  logic         ingress_tuser,
+  input  logic [2:0]   ingress_tuser,
   output logic [15:0]  ingress_ring_ready,
+  output logic [3:0]   ingress_frame_start,
+  output logic [31:0]  ingress_frame_layout,
+  output logic [7:0]   ingress_frame_tag,
 
   // Video of head 0
   output logic [119:0] video0_data,
@@ -100,8 +103,9 @@ module mvc_top (
   logic [767:0] head_ring_rd_ptr;
   logic [191:0] ring_wr_ptr;
   logic [191:0] ring_sof_ptr;
-  logic [31:0]  ring_sof_count;
+  logic [15:0]  ring_sof_valid;
   logic         ring_overflow;
+  logic         mark_tag;
 
   logic [3:0]   lb_req_valid;
   logic [15:0]  lb_req_ring;
@@ -119,7 +123,8 @@ module mvc_top (
   logic [3:0]   list_done_valid;
   logic [19:0]  list_done_count;
   logic [767:0] list_ring_skip;
-  logic [3:0]   list_idle;
+  logic [3:0]   commit_open;
+  logic [3:0]   frame_announce;
 
   logic [3:0]   font_req_valid;
   logic [43:0]  font_req_addr;
@@ -146,7 +151,7 @@ module mvc_top (
   logic [63:0]  desc_read_data;
   logic [63:0]  win_front;
   logic [63:0]  win_valid;
-  logic [3:0]   commit_apply;
+  logic [31:0]  layout;
   logic [3:0]   span_overflow;
   logic [31:0]  ring_alloc;
   logic         store_req_valid;
@@ -167,25 +172,31 @@ module mvc_top (
 
   // Ingress
   mvc_ingress u_ingress (
-    .clk                (core_clk_root),
-    .rst                (core_rst),
-    .ingress_tdata      (ingress_tdata),
-    .ingress_tvalid     (ingress_tvalid),
-    .ingress_tready     (ingress_tready),
-    .ingress_tlast      (ingress_tlast),
-    .ingress_tdest      (ingress_tdest),
-    .ingress_tuser      (ingress_tuser),
-    .ingress_ring_ready (ingress_ring_ready),
-    .ring_alloc         (ring_alloc),
-    .head_rd_ptr        (head_ring_rd_ptr),
-    .ring_wr_ptr        (ring_wr_ptr),
-    .ring_sof_ptr       (ring_sof_ptr),
-    .ring_sof_count     (ring_sof_count),
-    .ring_overflow      (ring_overflow),
-    .lb_wr_valid        (lb_wr_valid),
-    .lb_wr_bank         (lb_wr_bank),
-    .lb_wr_addr         (lb_wr_addr),
-    .lb_wr_data         (lb_wr_data)
+    .clk                  (core_clk_root),
+    .rst                  (core_rst),
+    .ingress_tdata        (ingress_tdata),
+    .ingress_tvalid       (ingress_tvalid),
+    .ingress_tready       (ingress_tready),
+    .ingress_tlast        (ingress_tlast),
+    .ingress_tdest        (ingress_tdest),
+    .ingress_tuser        (ingress_tuser),
+    .ingress_ring_ready   (ingress_ring_ready),
+    .ingress_frame_start  (ingress_frame_start),
+    .ingress_frame_layout (ingress_frame_layout),
+    .ingress_frame_tag    (ingress_frame_tag),
+    .ring_alloc           (ring_alloc),
+    .head_announce        (frame_announce),
+    .layout               (layout),
+    .head_rd_ptr          (head_ring_rd_ptr),
+    .ring_wr_ptr          (ring_wr_ptr),
+    .ring_sof_ptr         (ring_sof_ptr),
+    .ring_sof_valid       (ring_sof_valid),
+    .ring_overflow        (ring_overflow),
+    .mark_tag             (mark_tag),
+    .lb_wr_valid          (lb_wr_valid),
+    .lb_wr_bank           (lb_wr_bank),
+    .lb_wr_addr           (lb_wr_addr),
+    .lb_wr_data           (lb_wr_data)
   );
 
   // Line-buffer crossbar
@@ -219,13 +230,11 @@ module mvc_top (
     .head_done_valid  (list_done_valid),
     .head_done_count  (list_done_count),
     .head_ring_skip   (list_ring_skip),
-    .head_list_idle   (list_idle),
     .desc_read_enable (desc_read_enable),
     .desc_read_addr   (desc_read_addr),
     .desc_read_data   (desc_read_data),
     .win_front        (win_front),
     .win_valid        (win_valid),
-    .commit_apply     (commit_apply),
     .span_overflow    (span_overflow)
   );
 
@@ -250,11 +259,12 @@ module mvc_top (
     .desc_read_data     (desc_read_data),
     .win_front          (win_front),
     .win_valid          (win_valid),
-    .commit_apply       (commit_apply),
-    .head_list_idle     (list_idle),
+    .head_commit_open   (commit_open),
     .ring_alloc         (ring_alloc),
+    .layout             (layout),
     .span_overflow      (span_overflow),
     .ring_overflow      (ring_overflow),
+    .mark_tag           (mark_tag),
     .reg_req_valid      (reg_req_valid),
     .reg_req_write      (reg_req_write),
     .reg_req_addr       (reg_req_addr),
@@ -333,7 +343,7 @@ module mvc_top (
     .lb_rsp_data     (lb_rsp_data[127:0]),
     .ring_wr_ptr     (ring_wr_ptr),
     .ring_sof_ptr    (ring_sof_ptr),
-    .ring_sof_count  (ring_sof_count),
+    .ring_sof_valid  (ring_sof_valid),
     .ring_rd_ptr     (head_ring_rd_ptr[191:0]),
     .list_req_valid  (list_req_valid[0]),
     .list_req_line   (list_req_line[11:0]),
@@ -342,7 +352,8 @@ module mvc_top (
     .list_done_valid (list_done_valid[0]),
     .list_done_count (list_done_count[4:0]),
     .list_ring_skip  (list_ring_skip[191:0]),
-    .list_idle       (list_idle[0]),
+    .commit_open     (commit_open[0]),
+    .frame_announce  (frame_announce[0]),
     .font_req_valid  (font_req_valid[0]),
     .font_req_addr   (font_req_addr[10:0]),
     .font_req_grant  (font_req_grant[0]),
@@ -388,7 +399,7 @@ module mvc_top (
     .lb_rsp_data     (lb_rsp_data[255:128]),
     .ring_wr_ptr     (ring_wr_ptr),
     .ring_sof_ptr    (ring_sof_ptr),
-    .ring_sof_count  (ring_sof_count),
+    .ring_sof_valid  (ring_sof_valid),
     .ring_rd_ptr     (head_ring_rd_ptr[383:192]),
     .list_req_valid  (list_req_valid[1]),
     .list_req_line   (list_req_line[23:12]),
@@ -397,7 +408,8 @@ module mvc_top (
     .list_done_valid (list_done_valid[1]),
     .list_done_count (list_done_count[9:5]),
     .list_ring_skip  (list_ring_skip[383:192]),
-    .list_idle       (list_idle[1]),
+    .commit_open     (commit_open[1]),
+    .frame_announce  (frame_announce[1]),
     .font_req_valid  (font_req_valid[1]),
     .font_req_addr   (font_req_addr[21:11]),
     .font_req_grant  (font_req_grant[1]),
@@ -443,7 +455,7 @@ module mvc_top (
     .lb_rsp_data     (lb_rsp_data[383:256]),
     .ring_wr_ptr     (ring_wr_ptr),
     .ring_sof_ptr    (ring_sof_ptr),
-    .ring_sof_count  (ring_sof_count),
+    .ring_sof_valid  (ring_sof_valid),
     .ring_rd_ptr     (head_ring_rd_ptr[575:384]),
     .list_req_valid  (list_req_valid[2]),
     .list_req_line   (list_req_line[35:24]),
@@ -452,7 +464,8 @@ module mvc_top (
     .list_done_valid (list_done_valid[2]),
     .list_done_count (list_done_count[14:10]),
     .list_ring_skip  (list_ring_skip[575:384]),
-    .list_idle       (list_idle[2]),
+    .commit_open     (commit_open[2]),
+    .frame_announce  (frame_announce[2]),
     .font_req_valid  (font_req_valid[2]),
     .font_req_addr   (font_req_addr[32:22]),
     .font_req_grant  (font_req_grant[2]),
@@ -498,7 +511,7 @@ module mvc_top (
     .lb_rsp_data     (lb_rsp_data[511:384]),
     .ring_wr_ptr     (ring_wr_ptr),
     .ring_sof_ptr    (ring_sof_ptr),
-    .ring_sof_count  (ring_sof_count),
+    .ring_sof_valid  (ring_sof_valid),
     .ring_rd_ptr     (head_ring_rd_ptr[767:576]),
     .list_req_valid  (list_req_valid[3]),
     .list_req_line   (list_req_line[47:36]),
@@ -507,7 +520,8 @@ module mvc_top (
     .list_done_valid (list_done_valid[3]),
     .list_done_count (list_done_count[19:15]),
     .list_ring_skip  (list_ring_skip[767:576]),
-    .list_idle       (list_idle[3]),
+    .commit_open     (commit_open[3]),
+    .frame_announce  (frame_announce[3]),
     .font_req_valid  (font_req_valid[3]),
     .font_req_addr   (font_req_addr[43:33]),
     .font_req_grant  (font_req_grant[3]),
