@@ -18,7 +18,7 @@ module mvc_ingress (
   input  logic [767:0] head_rd_ptr,
   output logic [191:0] ring_wr_ptr,
   output logic [191:0] ring_sof_ptr,
-  output logic [15:0]  ring_sof_valid,
+  output logic [63:0]  ring_sof_valid,
   output logic         ring_overflow,
   output logic         mark_tag,
   output logic         lb_wr_valid,
@@ -120,7 +120,7 @@ module mvc_ingress (
   // Published ring state
   logic [11:0] write_pos [RINGS];
   logic [11:0] sof_pos [RINGS];
-  logic [RINGS-1:0] sof_valid;
+  logic [RINGS-1:0] sof_valid [HEADS];
 
   // Beats decided in the last three cycles and not yet in the bank
   logic [RINGS-1:0] accept;
@@ -234,7 +234,6 @@ module mvc_ingress (
   logic       mark_valid;
   logic       mark_match;
   logic       record;
-  logic [RINGS-1:0] clear;
 
   assign owner_announce = announce_q[accept_owner_q2];
   assign owner_tag = owner_announce ? tag[accept_owner_q2] + 2'd1 : tag[accept_owner_q2];
@@ -243,22 +242,20 @@ module mvc_ingress (
   assign mark_match = accept_tag_q2 == owner_tag;
   assign record = mark_valid & mark_match;
 
-  always_comb begin
-    for (int r = 0; r < RINGS; r++) begin
-      clear[r] = announce_q[ring_alloc[2 * r +: 2]];
-    end
-  end
-
   // Publish once the word is in the bank
   // The crossbar registers the write and performs it one cycle after
   // lb_wr_valid; the published registers change on that same edge.
+  // Each head has its own valid bits, set for the marks judged against its tag, so that a
+  // head never sees a mark of a ring that another head owns.
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int r = 0; r < RINGS; r++) begin
         write_pos[r] <= '0;
         sof_pos[r] <= '0;
       end
-      sof_valid <= '0;
+      for (int h = 0; h < HEADS; h++) begin
+        sof_valid[h] <= '0;
+      end
       mark_tag <= 1'b0;
     end else begin
       for (int r = 0; r < RINGS; r++) begin
@@ -268,10 +265,12 @@ module mvc_ingress (
             sof_pos[r] <= write_pos[r];
           end
         end
-        if (accept_q2[r] && record) begin
-          sof_valid[r] <= 1'b1;
-        end else if (clear[r]) begin
-          sof_valid[r] <= 1'b0;
+        for (int h = 0; h < HEADS; h++) begin
+          if (accept_q2[r] && record && accept_owner_q2 == 2'(h)) begin
+            sof_valid[h][r] <= 1'b1;
+          end else if (announce_q[h]) begin
+            sof_valid[h][r] <= 1'b0;
+          end
         end
       end
       mark_tag <= (|accept_q2) & mark_valid & ~mark_match;
@@ -286,7 +285,11 @@ module mvc_ingress (
     end
   end
 
-  assign ring_sof_valid = sof_valid;
+  always_comb begin
+    for (int h = 0; h < HEADS; h++) begin
+      ring_sof_valid[16 * h +: 16] = sof_valid[h];
+    end
+  end
 
   // Line ends are not needed for ring addressing
   logic unused_tlast;

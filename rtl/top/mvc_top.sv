@@ -103,7 +103,7 @@ module mvc_top (
   logic [767:0] head_ring_rd_ptr;
   logic [191:0] ring_wr_ptr;
   logic [191:0] ring_sof_ptr;
-  logic [15:0]  ring_sof_valid;
+  logic [63:0]  ring_sof_valid;
   logic         ring_overflow;
   logic         mark_tag;
 
@@ -343,7 +343,7 @@ module mvc_top (
     .lb_rsp_data     (lb_rsp_data[127:0]),
     .ring_wr_ptr     (ring_wr_ptr),
     .ring_sof_ptr    (ring_sof_ptr),
-    .ring_sof_valid  (ring_sof_valid),
+    .ring_sof_valid  (ring_sof_valid[15:0]),
     .ring_rd_ptr     (head_ring_rd_ptr[191:0]),
     .list_req_valid  (list_req_valid[0]),
     .list_req_line   (list_req_line[11:0]),
@@ -399,7 +399,7 @@ module mvc_top (
     .lb_rsp_data     (lb_rsp_data[255:128]),
     .ring_wr_ptr     (ring_wr_ptr),
     .ring_sof_ptr    (ring_sof_ptr),
-    .ring_sof_valid  (ring_sof_valid),
+    .ring_sof_valid  (ring_sof_valid[31:16]),
     .ring_rd_ptr     (head_ring_rd_ptr[383:192]),
     .list_req_valid  (list_req_valid[1]),
     .list_req_line   (list_req_line[23:12]),
@@ -455,7 +455,7 @@ module mvc_top (
     .lb_rsp_data     (lb_rsp_data[383:256]),
     .ring_wr_ptr     (ring_wr_ptr),
     .ring_sof_ptr    (ring_sof_ptr),
-    .ring_sof_valid  (ring_sof_valid),
+    .ring_sof_valid  (ring_sof_valid[47:32]),
     .ring_rd_ptr     (head_ring_rd_ptr[575:384]),
     .list_req_valid  (list_req_valid[2]),
     .list_req_line   (list_req_line[35:24]),
@@ -511,7 +511,7 @@ module mvc_top (
     .lb_rsp_data     (lb_rsp_data[511:384]),
     .ring_wr_ptr     (ring_wr_ptr),
     .ring_sof_ptr    (ring_sof_ptr),
-    .ring_sof_valid  (ring_sof_valid),
+    .ring_sof_valid  (ring_sof_valid[63:48]),
     .ring_rd_ptr     (head_ring_rd_ptr[767:576]),
     .list_req_valid  (list_req_valid[3]),
     .list_req_line   (list_req_line[47:36]),
