@@ -11,6 +11,7 @@ module head_core_front #(
   input  logic [11:0]  v_active,
   output logic         core_quiet,
   output logic         watchdog,
+  output logic         walk_hold,
   output logic         line_begin,
   output logic         frame_begin,
 
@@ -74,7 +75,7 @@ module head_core_front #(
   logic                resync_done;
   logic                stale_lock;
   logic                reads_pending;
-  logic                walk_hold;
+  logic                rings_behind;
   logic [4:0]          list_done_count_q;
   logic [191:0]        list_ring_skip_q;
 
@@ -134,6 +135,7 @@ module head_core_front #(
     .reads_pending     (reads_pending),
     .walk_hold         (walk_hold),
     .stale_lock        (stale_lock),
+    .rings_behind      (rings_behind),
     .core_quiet        (core_quiet)
   );
 
@@ -192,6 +194,7 @@ module head_core_front #(
     .resync_start      (resync_start),
     .resync_done       (resync_done),
     .stale_lock        (stale_lock),
+    .rings_behind      (rings_behind),
     .reads_pending     (reads_pending),
     .col_valid         (col_valid),
     .col_first         (col_first),

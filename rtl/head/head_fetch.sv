@@ -10,6 +10,7 @@ module head_fetch #(
   input  logic                        resync_start,
   output logic                        resync_done,
   output logic                        stale_lock,
+  output logic                        rings_behind,
   output logic                        reads_pending,
 
   input  logic                        col_valid,
@@ -743,6 +744,23 @@ module head_fetch #(
   assign s3_release = (s3_bounded && s3_ahead != 12'd0 && !s3_ahead[11]) ? s3_oldest_pos : s3_target;
 
   assign resync_done = s3_valid && s3_resync && s3_ring == 4'd15;
+
+  // Note each in-step ring whose release position leads its write position.
+  // Hidden and clipped windows release words before they arrive, so the frame end waits until
+  // the scaler array has written up to every release position.
+  logic [15:0] lagging;
+  logic signed [11:0] s3_gap;
+
+  assign s3_gap       = s3_write - s3_release;
+  assign rings_behind = |lagging;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      lagging <= '0;
+    end else if (s3_valid) begin
+      lagging[s3_ring] <= s3_in_step && !s3_resync && (s3_gap < 12'sd0);
+    end
+  end
 
   // Note a valid mark behind the release position in the alignment pass
   always_ff @(posedge clk) begin

@@ -39,6 +39,7 @@ module head_seq (
   input  logic         reads_pending,
   input  logic         walk_hold,
   input  logic         stale_lock,
+  input  logic         rings_behind,
   output logic         core_quiet
 );
 
@@ -81,6 +82,7 @@ module head_seq (
   logic        stale_seen;
   logic [ANNOUNCE_DELAY-1:0] announce_line;
   logic [3:0]  settle_count;
+  logic [5:0]  end_age;
 
   // Register the list inputs
   always_ff @(posedge clk) begin
@@ -130,12 +132,22 @@ module head_seq (
                    && back_ready_q && !resyncing;
 
   // The core side leaves restart once its reads and its list are done. Its frame ends once the
-  // last column of the last active line has passed the issue stage and no read is outstanding;
-  // core_quiet is a cycle late, and end_wait is set a cycle after that column, so the quiet
-  // flag already counts the column's own read.
+  // last column of the last active line has passed the issue stage, no read is outstanding and
+  // every in-step ring has been written up to its release position. core_quiet is a cycle late,
+  // and end_wait is set a cycle after that column, so the quiet flag already counts the column's
+  // own read.
   assign drain_done = (state == DRAIN) && !core_restart && !reads_pending && !list_pending;
-  assign frame_end  = (state == RUN) && !core_restart && end_wait && core_quiet;
+  assign frame_end  = (state == RUN) && !core_restart && end_wait && end_age[5] && core_quiet && !rings_behind;
   assign settled    = (announce_line == '0) && (settle_count == 4'd0);
+
+  // Give the release scanner two passes over the rings after the last line before the frame end
+  always_ff @(posedge clk) begin
+    if (rst || !end_wait) begin
+      end_age <= 6'd0;
+    end else if (!end_age[5]) begin
+      end_age <= end_age + 6'd1;
+    end
+  end
 
   // Announce after each frame end and restart exit, then let the valid bits settle
   always_ff @(posedge clk) begin
