@@ -9,7 +9,7 @@ set_input_delay {*}$core_clock -max 600 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 
 # Core-side outputs
-set core_outputs [get_ports {lb_req_valid lb_req_ring* lb_req_addr* lb_req_tag* ring_rd_ptr* list_req_* list_idle font_req_valid font_req_addr* label_req_valid label_req_addr* reg_rsp_*}]
+set core_outputs [get_ports {lb_req_valid lb_req_ring* lb_req_addr* lb_req_tag* ring_rd_ptr* list_req_* commit_open frame_announce font_req_valid font_req_addr* label_req_valid label_req_addr* reg_rsp_*}]
 set_output_delay {*}$core_clock -max 600 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 

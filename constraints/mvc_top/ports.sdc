@@ -3,8 +3,8 @@
 source /opt/signoff/sdc.tcl
 
 # Ingress from the scaler array
-set ingress_inputs [get_ports {ingress_tdata* ingress_tvalid ingress_tlast ingress_tdest* ingress_tuser}]
-set ingress_outputs [get_ports {ingress_tready ingress_ring_ready*}]
+set ingress_inputs [get_ports {ingress_tdata* ingress_tvalid ingress_tlast ingress_tdest* ingress_tuser*}]
+set ingress_outputs [get_ports {ingress_tready ingress_ring_ready* ingress_frame_start* ingress_frame_layout* ingress_frame_tag*}]
 set core_clock [at_mean_arrival core_clk]
 set_input_delay {*}$core_clock -max 450 $ingress_inputs
 set_input_delay {*}$core_clock -min 0 $ingress_inputs

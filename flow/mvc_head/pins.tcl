@@ -8,7 +8,7 @@ set_io_pin_constraint -pin_names $north_ports -region top:*
 puts "pins: [llength $north_ports] north, [llength $south_ports] south"
 
 # Keep each interface group together
-foreach group {lb_* list_* ring_wr_ptr* ring_sof_* ring_rd_ptr* font_* label_* reg_* video_data*} {
+foreach group {lb_* {list_* commit_open frame_announce} ring_wr_ptr* ring_sof_* ring_rd_ptr* font_* label_* reg_* video_data*} {
   set_io_pin_constraint -pin_names [get_ports $group] -group
 }
 

@@ -30,7 +30,7 @@ set TAPCELL_DISTANCE 25
 set IO_PLACER_H M4
 set IO_PLACER_V {M3 M5}
 set PIN_MIN_DISTANCE_TRACKS 2
-set PIN_GROUPS_NORTH {lb_* list_* ring_* font_* label_* reg_* core_clk vclk_* scan_* core_rst_n video_rst_n test_mode}
+set PIN_GROUPS_NORTH {lb_* list_* commit_open frame_announce ring_* font_* label_* reg_* core_clk vclk_* scan_* core_rst_n video_rst_n test_mode}
 set PIN_GROUPS_SOUTH {video_data* video_de video_hs video_vs}
 
 # Power grid
