@@ -14,8 +14,12 @@ foreach lef [split $::env(PICTURE_LEFS)] {
 read_def $::env(PICTURE_DEF)
 
 # Hide the signal layers, so that rows, macros and the top straps stand out
+set hidden {M2 M3 M4 M5 M6 M7 M8 V1 V2 V3 V4 V5 V6 V7 V8}
+if {[info exists ::env(PICTURE_HIDDEN)] && $::env(PICTURE_HIDDEN) ne ""} {
+  set hidden $::env(PICTURE_HIDDEN)
+}
 set options {}
-foreach layer {M2 M3 M4 M5 M6 M7 M8 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer $hidden {
   lappend options -display_option [list Layers/$layer false]
 }
 
