@@ -530,6 +530,20 @@
       end
     endtask
 
+    // Stall a head's first ring from active line 0, and also from the middle line of a tall frame
+    task stall_ring(int head, int count);
+      int points;
+      int first;
+      points = model.raster[head].v_active >= 16 ? 2 : 1;
+      first = state.frame[head] + 1;
+      for (int k = 0; k < count; k++) begin
+        wait_line(head, first + k / points, (k % points) * model.raster[head].v_active / 2, 100);
+        state.ring_stall[2 * head] = 1'b1;
+        #(5000 + 370 * k);
+        state.ring_stall[2 * head] = 1'b0;
+      end
+    endtask
+
     // Register classes, font error correction, ring overflow and a ring running empty
     task test_registers();
       logic [31:0] value;
@@ -740,12 +754,13 @@
         state.fail("head 0: LINE_CYCLES is zero while running");
       end
 
-      // Ring 2 runs empty: zero words and underflow, with the picture kept in place
-      wait_line(1, state.frame[1], 2, 100);
+      // Ring 2 runs empty: zero words and underflow, with the picture kept in place. Each stall starts at a line
+      // that leaves the frame end before the next frame start, since a later frame end restarts the head.
+      wait_line(1, state.frame[1] + 1, 0, 100);
       state.tolerate_zero[1] = 1'b1;
       state.ring_stall[2] = 1'b1;
       $display("%t: ring 2 stalled", $realtime);
-      #8000;
+      #5500;
       state.ring_stall[2] = 1'b0;
       wait_frames(4'b0010, 2, 100);
       apb_read(head_register(1, HEAD_STATUS), value);
@@ -762,16 +777,13 @@
         zeros[h] = state.zero_words[h];
         state.tolerate_zero[h] = 1'b1;
       end
-      for (int k = 0; k < 6; k++) begin
-        for (int h = 0; h < 3; h++) begin
-          state.ring_stall[2 * h] = 1'b1;
-        end
-        #(5000 + 370 * k);
-        for (int h = 0; h < 3; h++) begin
-          state.ring_stall[2 * h] = 1'b0;
-        end
-        #3000;
+      for (int h = 0; h < 3; h++) begin
+        fork
+          automatic int head = h;
+          stall_ring(head, 6);
+        join_none
       end
+      wait fork;
       for (int h = 0; h < 3; h++) begin
         if (state.zero_words[h] - zeros[h] < 6) begin
           state.fail($sformatf("head %0d: %0d zero words over six stalls of its ring", h, state.zero_words[h] - zeros[h]));
