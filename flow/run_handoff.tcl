@@ -57,7 +57,13 @@ set ::clock_tree_built 1
 # cell to the slow library.
 if {$step eq "constraints"} {
   set mode $::env(MODE)
+  utl::teeStringBegin
   read_sdc [file join $::env(SDC_DIR) $mode.sdc]
+  set sdc_messages [utl::teeStringEnd]
+  set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*(not found|nothing|empty)} $sdc_messages]
+  if {$unmatched > 0} {
+    utl::error FLW 24 "handoff: $unmatched names or queries in the $mode constraints match nothing"
+  }
   set sdc_file [file join $out_dir ${DESIGN_NAME}_$mode.sdc]
   write_sdc -no_timestamp $sdc_file
 

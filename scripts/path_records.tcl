@@ -21,7 +21,13 @@ foreach lib $LIB_FILES {
 read_db $::env(DB)
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
+utl::teeStringBegin
 read_sdc [file join $::env(SDC_DIR) $mode.sdc]
+set sdc_messages [utl::teeStringEnd]
+set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*(not found|nothing|empty)} $sdc_messages]
+if {$unmatched > 0} {
+  error "records: $unmatched names or queries in the $mode constraints match nothing"
+}
 
 # Name the unit of a pin or port: the innermost module instance in its name
 proc unit {name} {
