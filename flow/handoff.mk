@@ -35,13 +35,13 @@ define run_handoff
 	@grep '^handoff: ' $(HANDOFF_WORK)/$(3).log
 endef
 
-# Layout, copied
+# Copy the layout
 $(HANDOFF_DIR)/mvc_top.gds: $(HANDOFF_TOP_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The head's own views, which the top was built and signed off with, taken only where they came from the
-# finished head
+# Copy the head's own views, which the top was built and signed off with, where they came from the finished
+# head
 $(HANDOFF_DIR)/mvc_head.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/mvc_head_$(corner).lib) &: $(HANDOFF_HEAD_VIEWS)
 	@mkdir -p $(@D)
 	@for corner in slow typical fast; do \
@@ -50,7 +50,7 @@ $(HANDOFF_DIR)/mvc_head.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/m
 	done
 	cp $(HANDOFF_HEAD_VIEWS) $(HANDOFF_DIR)/
 
-# Netlists, the top's outline, and the parasitics at each corner
+# Write the netlists, the top's outline, and the parasitics at each corner
 $(HANDOFF_DIR)/mvc_head.v: $(HANDOFF_HEAD_DB) $(HANDOFF_SCRIPTS)
 	$(call run_handoff,mvc_head,netlist,mvc_head_netlist)
 
@@ -63,7 +63,7 @@ $(HANDOFF_DIR)/mvc_head_%.spef: $(HANDOFF_HEAD_DB) $(HANDOFF_SCRIPTS)
 $(HANDOFF_DIR)/mvc_top_%.spef: $(HANDOFF_TOP_DB) $(HANDOFF_SCRIPTS)
 	$(call run_handoff,mvc_top,parasitics,mvc_top_parasitics_$*,CORNERS=$*)
 
-# Constraints of each mode, written by the timer on the extracted layout
+# Write each mode's constraints from the timer, on the extracted layout
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/mvc_head_$(mode).sdc): $(HANDOFF_DIR)/mvc_head_%.sdc: \
 		$(HANDOFF_DIR)/mvc_head_ss.spef $(wildcard $(HANDOFF_HEAD_SDC_DIR)/*.sdc)
 	$(call run_handoff,mvc_head,constraints,mvc_head_constraints_$*,MODE=$* SDC_DIR=$(HANDOFF_HEAD_SDC_DIR))
@@ -72,12 +72,12 @@ $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/mvc_top_$(mode).sdc): $(HANDOFF_D
 		$(HANDOFF_DIR)/mvc_top_ss.spef $(HANDOFF_HEAD_VIEWS) $(wildcard $(HANDOFF_TOP_SDC_DIR)/*.sdc)
 	$(call run_handoff,mvc_top,constraints,mvc_top_constraints_$*,MODE=$* SDC_DIR=$(HANDOFF_TOP_SDC_DIR))
 
-# Timing model of the top at each corner, from its main mode
+# Write the top's timing model at each corner, from its main mode
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/mvc_top_$(corner).lib): $(HANDOFF_DIR)/mvc_top_%.lib: \
 		$(HANDOFF_DIR)/mvc_top_%.spef $(HANDOFF_DIR)/mvc_top_uhd.sdc
 	$(call run_handoff,mvc_top,model,mvc_top_model_$*,CORNERS=$*)
 
-# Manifest of every view, the commit and the sign-off runs that judged the layouts
+# List every view, the commit and the sign-off runs that judged the layouts
 $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) scripts/handoff_manifest.py FORCE
 	$(PYTHON) scripts/handoff_manifest.py --out $@ --signoff $(BUILD)/signoff \
 		--source mvc_head=$(HEAD_BUILD) --source mvc_top=$(TOP_BUILD) \

@@ -102,7 +102,7 @@ lines = ["Worst paths and cells of the routed levels", "=" * 42, "",
          "Where a port budget counts from a register's clock pin, this timer takes that register's early arrival",
          "for setup, and sign-off its late one, so output paths can read worse here than in sign-off's reports.", ""]
 
-# Paths, a table for each level, check, mode and corner
+# Tabulate the paths of each level, check, mode and corner
 groups = collections.OrderedDict()
 for path in arguments.paths:
     with open(path) as stream:
@@ -118,7 +118,7 @@ for (level, check, mode, corner), rows in groups.items():
                    [[row[4], row[5], row[7], row[6], row[9], row[8]] for row in rows])
     print(f"records: {title}, worst {rows[0][5]} ps")
 
-# Cells of each routed level by the stage that placed them, against its synthesized netlist
+# Count the cells of each routed level by the stage that placed them, against its synthesized netlist
 for pair in arguments.cells:
     level, files = pair.split("=", 1)
     routed_def, synth_netlist = files.split(":")

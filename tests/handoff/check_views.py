@@ -31,7 +31,7 @@ def judge(item, passed, text):
     print(f"{'PASS' if passed else 'FAIL'} {item}: {text}", flush=True)
 
 
-# Constraints: no helper and a number in every port budget
+# Check the constraints for helper calls and port budgets without a number
 for mode in MODES:
     path = views / f"mvc_top_{mode}.sdc"
     if not path.is_file():
@@ -44,7 +44,7 @@ for mode in MODES:
     judge(f"sdc/{mode}", not calls and not unresolved and delays,
           f"{len(delays)} port delays, {len(unresolved)} without a number, {len(calls)} helper calls")
 
-# Sign-off's figures and the tolerance, 2% of the core period
+# Read sign-off's figures and the tolerance, 2% of the core period
 report = json.loads(pathlib.Path(arguments.signoff).read_text())
 figures = report.get("figures", {})
 if "period_ns" not in figures:
@@ -53,7 +53,7 @@ if "period_ns" not in figures:
 tolerance = 0.02 * figures["period_ns"] * 1000.0
 print(f"views: tolerance {tolerance:.1f} ps, 2% of the {figures['period_ns']} ns period", flush=True)
 
-# Timing, a session for each mode and corner
+# Time each mode and corner in a session of its own
 line_pattern = re.compile(r"^views: (\w+) (\w+) (unmatched|unloaded|held|unconstrained|setup) (.*)$", re.M)
 for mode in MODES:
     for corner in CORNERS:
@@ -87,7 +87,7 @@ for mode in MODES:
                   f"{slack:.1f} ps against sign-off's {reference:.1f} ps")
 
 
-# Outline and pins of the abstract
+# Read the abstract, the netlist's ports and the GDS
 def read_lef(path, macro):
     pins = {}
     size = None
