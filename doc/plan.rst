@@ -940,12 +940,7 @@ Line figure
 The line figure of a head is ``t1 - t0 - s``, where ``t0`` is the cycle of the
 first walk column of a line, ``t1`` the cycle of the line's last output FIFO
 write, and ``s`` the number of cycles from ``t0`` to ``t1 - 1`` in which a
-finished word waited at a full FIFO or the walker waited at the start of a
-window run for a ring that is out of step. The second kind is left out
-because the scaler array may send a frame only after its announcement, so
-line 0 of every frame waits for the first beats of its rings. In normal
-running they arrive in the vertical blanking and line 0 does not wait, but
-with ``fifo_bypass`` set the frames follow each other with no blanking. A line starts in the walker before the
+finished word waited at a full FIFO. A line starts in the walker before the
 last word of the line before it reaches the FIFO, so the head keeps the
 count of held cycles at each line start in a queue of four lines, which a
 restart empties. The head keeps the figure in ``LINE_CYCLES`` and its maximum
@@ -958,8 +953,8 @@ at most 4,096. The sustained workload runs every head in UHD with one
 full-screen window (3840 pixels wide) on its first default ring, with the
 scaler model sending at full rate round-robin over the rings that are ready.
 At full rate four such windows need 3.75 pixels per cycle of the 4 that
-ingress carries. A second throughput run sets ``fifo_bypass`` so that no
-output stall is subtracted.
+ingress carries. A second throughput run sets ``fifo_bypass`` so that no cycle
+is subtracted.
 
 Timing budgets
 --------------

@@ -28,7 +28,6 @@ module head_ctrl (
   input  logic        ovl_quiet,
   input  logic        video_held,
   input  logic        watchdog,
-  input  logic        walk_hold,
   output logic        core_restart,
   output logic        video_restart,
   input  logic        video_frame_start,
@@ -169,7 +168,6 @@ module head_ctrl (
   logic frame_begin_q;
   logic last_write_q;
   logic stall_q;
-  logic hold_q;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -178,14 +176,12 @@ module head_ctrl (
       frame_begin_q <= 1'b0;
       last_write_q  <= 1'b0;
       stall_q       <= 1'b0;
-      hold_q        <= 1'b0;
     end else begin
       quiet         <= core_quiet & ovl_quiet;
       line_begin_q  <= line_begin;
       frame_begin_q <= frame_begin;
       last_write_q  <= fifo_wr_valid & fifo_wr_ready & fifo_wr_last;
       stall_q       <= ~fifo_wr_ready & ~walk_valid;
-      hold_q        <= walk_hold;
     end
   end
 
@@ -242,14 +238,12 @@ module head_ctrl (
   // Count cycles that are not output stalls
   // A cycle counts as held by the FIFO only when the FIFO is full and the walker issues no column. A waiting
   // word alone is not enough, since the pipeline behind it keeps filling while the walker still moves.
-  // Cycles in which the walker waits for a ring to come into step are left out as well: the scaler array
-  // sends a frame only after its announcement, so line 0 waits for the first beats of each ring.
   logic [23:0] useful_cycles;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       useful_cycles <= '0;
-    end else if (!stall_q && !hold_q) begin
+    end else if (!stall_q) begin
       useful_cycles <= useful_cycles + 1'b1;
     end
   end

@@ -99,7 +99,6 @@ module mvc_head #(
   logic [29:0]  border_color;
   logic         core_quiet;
   logic         watchdog;
-  logic         walk_hold;
   logic         ovl_quiet;
   logic         video_held;
   logic         core_restart;
@@ -144,7 +143,6 @@ module mvc_head #(
     .ovl_quiet         (ovl_quiet),
     .video_held        (video_held),
     .watchdog          (watchdog),
-    .walk_hold         (walk_hold),
     .core_restart      (core_restart),
     .video_restart     (video_restart),
     .video_frame_start (video_frame_start),
@@ -209,7 +207,6 @@ module mvc_head #(
     .frame_announce    (frame_announce),
     .core_quiet        (core_quiet),
     .watchdog          (watchdog),
-    .walk_hold         (walk_hold),
     .line_begin        (line_begin),
     .frame_begin       (frame_begin),
     .list_wr_valid_q   (list_wr_valid_q),
