@@ -11,7 +11,6 @@ module head_core_front #(
   input  logic [11:0]  v_active,
   output logic         core_quiet,
   output logic         watchdog,
-  output logic         walk_hold,
   output logic         line_begin,
   output logic         frame_begin,
 
@@ -75,6 +74,7 @@ module head_core_front #(
   logic                resync_done;
   logic                stale_lock;
   logic                reads_pending;
+  logic                walk_hold;
   logic                rings_behind;
   logic [4:0]          list_done_count_q;
   logic [191:0]        list_ring_skip_q;
