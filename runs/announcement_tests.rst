@@ -4,7 +4,8 @@ Frame announcement runs
 These runs cover the frame announcement to the scaler array (review cases
 R15 and R20 to R22). Run A1 puts them on the frozen RTL of commit 7a57ac9,
 with the scaler model as it was before the change, so that each run shows
-what it catches there.
+what it catches there. Run A2 puts the testbench, moved to the announcement
+ports, on the merged RTL of commit 088dc6f.
 
 Runs on the frozen RTL
 ----------------------
@@ -88,3 +89,215 @@ the runs on the new RTL.
 
 The fourteen runs together took 54.4 s, of which the nine runs from before
 took 36.0 s on the same machine.
+
+Testbench on the announcement ports
+-----------------------------------
+
+The scaler model now waits for each ``ingress_frame_start`` pulse, abandons
+the half-sent frames of that head's rings, and sends the announced layout
+from its first line with ``tuser`` = ``{tag, 1}`` on each ring's first beat.
+It takes the layout by its number from the reference model, which keeps
+every committed layout under the count of commits that took effect. A run
+can ask it to lose a mark, a beat or a frame's last line, to mark a frame
+with the previous tag, or to send the next frame's mark before the
+announcement.
+
+A checker on the three new outputs fails a run when an announcement's tag
+is not one more than the head's last (counted from 0 at each core reset),
+when its layout number differs from the commits that the model has taken,
+or when a field changes without its pulse. The video monitor checks every
+pixel of a frame against the frame of the latest announcement before the
+frame start, and fails a frame whose layout number is not the one that the
+model expects or that follows other than one announcement since the frame
+before. ``LAYOUT`` is read back at the end of every run and after the APB and
+core resets, and STATUS bit 11 must be clear at the end unless the run
+injected a bad mark.
+
+Runs on the merged RTL
+----------------------
+
+Run A2 ran all seventeen runs with the command below. Sixteen passed and the
+labels run failed. The announcement runs, before and after the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - A1, frozen RTL
+     - A2, merged RTL
+     - simulated
+     - wall time
+   * - commit_resize (R15)
+     - FAIL
+     - PASS
+     - 62 us
+     - 2.3 s
+   * - drop_mark (R20)
+     - PASS
+     - PASS, clean 1.3 frames after the fault
+     - 75 us
+     - 2.9 s
+   * - drop_beat (R20)
+     - FAIL
+     - PASS, clean 1.2 frames after the fault
+     - 75 us
+     - 2.9 s
+   * - short_frame (R20)
+     - FAIL
+     - PASS, clean 1.2 frames after the fault
+     - 75 us
+     - 3.2 s
+   * - old_mark (R22)
+     - PASS
+     - PASS
+     - 169 us
+     - 6.2 s
+   * - early_mark
+     - not run
+     - PASS
+     - 51 us
+     - 1.8 s
+   * - stale_mark
+     - not run
+     - PASS, clean 1.3 frames after the fault
+     - 76 us
+     - 2.5 s
+   * - restart_commit (R21)
+     - not run
+     - PASS
+     - 84 us
+     - 2.9 s
+
+In the fault runs the monitor is rearmed at the head's first announcement
+after the fault, and the first frame start after it must come within two
+frame periods of the fault. Every fault restarted the head through its
+watchdog, and the frame after the restart was clean. The early mark left
+the picture correct throughout, since the head aligned to the mark that
+followed the announcement. ``restart_commit`` saw the commit pending after
+the announcement that ended the restart, the first frame in the old layout
+and the next in the new one. The resets run sent a mark on ring 2 after the
+core reset and before head 1's first announcement, and STATUS bit 11 stayed
+clear.
+
+The sustained runs stay under the bound:
+
+.. code-block:: text
+
+   workload     PASS    5.6 s  FIGURE line_cycles 3882
+   throughput   PASS    2.2 s  FIGURE line_cycles 3879
+
+The throughput figure was 3,862 on the frozen RTL. All seventeen runs took
+64.5 s::
+
+   BENCH_FOLDER=/var/cache/snowfall-mvc/tb-scratch tests/run_bench.sh
+
+The labels run fails
+~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   labels       FAIL    4.2 s  ERROR: 114645.000 ns: line figure with labels 5271 is over 4096 core cycles
+   ERROR: 114645.000 ns: line figure with labels 5271 is over h_active + 40, so label columns held the pixel stream
+
+The run takes its figure with ``fifo_bypass`` set, so the frames of all four
+heads follow each other with no vertical blanking and all sixteen rings are
+busy. A probe of the heads' figures (outside the testbench) showed one slow
+line per head, line 0 of the frame announced at about 93.9 us, and no line
+above 3,900 cycles otherwise:
+
+.. code-block:: text
+
+   93818.500 ns PROBE head 0 announce
+   99229.500 ns PROBE head 0 figure 5242
+   99317.500 ns PROBE head 1 figure 5271
+
+The scaler array may send a frame only after its announcement, so each
+ring is empty when line 0 begins, and with sixteen rings served in turn a
+head's four rings fill at a quarter of the ingress rate. Line 0 then waits
+for words on rings that are in step, which the line figure counts. Before
+the change the scaler model had filled every ring ahead of the frame. The
+labels themselves are not the cause: head 3, with shorter windows, reads
+4,618. The run stays in the testbench as a listed miss. Either the figure
+must leave out these waits in bypass, or the labels figure must be taken
+without bypass, which needs a decision on the specification.
+
+The registers run changed
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers run stalled ring 2 for 8 us from line 2, which pushed head 1's
+frame end past the raster's next frame start. The merged RTL restarts the
+head there, as the watchdog must, and the run failed with
+``head 1: frame 5 begins after 0 announcements since the frame before, not
+one``. Its stalls now start at active line 0 (and at the middle line of head
+0's 20-line frame) and last 5.0 to 6.9 us, which still runs each ring and
+FIFO empty (1,794, 869 and 1,794 zero words on heads 0 to 2). The run passes
+and takes 10.3 s instead of 8.6 s.
+
+The checks on spoiled RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new check was run once against a copy of the merged RTL with one line
+changed, outside the repository:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change to the RTL
+     - run
+     - first error
+   * - tag steps by two
+     - mosaic
+     - ``announcement: head 0 announced tag 2 after tag 0``
+   * - layout number one behind
+     - mosaic
+     - ``announcement: head 0 announced layout 0 after 1 commits took effect``
+   * - second pulse of head 0 lost
+     - mosaic
+     - ``announcement: head 0: layout 01 tag 2 start 0 changed without an announcement``
+   * - ``LAYOUT`` reads zero
+     - registers, commit_resize
+     - ``LAYOUT after a commit of the stopped head 3 at 0018 reads 00000000, expected 01000000``
+   * - STATUS bit 11 never set
+     - early_mark, stale_mark
+     - ``STATUS 00000000 after an early mark, expected bit 11``
+   * - marks judged before the first announcement
+     - resets
+     - ``STATUS after the core reset at 000c reads 00000800, expected 00000000``
+   * - commits open in the wait for the first frame start
+     - restart_commit
+     - ``commit of head 0 took effect at once after the announcement that ended its restart``
+   * - no watchdog restart
+     - drop_mark, drop_beat, short_frame, stale_mark
+     - ``head 0: no announcement within two frames of a lost mark``
+   * - valid bits not cleared at an announcement
+     - old_mark
+     - ``head 0: frame 0 line 0 column 0: expected 2028529a got 00000000``
+   * - every tag taken as the latest
+     - stale_mark
+     - ``STATUS 00000000 after the stale mark, expected bit 11``
+
+With every tag taken as the latest, old_mark still passes, because the
+valid bits that each announcement clears already keep the old marks out.
+
+What is still not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A commit that reaches the core side in the same cycle as a frame end. The
+  runs write commits at active lines 1 and 2, and the testbench cannot aim
+  at a single cycle from APB.
+- The announcement delay and the delay from ``frame_announce`` to the port
+  pulse are not measured, and nothing checks that the first beat of a ring
+  arrives before the raster's frame start on tighter rasters than these
+  (every raster here has one line of front porch or three).
+- The video reset is one port for all four heads, so a head's own video
+  reset with the others running is not run.
+- The count of one announcement per frame is not judged with
+  ``fifo_bypass`` set, since the core side then runs free of the raster.
+- A beat that the scaler model had already presented when an announcement
+  abandoned its frame is still sent, as AXI4-Stream requires, and is not
+  steered at a mark.
+- The netlist benches (mux switch and four-state) take the new ports but
+  were not run, since they need the routed netlists of the new RTL. The
+  four-state bench also judges ``ingress_frame_start`` for unknown values.
+- The bench now takes 64.5 s for seventeen runs, against 36.0 s for the nine
+  before, and each mutant of the sign-off runs pays that.

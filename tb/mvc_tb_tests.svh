@@ -826,22 +826,32 @@
       end
     endtask
 
-    // Rearm a head's monitor two frames after a disturbance and expect clean frames from there
+    // Rearm a head's monitor at its next announcement after a fault, and expect the frame after it, which must begin
+    // within two frames of the fault, and the frame after that to be clean
     task expect_recovery(int head, string what);
-      realtime started;
-      #(2.0 * frame_ns(head));
-      model.restart(head);
-      state.armed[head] = 1'b1;
-      started = $realtime;
-      while (!state.clean[head]) begin
-        @(posedge bus.apb_clk);
-        if ($realtime - started > 1.5 * frame_ns(head) + 2000.0) begin
-          state.fail($sformatf("head %0d: no frame start within three frames of %s", head, what));
+      realtime fault_time;
+      int seen;
+      fault_time = $realtime;
+      seen = state.announcements[head];
+      while (state.announcements[head] == seen) begin
+        @(posedge bus.core_clk);
+        if ($realtime - fault_time > 2.0 * frame_ns(head)) begin
+          state.fail($sformatf("head %0d: no announcement within two frames of %s", head, what));
           return;
         end
       end
+      model.restart(head);
+      state.armed[head] = 1'b1;
+      while (!state.clean[head]) begin
+        @(posedge bus.core_clk);
+        if ($realtime - fault_time > 2.0 * frame_ns(head) + 2000.0) begin
+          state.fail($sformatf("head %0d: no clean frame start within two frames of %s", head, what));
+          return;
+        end
+      end
+      $display("%t: head %0d: clean frame start %.1f frames after %s", $realtime, head,
+               ($realtime - fault_time) / frame_ns(head), what);
       wait_frames(4'(1 << head), 2, int'(3.0 * frame_ns(head) / 1000.0) + 20);
-      $display("%t: head %0d showed two frames after %s", $realtime, head, what);
     endtask
 
     // A head with a full-screen window on ring 1 and a small window on ring 0, whose ring holds more than a frame
@@ -936,6 +946,8 @@
     // A mark with the tag of the next announcement, sent before it, or with the previous tag; either sets STATUS bit 11
     task test_mark_tag(bit early);
       logic [31:0] value;
+      string kind;
+      kind = early ? "early" : "stale";
       small_window_head(0);
       bring_up(4'b0001);
       wait_frames(4'b0001, 2, 100);
@@ -953,7 +965,7 @@
       end
       apb_read(STATUS, value);
       if (value[11] !== 1'b1) begin
-        state.fail($sformatf("STATUS %h after %s mark, expected bit 11", value, early ? "an early" : "a stale"));
+        state.fail($sformatf("STATUS %h after the %s mark, expected bit 11", value, kind));
       end
       apb_write(STATUS, 32'h0000_0800);
       apb_check(STATUS, 32'h0, "STATUS after clearing bit 11");
