@@ -861,7 +861,7 @@
       set_window(head, 1, make_window(16, 64, 2, 4, 1, 2 * head), make_attribute(96, 1, 1, 1'b0, 1'b0, 0));
     endfunction
 
-    // Resize and move a window in mid-frame while the scaler runs ahead, and check the frames after the commit
+    // Resize and move a window in mid-frame, and check every pixel of the frames after the commit
     task test_commit_resize();
       window_t window;
       int frame;
