@@ -956,6 +956,18 @@ At full rate four such windows need 3.75 pixels per cycle of the 4 that
 ingress carries. A second throughput run sets ``fifo_bypass`` so that no cycle
 is subtracted.
 
+The scaler array sends a frame only after its announcement, so every ring of
+a head is empty at the frame end. In normal running the rings fill in the
+vertical blanking, and line 0 starts as full as any other line. With
+``fifo_bypass`` set, the core side runs its frames back to back with no
+blanking, and line 0 waits for its words while every ring of every head
+fills at once through the one ingress. Its figure then measures the refill
+and not the head, so in bypass mode the bound of 4,096 applies to lines 1 and
+later. The labelled-mosaic run shows the effect: with 16 rings filling
+together, line 0 took 4,618 to 5,271 cycles and lines 1 to 3 at most 3,891
+(bench on the RTL of commit 088dc6f). The bench prints the line-0 figure
+beside the judged one.
+
 Timing budgets
 --------------
 
