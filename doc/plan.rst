@@ -1372,6 +1372,13 @@ Known limitations
   sync timing, and no status bit records it.
 - The tag has two bits, so a mark sent for the fourth announcement before the
   latest one carries the latest tag and is taken as current.
+- With ``fifo_bypass`` set, line 0 of every frame waits for its rings to fill
+  after the announcement, because frames follow each other with no blanking
+  and the scaler array may not send ahead. With 16 rings busy its figure was
+  up to 5,271 cycles, over the bound of 4,096 that holds for every line in
+  normal running (see *Line figure*).
+- A watchdog restart also follows an underflow whose missing words arrive
+  after the next raster frame start, however short the underflow was.
 - The output FIFO's read side stops after a lead of 1,024 words. A watchdog
   restart clears both FIFO pointers and restarts the raster, so it ends the
   lead whenever it fires. After a long underflow it fires when the read side
