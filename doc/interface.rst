@@ -475,8 +475,9 @@ below, and both times are that much shorter.
      - 8,800 pixel periods, 59.3 us
      - 99,000 pixel periods, 666.7 us
 
-The cycle figures of the announcement are these. A figure marked *open* is
-not yet fixed.
+The cycle figures of the announcement are these. They are counted from the
+RTL's register stages, not measured in a run, and the last two are upper
+bounds.
 
 .. list-table::
    :header-rows: 1
@@ -485,18 +486,20 @@ not yet fixed.
      - core cycles
    * - the head's frame end or restart exit to ``frame_announce`` at its port
        (the announcement delay)
-     - 4, *open* until the RTL confirms it
+     - 3
    * - ``frame_announce`` at the head's port to the ``ingress_frame_start``
        pulse
-     - *open*
+     - 2
    * - start of the raster's first front-porch line to the core side's
        restart exit (the exit delay)
-     - *open*
+     - at most 40 (up to two video clock cycles, a two-stage synchroniser and
+       the restart sequence's steps)
    * - ``frame_announce`` to the start of the head's ring alignment pass
      - at least 8
    * - the first beat of a ring that line 0 reads, taken at the port, to the
        raster's frame start, at the latest
-     - *open*
+     - 30 (the ingress's three stages, the head's input register, one visit
+       of the release scanner and the walker's ready flag)
 
 ``mvc_head`` ports
 ------------------
