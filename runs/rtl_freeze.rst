@@ -31,3 +31,47 @@ port tells the scaler array in which frame a committed layout starts); the
 output FIFO's read side stops after a lead of 1,024 words; the ingress
 decides on a release position two cycles old; a ring re-aligns to
 start-of-frame marks only on a head restart.
+
+Change after the freeze: frame announcement
+-------------------------------------------
+
+One change was made to the frozen RTL, for review case R15 with cases R20 to
+R22 of its own review (specification, *Frame announcement*). Every commit
+that touches ``rtl/`` names its case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - review cases
+     - change
+   * - 05a6c17
+     - R15, R20, R21, R22
+     - the head announces each frame, opens its commit window at the frame
+       end and restarts itself at a raster frame start when stuck
+   * - 46924ac
+     - R15, R20, R21, R22
+     - the top sends the announcements, judges marks by tag, keeps the layout
+       numbers and applies commits in the heads' commit windows
+   * - 8f73b5b
+     - R20, R22
+     - mark valid bits kept apart for each head
+   * - e6ccad8
+     - R20, R22
+     - the frame end waits until every in-step ring is written up to its
+       release position
+   * - cbc8a29, withdrawn in bc26ed4 and 088dc6f
+     - R15
+     - the line figure left out the walker's waits for a ring out of step;
+       it changed no figure in any bench run, so it was withdrawn and the
+       head's core front is as before it
+
+The RTL of the change is that of commit 088dc6f. The head's ports changed
+(``frame_announce`` added, ``commit_open`` in place of ``list_idle``,
+``ring_sof_valid`` in place of ``ring_sof_count``), so both levels are
+hardened again. The runs of the change are recorded in *Frame announcement
+runs*.
+
+The weakness of a ring that re-aligns only on a restart is gone: a head now
+aligns every ring at each wrap to line 0. The others listed above stand,
+except R15, which the change closes.
