@@ -144,7 +144,7 @@ specification.
      - ``commit_resize``: a commit in mid-frame that moves and resizes a
        window, every pixel of the next frames checked against the model. It
        fails on the frozen RTL as the case predicts (run A1 in *Frame
-       announcement runs*) and is not yet run on the changed RTL.
+       announcement runs*) and passes on the RTL of commit 088dc6f.
    * - R16
      - The builder released a dropped window's line while earlier data of
        the ring was still in use.
@@ -188,7 +188,9 @@ specification.
        position. It then announces again and realigns every ring.
      - ``drop_mark``, ``drop_beat`` and ``short_frame``: one fault on a ring
        in the second half of a frame, no hang, and two frames checked from
-       two frame periods after the fault. Not yet run on the changed RTL.
+       two frame periods after the fault. All three pass on the RTL of
+       commit 088dc6f, each with a clean frame start 1.2 to 1.3 frames after
+       its fault (run record *Frame announcement runs*).
    * - R21
      - A commit during the wait after a restart took effect without an
        announcement, so the head read 960 words a line of the new layout
@@ -197,8 +199,9 @@ specification.
      - A commit takes effect at once only while the core side is in restart,
        up to its restart exit. After the announcement it waits for the next
        frame end, also while the head waits for its first frame start.
-     - a commit during the wait after a ``raster_enable`` toggle, pixels
-       checked (no run yet)
+     - ``restart_commit``: a commit during the wait after a
+       ``raster_enable`` toggle, pixels checked; passes on the RTL of commit
+       088dc6f
    * - R22
      - A restart while a ring held the mark of an earlier announcement aligned
        the head to a stale frame, so the first frame after a mux switch was
@@ -211,10 +214,10 @@ specification.
        reset the ingress discards marks until the head's first announcement.
      - ``old_mark``: a mux switch to HD and back, a ``raster_enable`` toggle
        and a video reset while a ring holds marks of frames not yet shown,
-       with the first frame after each checked. Not yet run on the changed
-       RTL. An early and a stale mark that set ``STATUS`` bit 11, and each
-       reset alone in mid-traffic with one announcement for each frame
-       start, have no run yet.
+       with the first frame after each checked; ``early_mark`` and
+       ``stale_mark``, each setting ``STATUS`` bit 11; ``resets``, each reset
+       alone in mid-traffic with the announcements checked. All pass on the
+       RTL of commit 088dc6f.
    * - R23
      - The time from the announcement to line 0 is long only on the default
        rasters. A raster with one front-porch line leaves the scaler array a
