@@ -221,6 +221,86 @@ labels themselves are not the cause: head 3, with shorter windows, reads
 must leave out these waits in bypass, or the labels figure must be taken
 without bypass, which needs a decision on the specification.
 
+Line figures in bypass mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run A2 failed the labels run at 5,271 cycles on line 0, on the RTL of commit
+088dc6f. *snowfall-mvc specification, Line figure* now settles the case.
+With ``fifo_bypass`` set the frames follow each other with no blanking, so
+line 0 measures the refill of the rings after the announcement, and the bound
+of 4,096 applies to lines 1 and later. *Known limitations* lists the refill
+with its figure.
+
+In run A3 the labels and throughput runs take their figures in the same way.
+About 1 us after each announcement of a head, the testbench reads
+``LINE_CYCLES_MAX`` (lines 1 and later of the frame before) and clears it.
+The first value that it then reads back is line 0's. It is compared with
+``LINE_CYCLES``, printed, and cleared before line 1 can end. Two frames of
+every head are measured. The largest figure of lines 1 and later is judged
+as before and printed as ``FIGURE line_cycles`` or ``FIGURE
+label_line_cycles``. Line 0's largest figure is printed as ``FIGURE
+line0_cycles`` or ``FIGURE label_line0_cycles`` and is not judged. A run
+also fails when its reads leave the window that keeps line 0 apart, that is
+when a figure comes back sooner than ``h_active`` cycles after the
+announcement, or the clear comes later than 0.8 of a line after line 0's
+figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - A2, every line
+     - A3, lines 1 and later
+     - A3, line 0
+   * - throughput
+     - PASS, 3,879
+     - PASS, 3,887
+     - 3,860
+   * - labels
+     - FAIL, 5,271
+     - FAIL, 3,891
+     - 5,338
+
+From the labels run:
+
+.. code-block:: text
+
+    99625.000 ns: head 1 line 0 LINE_CYCLES 5271
+   111665.000 ns: head 3 lines 1 and later LINE_CYCLES_MAX 3891
+   116525.000 ns: head 0 line 0 LINE_CYCLES 5338
+   127565.000 ns: head 3 lines 1 and later LINE_CYCLES_MAX 3865
+   FIGURE label_line_cycles 3891
+   FIGURE label_line0_cycles 5338
+   ERROR: 129065.000 ns: line figure with labels 3891 is over h_active + 40, so label columns held the pixel stream
+
+Lines 1 and later stay under 4,096, but head 3 reads 3,891 in the first
+measured frame, over ``h_active + 40`` (3,880), the margin by which the run
+tells that label columns held the pixel stream. The labels are not the
+cause. Head 3 reads 3,865 in the next frame with the same labels, and the
+throughput run, which has no labels, reads 3,887 on head 3. In bypass mode
+the heads' frames drift apart, so lines 1 to 3 of one head can fall in
+another head's refill through the one ingress. The labels run stays in the
+testbench as a listed miss.
+
+A run of five frames outside the repository shows that the drift can also
+break the bound itself. Head 3 read 4,110 on lines 1 and later in its fifth
+frame, while heads 0 to 2 stayed at or below 3,865. The bound of 4,096 for
+lines 1 and later in bypass mode therefore holds only while the heads' frames
+stay in phase, which needs a decision on the specification (for example,
+taking the labels figure without bypass).
+
+The new checks were run once against a copy of the RTL in which a write no
+longer clears ``LINE_CYCLES_MAX``. Both runs failed at the first line 0:
+
+.. code-block:: text
+
+   throughput  ERROR: 42035.000 ns: head 0: LINE_CYCLES 3859 after line 0, LINE_CYCLES_MAX 3862
+   labels      ERROR: 95245.000 ns: bench: head 0: a figure 1246 ns after the announcement is not line 0's
+
+All seventeen runs took 60.7 s, and sixteen passed::
+
+   BENCH_FOLDER=/var/cache/snowfall-mvc/t2-bench tests/run_bench.sh
+
 The registers run changed
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

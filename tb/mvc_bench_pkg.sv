@@ -44,6 +44,7 @@ package mvc_bench_pkg;
     int announcements[HEADS];
     int announced_layout[HEADS];
     logic [1:0] announced_tag[HEADS];
+    realtime announced_time[HEADS];
 
     // Scaler model
     bit ring_on[RINGS];
@@ -88,6 +89,7 @@ package mvc_bench_pkg;
         announcements[h] = 0;
         announced_layout[h] = 0;
         announced_tag[h] = '0;
+        announced_time[h] = 0;
         frame[h] = -1;
         line[h] = -1;
         frames_done[h] = 0;

@@ -78,6 +78,7 @@ module mvc_scaler_model (
     state.announcements[head]++;
     state.announced_layout[head] = layout_number;
     state.announced_tag[head] = announced_tag;
+    state.announced_time[head] = $realtime;
     layout = model.layout_numbered(head, layout_number);
     for (int r = 0; r < RINGS; r++) begin
       if (model.ring_owner(r) == head) begin

@@ -72,9 +72,115 @@
       end
     endfunction
 
+    // Line figures with the FIFO bypassed. Line 0 of each frame waits for its rings to refill after the announcement,
+    // so LINE_CYCLES_MAX is cleared once line 0's figure is in and read after the next announcement, which gives
+    // lines 1 and later alone. The read waits 1 us for the last line's figure, which lands a few cycles after the
+    // frame end, and must come before line 0 can end, h_active cycles after the announcement.
+    task bypass_figures(logic [3:0] heads, int frames, output int later, output int first);
+      logic [31:0] value;
+      logic [31:0] last;
+      bit waiting_first[4];
+      int seen[4];
+      int measured[4];
+      realtime polled[4];
+      realtime started;
+      later = 0;
+      first = 0;
+      for (int h = 0; h < 4; h++) begin
+        waiting_first[h] = 1'b0;
+        seen[h] = state.announcements[h];
+        measured[h] = heads[h] ? -1 : frames;
+      end
+      started = $realtime;
+      forever begin
+        bit done;
+        bit accessed;
+        done = 1'b1;
+        accessed = 1'b0;
+        for (int h = 0; h < 4; h++) begin
+          if (measured[h] < frames) begin
+            done = 1'b0;
+          end
+        end
+        if (done) begin
+          break;
+        end
+        if ($realtime - started > 200000.0) begin
+          state.fail($sformatf("bypass figures: heads %b did not show %0d frames within 200 us", heads, frames));
+          break;
+        end
+
+        for (int h = 0; h < 4; h++) begin
+          realtime since;
+          realtime line_ns;
+          if (measured[h] >= frames) begin
+            continue;
+          end
+          since = $realtime - state.announced_time[h];
+          line_ns = model.raster[h].h_active * 1.0;
+
+          // Lines 1 and later of the frame before, read after the announcement
+          if (!waiting_first[h] && state.announcements[h] != seen[h] && since >= 1000.0) begin
+            seen[h] = state.announcements[h];
+            if (measured[h] >= 0) begin
+              apb_read(head_register(h, LINE_CYCLES_MAX), value);
+              $display("%t: head %0d lines 1 and later LINE_CYCLES_MAX %0d", $realtime, h, value);
+              if (value == 0) begin
+                state.fail($sformatf("head %0d: LINE_CYCLES_MAX is zero after lines 1 and later", h));
+              end
+              if (int'(value) > later) begin
+                later = int'(value);
+              end
+            end
+            measured[h]++;
+            if (measured[h] < frames) begin
+              apb_write(head_register(h, LINE_CYCLES_MAX), 32'h0);
+              waiting_first[h] = 1'b1;
+              polled[h] = $realtime;
+            end
+            if ($realtime - state.announced_time[h] >= line_ns || state.announcements[h] != seen[h]) begin
+              state.fail($sformatf("bench: head %0d: figures read %.0f ns after the announcement, too late to keep line 0 apart",
+                                   h, $realtime - state.announced_time[h]));
+            end
+            accessed = 1'b1;
+
+          // Line 0, the first figure after the clear
+          end else if (waiting_first[h]) begin
+            apb_read(head_register(h, LINE_CYCLES_MAX), value);
+            accessed = 1'b1;
+            if (value == 0) begin
+              polled[h] = $realtime;
+              continue;
+            end
+            apb_read(head_register(h, LINE_CYCLES), last);
+            apb_write(head_register(h, LINE_CYCLES_MAX), 32'h0);
+            waiting_first[h] = 1'b0;
+            $display("%t: head %0d line 0 LINE_CYCLES %0d", $realtime, h, value);
+            if (int'(value) > first) begin
+              first = int'(value);
+            end
+            if (last != value) begin
+              state.fail($sformatf("head %0d: LINE_CYCLES %0d after line 0, LINE_CYCLES_MAX %0d", h, last, value));
+            end
+            if (since < line_ns || state.announcements[h] != seen[h]) begin
+              state.fail($sformatf("bench: head %0d: a figure %.0f ns after the announcement is not line 0's", h, since));
+            end
+            if ($realtime - polled[h] > 0.8 * line_ns) begin
+              state.fail($sformatf("bench: head %0d: LINE_CYCLES_MAX cleared %.0f ns after line 0's figure, maybe after line 1's",
+                                   h, $realtime - polled[h]));
+            end
+          end
+        end
+        if (!accessed) begin
+          @(posedge bus.apb_clk);
+        end
+      end
+    endtask
+
     // Sustained workload: one full-screen window on every head
     task test_workload(bit bypass);
       int figure;
+      int first;
       for (int h = 0; h < 4; h++) begin
         model.raster[h] = short_raster(3840, 4, 1'b0);
         model.raster[h].fifo_bypass = bypass;
@@ -86,12 +192,21 @@
       for (int h = 0; h < 4; h++) begin
         wait_line(h, 0, 1, 200);
       end
-      clear_line_figures(4'hF);
-      $display("%t: line figures cleared", $realtime);
-      wait_frames(4'hF, bypass ? 1 : 2, 300);
-      report_progress(4'hF);
-      line_figure(4'hF, figure);
-      $display("FIGURE line_cycles %0d", figure);
+
+      // Judge lines 1 and later when bypassed, and print line 0 beside them
+      if (bypass) begin
+        bypass_figures(4'hF, 2, figure, first);
+        report_progress(4'hF);
+        $display("FIGURE line_cycles %0d", figure);
+        $display("FIGURE line0_cycles %0d", first);
+      end else begin
+        clear_line_figures(4'hF);
+        $display("%t: line figures cleared", $realtime);
+        wait_frames(4'hF, 2, 300);
+        report_progress(4'hF);
+        line_figure(4'hF, figure);
+        $display("FIGURE line_cycles %0d", figure);
+      end
       check_figure("line figure", figure, 3840);
     endtask
 
@@ -116,9 +231,10 @@
     endfunction
 
     // Four by four mosaics with a twelve-character label on every window, and labelled columns on head 3;
-    // the figure is taken with the FIFO bypassed
+    // the figures are taken with the FIFO bypassed
     task test_labels();
       int figure;
+      int first;
       for (int h = 0; h < 4; h++) begin
         model.raster[h] = short_raster(3840, 4, 1'b0);
         if (h < 3) begin
@@ -143,10 +259,9 @@
         end
       end
       #5000;
-      clear_line_figures(4'hF);
-      #30000;
-      line_figure(4'hF, figure);
+      bypass_figures(4'hF, 2, figure, first);
       $display("FIGURE label_line_cycles %0d", figure);
+      $display("FIGURE label_line0_cycles %0d", first);
       check_figure("line figure with labels", figure, 3840);
 
       // Check that font rows requested ahead of the pixel stream keep labels from holding it
