@@ -928,6 +928,13 @@
       return pixel_ns * (r.h_active + r.h_front + r.h_sync + r.h_back) * (r.v_active + r.v_front + r.v_sync + r.v_back);
     endfunction
 
+    // Line period of a head's raster
+    function real line_ns(int head);
+      raster_t r;
+      r = model.raster[head];
+      return (r.hd ? 6.734 : 1.6835) * (r.h_active + r.h_front + r.h_sync + r.h_back);
+    endfunction
+
     // Wait for the scaler model to apply the faults asked of it
     task wait_faults(int count, int limit_us);
       realtime started;
@@ -963,6 +970,12 @@
           state.fail($sformatf("head %0d: no clean frame start within two frames of %s", head, what));
           return;
         end
+      end
+
+      // Check that the restart took the raster back to its first front-porch line as well
+      if ($realtime - state.announced_time[head] > (model.raster[head].v_front + 1) * line_ns(head)) begin
+        state.fail($sformatf("head %0d: frame start %.0f ns after the restart exit, over v_front + 1 lines, so the raster did not restart",
+                             head, $realtime - state.announced_time[head]));
       end
       $display("%t: head %0d: clean frame start %.1f frames after %s", $realtime, head,
                ($realtime - fault_time) / frame_ns(head), what);
