@@ -49,6 +49,7 @@ package mvc_bench_pkg;
     // Scaler model
     bit ring_on[RINGS];
     bit ring_stall[RINGS];
+    bit late_ready;
     int ring_frame[RINGS];
     longint beats_accepted[RINGS];
 
@@ -108,6 +109,7 @@ package mvc_bench_pkg;
         stale_mark[r] = 1'b0;
       end
       faults_done = 0;
+      late_ready = 1'b0;
       xbus_checked = 0;
       present_at_release = 1'b0;
       probe_request = 1'b0;

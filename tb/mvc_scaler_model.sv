@@ -177,8 +177,21 @@ module mvc_scaler_model (
     end
   endfunction
 
+  // Ready as a scaler array sees it that reacts as late as the ingress rule allows, so that its last beat after a
+  // falling bit is taken in the fifth cycle after the fall
+  logic [15:0] ready_seen[4];
+
+  always @(posedge core_clk) begin
+    ready_seen[0] <= ring_ready;
+    for (int k = 1; k < 4; k++) begin
+      ready_seen[k] <= ready_seen[k - 1];
+    end
+  end
+
   function automatic bit can_send(int ring, bit ignore_ready);
-    return state.ring_on[ring] && !state.ring_stall[ring] && (ring_ready[ring] || ignore_ready)
+    bit ready;
+    ready = state.late_ready ? ready_seen[3][ring] : ring_ready[ring];
+    return state.ring_on[ring] && !state.ring_stall[ring] && (ready || ignore_ready)
            && (sending[ring] || (state.early_mark[ring] && segments[ring].size() > 0));
   endfunction
 

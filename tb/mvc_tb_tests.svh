@@ -454,6 +454,7 @@
       int frame;
       int accepted_before;
       int announced;
+      state.late_ready = 1'b1;
       for (int h = 0; h < 4; h++) begin
         model.raster[h] = short_raster(128, 4, 1'b0);
         set_window(h, 0, make_window(0, 64, 0, 4, 0, 2 * h), make_attribute(200, 1, h, 1'b0, 1'b0, 0));
@@ -993,6 +994,10 @@
     task test_commit_resize();
       window_t window;
       int frame;
+
+      // Keep sending up to the last beat that the ingress rule allows after ready falls, so that a full ring holds
+      // as many words past the release as it can
+      state.late_ready = 1'b1;
       small_window_head(0);
       bring_up(4'b0001);
       wait_frames(4'b0001, 2, 100);
@@ -1031,6 +1036,7 @@
     // Restart head 0 at line 3, while ring 0 holds the unread mark of the frame being shown, and check the frame after
     task test_old_mark();
       logic [31:0] value;
+      state.late_ready = 1'b1;
       model.raster[0] = short_raster(256, 8, 1'b0);
       set_window(0, 0, make_window(0, 256, 0, 8, 0, 1), make_attribute(0, 0, 0, 1'b0, 1'b0, 0));
       set_window(0, 1, make_window(64, 64, 6, 2, 1, 0), make_attribute(0, 0, 0, 1'b0, 1'b0, 0));
