@@ -188,6 +188,24 @@ module mvc_scaler_model (
     end
   end
 
+  // No beat may be taken later than the fifth cycle after its ring's ready fell, outside the overflow probe
+  int low_cycles[RINGS];
+
+  always @(posedge core_clk) begin
+    if (state != null && state.active) begin
+      for (int r = 0; r < RINGS; r++) begin
+        if (ring_ready[r] || !core_rst_n) begin
+          low_cycles[r] = 0;
+        end else if (low_cycles[r] < 1000) begin
+          low_cycles[r]++;
+        end
+      end
+      if (tvalid && tready && core_rst_n && !probing && low_cycles[tdest] > 6) begin
+        state.fail($sformatf("scaler: beat for ring %0d taken %0d cycles after its ready fell", tdest, low_cycles[tdest] - 1));
+      end
+    end
+  end
+
   function automatic bit can_send(int ring, bit ignore_ready);
     bit ready;
     ready = state.late_ready ? ready_seen[3][ring] : ring_ready[ring];
