@@ -364,7 +364,12 @@ What is still not checked
 
 - A commit that reaches the core side in the same cycle as a frame end. The
   runs write commits at active lines 1 and 2, and the testbench cannot aim
-  at a single cycle from APB.
+  at a single cycle from APB. A probe outside the testbench counted the
+  commits of all seventeen runs of run A3. Of 56 commits that reached the
+  core side, 48 met a restart's open window and none met the one-cycle
+  window of a frame end. An assertion on that cycle has to look inside the
+  design, which the sign-off command's rules for the bench forbid, so it is
+  not in the testbench.
 - The announcement delay and the delay from ``frame_announce`` to the port
   pulse are not measured, and nothing checks that the first beat of a ring
   arrives before the raster's frame start on tighter rasters than these
