@@ -99,3 +99,177 @@ the fetch unit, a restart arm in the line sequencer, an APB arm that APB4's
 phases never reach, and an arbiter arm that needs APB waiting without its
 grant while no head is granted. One exclusion stands in the top's
 configuration, with its reason.
+
+Run on the announcement RTL
+---------------------------
+
+The mutant check was run again on the RTL of commit 088dc6f. With no mutant
+on, every run of the bench must pass, and the labels run fails on its label
+margin (see *Frame announcement runs, Line figures in bypass mode*), so the
+check stopped with an error at both levels before it drew a mutant. The
+figures below come from a run outside the repository with the labels run
+left out of both run lists and the bench of commit dced543. The head level
+is judged with the nine runs that its design file lists, which do not yet
+include the eight announcement runs, so eight runs were used there and
+sixteen at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutants, all modules
+     - mutants, control logic
+   * - mvc_head
+     - 22 of 30 (fail, 26 needed)
+     - 15 of 20
+   * - mvc_top
+     - 24 of 30 (fail, 26 needed), one more proved equivalent
+     - 16 of 20, one more proved equivalent
+
+The labels run was then run alone against each head survivor, with the
+bench that the check had built. It shows pixel errors on survivors 0, 4,
+24 and 102 and a line figure of 4,590 on survivor 100, and 3,957 instead of
+3,891 on survivor 105. These six are therefore left to a labels run that
+passes, which needs the decision on the bypass figure.
+
+Survivors at the head level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - fate
+   * - head 0
+     - ``owner[j] && !on_ring[i]`` stuck at 0 in the release scanner
+     - shown by the labels run (``head 3: frame 0 line 1 column 3692``)
+   * - head 4, 102, 109
+     - label character store's write select (``char_write`` term inverted,
+       ``char_slot`` term stuck at 0, ``char_word`` term stuck at 1)
+     - 4 and 102 shown by the labels run. 109 as before: word 2 is written
+       last, so the stored character ends up right.
+   * - head 6
+     - border against level bar
+     - as before, a border row always wins over the bar
+   * - head 17
+     - test-mode only
+     - as before, the RTL has no scan chains
+   * - head 20
+     - bit 2 of ring 4's write position stuck at 1 in the fetch unit
+     - not explained. A copy of the RTL with the same change passes the
+       workload, mosaic, resets and registers runs, although the registers
+       run drains ring 4 six times, and needs a closer look.
+   * - head 21
+     - ring base reset
+     - as before, every ring's base is loaded by the alignment before use
+   * - head 23
+     - bit 2 of the oldest unreturned read's position stuck at 1, so the
+       release can pass that read by up to four words
+     - killed by the late scaler of commit 13fd921 (commit_resize, old_mark
+       and resets)
+   * - head 24, 100, 105
+     - overlay's label walk and font hint
+     - shown by the labels run (24 with pixel errors, 100 and 105 by the
+       figure)
+   * - head 92
+     - ``stay5`` loaded during a stall
+     - no legal input shows it, see below
+
+Survivors at the top level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - fate
+   * - top 5, 15
+     - head 1's label character store write select, and its font row
+       reuse
+     - shown by the labels run (5 with pixel errors, 15 with a figure of
+       4,323)
+   * - top 9, 90
+     - head 1's label bank on the walk stream, head 2's label test on the
+       walk stream
+     - only the labels run's figure moves (3,909 and 3,907 against 3,891),
+       so no run is known to kill them
+   * - top 19
+     - label arbiter pointer bit
+     - as before, every requesting head is still served and only the order
+       changes
+   * - top 22
+     - test_mode into a head's HD test mux
+     - as before, vclk_hd is held low in shift mode
+   * - top 23
+     - HD leg reset synchroniser's first stage not reset
+     - as before, the leg releases one vclk_hd edge early while it is off
+   * - top 100
+     - walker hit flag frozen
+     - as before, its random start value 1 only adds font prefetches
+   * - top 102
+     - the term that sets a ring's mark valid bit for a head, stuck at 0
+     - not explained yet. Only the owning head's bit is read, so the term
+       matters only for the ring and head that the mutant hits, which was
+       not traced.
+   * - top 110
+     - ring base reset (107 before)
+     - as before, every ring's base is loaded by the alignment before use
+
+Former survivors
+~~~~~~~~~~~~~~~~
+
+Top 96 (a frame-start pulse seen as a level) is caught by the mosaic run
+(``head 3: frame 0 line 0 clock 4: de hs vs 000, expected 001``). The head's
+watchdog now looks at the frame start in every cycle of its run, so a level
+restarts the head in the cycle after it begins a frame.
+
+Top 98 (``restart_state[1]`` stuck at 1) skips the hold and the release
+steps of the restart. A cause that APB holds still restarts the raster, but
+the watchdog's cause lasts one cycle, so a watchdog restart neither drains
+the core side nor holds the video side. The drop_mark run catches it in the
+sign-off run (``head 0: frame 0 line 0 column 0: expected 105805fe got
+00000000``). Commit 4ea7444 adds a direct check to the fault runs: the
+frame start must follow the restart exit within ``v_front + 1`` lines. With
+the change made by hand, drop_mark, drop_beat, short_frame and stale_mark
+failed (``head 0: frame start 11985 ns after the restart exit, over v_front
++ 1 lines, so the raster did not restart``), and the unchanged RTL passes.
+
+Head 23 releases up to four words past the oldest read that has not
+returned. The scaler model kept to ``ingress_ring_ready`` with a single
+cycle of delay, so it never filled a ring past 121 words and the early
+release never let a word be rewritten. The ingress rule lets a scaler send
+until the fifth cycle after the bit falls, and commit 13fd921 adds a scaler
+that does so in three runs. A full ring then holds words right up to the
+release, the head's own writes keep its reads waiting in the bank, and the
+early release lets the ingress rewrite the word before its read is served.
+With the change made by hand, commit_resize, old_mark and resets failed
+(``head 0: frame 1 line 0 column 0: expected 00ea934d got 3f146bf4``), and
+without the late scaler they passed. Commit 062f3bf fails a run whose
+scaler sends later than the rule allows, which a scaler eight cycles late
+showed (``scaler: beat for ring 1 taken 6 cycles after its ready fell``).
+
+Head 92 loads ``stay5`` while the issue stage stalls, so the column in
+stage 5 carries the next column's ``stay`` bits. These differ only when the
+next column is the last column of a window, and then the release moves to
+the end of the window line one column early. The word that is released
+early is the one that holds that last column. If its read has been issued,
+the release still holds at it until it returns. If it has not, the release
+lies one word past it. The ready bit falls while at least 7 words are
+free, and at most 6 beats follow it under the ingress rule, so the ring
+holds at most 127 words past the release, and the last word written lies
+one address short of the released word. The word is therefore read as it was
+written, and no port shows the change while the scaler array keeps to the
+ingress rule. The late scaler, which sends the most that the rule allows,
+did not show it either in any of eight runs.
+
+What this run leaves open
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The figures above were taken with the bench of commit dced543. The checks
+  of commits 4ea7444, 13fd921 and 062f3bf were shown against mutants made
+  by hand, and the check has not been run again with them.
+- Coverage was not measured, because the coverage check also needs every
+  run to pass.
+- The top's bench has sixteen runs (seventeen with labels), and the sign-off
+  design check allows twelve.
+- Survivors top 102 and head 20 are not explained.
