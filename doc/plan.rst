@@ -958,15 +958,18 @@ is subtracted.
 
 The scaler array sends a frame only after its announcement, so every ring of
 a head is empty at the frame end. In normal running the rings fill in the
-vertical blanking, and line 0 starts as full as any other line. With
-``fifo_bypass`` set, the core side runs its frames back to back with no
-blanking, and line 0 waits for its words while every ring of every head
-fills at once through the one ingress. Its figure then measures the refill
-and not the head, so in bypass mode the bound of 4,096 applies to lines 1 and
-later. The labelled-mosaic run shows the effect: with 16 rings filling
-together, line 0 took 4,618 to 5,271 cycles and lines 1 to 3 at most 3,891
-(bench on the RTL of commit 088dc6f). The bench prints the line-0 figure
-beside the judged one.
+vertical blanking, and line 0 starts as full as any other line, so the bound
+of 4,096 holds for every line. With ``fifo_bypass`` set, the core side runs
+its frames back to back with no blanking, and its lines wait while rings
+refill after each announcement. With four heads in lockstep only line 0
+waits, and the bypass run of the sustained workload judges lines 1 and later
+and prints line 0's figure beside them. With many rings, and heads whose
+frames drift apart, a head's later lines can fall in another head's refill.
+The labelled-mosaic run (16 rings) read 5,338 cycles on line 0 and up to
+4,110 on a later line in bypass mode (bench on the RTL of commit 088dc6f), so
+it takes its figure in normal running, where the refill falls in the
+blanking. A bypass figure measures the refill and not the head, and the
+specification sets no bound on it beyond the sustained workload's.
 
 Timing budgets
 --------------
@@ -1372,11 +1375,11 @@ Known limitations
   sync timing, and no status bit records it.
 - The tag has two bits, so a mark sent for the fourth announcement before the
   latest one carries the latest tag and is taken as current.
-- With ``fifo_bypass`` set, line 0 of every frame waits for its rings to fill
-  after the announcement, because frames follow each other with no blanking
-  and the scaler array may not send ahead. With 16 rings busy its figure was
-  up to 5,271 cycles, over the bound of 4,096 that holds for every line in
-  normal running (see *Line figure*).
+- With ``fifo_bypass`` set, frames follow each other with no blanking and
+  the scaler array may not send ahead, so lines wait while the rings refill
+  after each announcement. With 16 rings busy a line took up to 5,338 cycles,
+  over the bound of 4,096 that holds for every line in normal running (see
+  *Line figure*).
 - A watchdog restart also follows an underflow whose missing words arrive
   after the next raster frame start, however short the underflow was.
 - The output FIFO's read side stops after a lead of 1,024 words. A watchdog
