@@ -301,6 +301,69 @@ All seventeen runs took 60.7 s, and sixteen passed::
 
    BENCH_FOLDER=/var/cache/snowfall-mvc/t2-bench tests/run_bench.sh
 
+The labels run in normal running
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The labels run failed in bypass mode in both runs. In run A2 line 0 read
+5,271 cycles, and in run A3 line 0 read 5,338 while lines 1 and later read
+3,891, over the label margin of ``h_active + 40`` (3,880). A run of five
+frames read up to 4,110 on lines 1 and later. *snowfall-mvc specification,
+Line figure* now settles the case: the labelled-mosaic figure is taken in
+normal running, and the bypass refill is listed under *Known limitations*.
+
+In run A4 the labels run keeps ``fifo_bypass`` clear, with the FIFO's flow
+control and the blanking of the short raster. Every pixel is checked
+throughout. ``LINE_CYCLES_MAX`` of every head is cleared after the first
+frame and read after two more, so it covers every line of two frames, line 0
+included. The figure stays under 4,096 but is still over the label margin:
+
+.. code-block:: text
+
+   170165.000 ns: head 0 LINE_CYCLES_MAX 3882
+   170225.000 ns: head 1 LINE_CYCLES_MAX 3884
+   170285.000 ns: head 2 LINE_CYCLES_MAX 3901
+   170345.000 ns: head 3 LINE_CYCLES_MAX 3882
+   FIGURE label_line_cycles 3901
+   ERROR: 170345.000 ns: line figure with labels 3901 is over h_active + 40, so label columns held the pixel stream
+
+The labels are not the cause. A copy of the run outside the repository with
+``label_en`` clear in every window read 3,952 on head 2 and 3,882 to 3,896 on
+the others. The sustained workload, with no labels and one ring per head,
+reads 3,882 in normal running. In normal running the rings hold 512 of the
+960 pixels that each mosaic column needs per line, so the four heads still
+share the ingress within a line, and the margin of 40 cycles, set when the
+scaler model filled every ring ahead of the frame, no longer covers that
+contention. The run stays in the testbench as a listed miss, and the mutant
+check cannot draw a mutant while it fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - mode
+     - figure
+     - result
+   * - A2
+     - bypass, every line
+     - 5,271
+     - FAIL, bound and margin
+   * - A3
+     - bypass, lines 1 and later (line 0 5,338)
+     - 3,891
+     - FAIL, margin
+   * - A4
+     - normal running, every line
+     - 3,901
+     - FAIL, margin
+   * - A4 without labels (outside the repository)
+     - normal running, every line
+     - 3,952
+     - FAIL, margin
+
+Either the margin must be derived again for the contention of 16 rings in
+normal running, or the labels figure must be compared with the same layout
+without labels. Both change what the run judges and need a decision.
+
 The registers run changed
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -230,11 +230,9 @@
       end
     endfunction
 
-    // Four by four mosaics with a twelve-character label on every window, and labelled columns on head 3;
-    // the figures are taken with the FIFO bypassed
+    // Four by four mosaics with a twelve-character label on every window, and labelled columns on head 3
     task test_labels();
       int figure;
-      int first;
       for (int h = 0; h < 4; h++) begin
         model.raster[h] = short_raster(3840, 4, 1'b0);
         if (h < 3) begin
@@ -246,11 +244,6 @@
       bring_up(4'hF);
       wait_frames(4'hF, 1, 200);
       report_progress(4'hF);
-      for (int h = 0; h < 4; h++) begin
-        model.raster[h].fifo_bypass = 1'b1;
-        state.check_data[h] = 1'b0;
-        apb_write(head_register(h, CONTROL), control_word(h, 1'b1));
-      end
 
       // Read attribute words over APB while the heads keep the label store busy
       for (int w = 0; w < 64; w += 9) begin
@@ -258,10 +251,14 @@
           apb_check(LABELS + 16'(16 * w), model.attribute[w], "attribute word while the heads read labels");
         end
       end
-      #5000;
-      bypass_figures(4'hF, 2, figure, first);
+
+      // Take the figure over every line of two frames in normal running
+      clear_line_figures(4'hF);
+      $display("%t: line figures cleared", $realtime);
+      wait_frames(4'hF, 2, 300);
+      report_progress(4'hF);
+      line_figure(4'hF, figure);
       $display("FIGURE label_line_cycles %0d", figure);
-      $display("FIGURE label_line0_cycles %0d", first);
       check_figure("line figure with labels", figure, 3840);
 
       // Check that font rows requested ahead of the pixel stream keep labels from holding it
@@ -1209,6 +1206,6 @@
         "restart_commit": test_restart_commit();
         default: state.fail($sformatf("unknown test %s", test));
       endcase
-      check_status(test == "throughput" || test == "labels" || test == "drop_mark" || test == "drop_beat"
+      check_status(test == "throughput" || test == "drop_mark" || test == "drop_beat"
                    || test == "short_frame" || test == "stale_mark");
     endtask
