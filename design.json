@@ -126,14 +126,9 @@
       "+test=resets",
       "+test=modes",
       "+test=registers",
-      "+test=commit_resize +limit_us=300",
-      "+test=drop_mark +limit_us=300",
-      "+test=drop_beat +limit_us=300",
-      "+test=short_frame +limit_us=300",
-      "+test=old_mark +limit_us=300",
-      "+test=early_mark +limit_us=300",
-      "+test=stale_mark +limit_us=300",
-      "+test=restart_commit +limit_us=300"
+      "+test=commit +limit_us=400",
+      "+test=faults +limit_us=400",
+      "+test=marks +limit_us=500"
     ]
   },
   "spec": "doc/plan.rst",

@@ -113,7 +113,10 @@
       "+test=columns",
       "+test=resets",
       "+test=modes",
-      "+test=registers"
+      "+test=registers",
+      "+test=commit +limit_us=400",
+      "+test=faults +limit_us=400",
+      "+test=marks +limit_us=500"
     ],
     "instance": "dut.u_head0"
   },

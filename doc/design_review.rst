@@ -141,8 +141,8 @@ specification.
        the last column has been issued and every read has returned, so the
        announcement that follows carries it and no word that the head still
        reads is abandoned.
-     - ``commit_resize``: a commit in mid-frame that moves and resizes a
-       window, every pixel of the next frames checked against the model. It
+     - ``commit`` run, case ``commit_resize``: a commit in mid-frame that
+       moves and resizes a window, every pixel of the next frames checked against the model. It
        fails on the frozen RTL as the case predicts (run A1 in *Frame
        announcement runs*) and passes on the RTL of commit 088dc6f.
    * - R16
@@ -186,7 +186,8 @@ specification.
        ``raster_enable`` toggle when it has passed no frame end since the
        previous one, waits for a mark, or found a mark behind its release
        position. It then announces again and realigns every ring.
-     - ``drop_mark``, ``drop_beat`` and ``short_frame``: one fault on a ring
+     - ``faults`` run, cases ``drop_mark``, ``drop_beat`` and ``short_frame``
+       in turn: one fault on a ring
        in the second half of a frame, no hang, and two frames checked from
        two frame periods after the fault. All three pass on the RTL of
        commit 088dc6f, each with a clean frame start 1.2 to 1.3 frames after
@@ -199,7 +200,7 @@ specification.
      - A commit takes effect at once only while the core side is in restart,
        up to its restart exit. After the announcement it waits for the next
        frame end, also while the head waits for its first frame start.
-     - ``restart_commit``: a commit during the wait after a
+     - ``commit`` run, case ``restart_commit``: a commit during the wait after a
        ``raster_enable`` toggle, pixels checked; passes on the RTL of commit
        088dc6f
    * - R22
@@ -212,9 +213,10 @@ specification.
        tag, recorded after its latest announcement, and releases older words
        unread. A mark of another tag sets ``STATUS`` bit 11, and after a core
        reset the ingress discards marks until the head's first announcement.
-     - ``old_mark``: a mux switch to HD and back, a ``raster_enable`` toggle
+     - ``marks`` run, case ``old_mark``: a mux switch to HD and back, a
+       ``raster_enable`` toggle
        and a video reset while a ring holds marks of frames not yet shown,
-       with the first frame after each checked; ``early_mark`` and
+       with the first frame after each checked; cases ``early_mark`` and
        ``stale_mark``, each setting ``STATUS`` bit 11; ``resets``, each reset
        alone in mid-traffic with the announcements checked. All pass on the
        RTL of commit 088dc6f.

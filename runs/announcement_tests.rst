@@ -364,6 +364,54 @@ Either the margin must be derived again for the contention of 16 rings in
 normal running, or the labels figure must be compared with the same layout
 without labels. Both change what the run judges and need a decision.
 
+Announcement runs folded
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command allows twelve runs, and the bench had seventeen. The
+eight announcement runs are now three, each of which brings head 0 up once
+and runs its cases in turn. Each case prints ``case NAME`` as it begins, and
+its failure messages start with its name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cases, in order
+     - review cases
+   * - ``commit``
+     - commit_resize (late scaler), restart_commit (``V_FRONT`` set to 3
+       while the raster is stopped)
+     - R15, R21
+   * - ``faults``
+     - drop_mark, drop_beat, short_frame, each waiting for the recovery and
+       two clean frames before the next fault
+     - R20
+   * - ``marks``
+     - old_mark (late scaler), early_mark, stale_mark
+     - R22
+
+The marks run keeps the layout of old_mark (window 1 on ring 0 at lines 6
+and 7) for the early and stale marks, which before had window 1 at lines 2
+to 5. Either way ring 0 has sent its whole frame when the bad mark is
+asked for. The underflow flag, which only the stale mark may raise, is read
+before the stale mark. A fault is awaited from the count that the scaler
+model had applied when it was asked for. The head level's design file now
+lists the same twelve runs, so the head's mutants meet the announcement
+cases too.
+
+.. code-block:: text
+
+   commit       PASS    4.5 s
+   faults       PASS    6.5 s
+   marks        PASS   10.5 s
+   all runs: 69.2 s, 1 failed
+
+The eight runs took 25.9 s, and the three take 21.5 s. The bench is still
+far over its 40 s. The nine runs from before take 47.7 s of the 69.2 s on
+the same loaded machine, and registers (10.7 s), labels (7.5 s) and resets
+(7.4 s) are the longest. No wait was cut, because every remaining wait
+either checks frames or sets up the state that a case needs.
+
 The registers run changed
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

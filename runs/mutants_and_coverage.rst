@@ -165,8 +165,8 @@ Survivors at the head level:
    * - head 23
      - bit 2 of the oldest unreturned read's position stuck at 1, so the
        release can pass that read by up to four words
-     - killed by the late scaler of commit 13fd921 (commit_resize, old_mark
-       and resets)
+     - killed by the late scaler of commit 13fd921 (cases commit_resize and
+       old_mark of the commit and marks runs, and the resets run)
    * - head 24, 100, 105
      - overlay's label walk and font hint
      - shown by the labels run (24 with pixel errors, 100 and 105 by the
@@ -226,11 +226,11 @@ restarts the head in the cycle after it begins a frame.
 Top 98 (``restart_state[1]`` stuck at 1) skips the hold and the release
 steps of the restart. A cause that APB holds still restarts the raster, but
 the watchdog's cause lasts one cycle, so a watchdog restart neither drains
-the core side nor holds the video side. The drop_mark run catches it in the
+the core side nor holds the video side. The drop_mark case (faults run) catches it in the
 sign-off run (``head 0: frame 0 line 0 column 0: expected 105805fe got
 00000000``). Commit 4ea7444 adds a direct check to the fault runs: the
 frame start must follow the restart exit within ``v_front + 1`` lines. With
-the change made by hand, drop_mark, drop_beat, short_frame and stale_mark
+the change made by hand, the cases drop_mark, drop_beat, short_frame and stale_mark (faults and marks runs)
 failed (``head 0: frame start 11985 ns after the restart exit, over v_front
 + 1 lines, so the raster did not restart``), and the unchanged RTL passes.
 
@@ -242,7 +242,7 @@ until the fifth cycle after the bit falls, and commit 13fd921 adds a scaler
 that does so in three runs. A full ring then holds words right up to the
 release, the head's own writes keep its reads waiting in the bank, and the
 early release lets the ingress rewrite the word before its read is served.
-With the change made by hand, commit_resize, old_mark and resets failed
+With the change made by hand, the cases commit_resize and old_mark and the resets run failed
 (``head 0: frame 1 line 0 column 0: expected 00ea934d got 3f146bf4``), and
 without the late scaler they passed. Commit 062f3bf fails a run whose
 scaler sends later than the rule allows, which a scaler eight cycles late

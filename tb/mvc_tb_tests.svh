@@ -119,7 +119,7 @@
           since = $realtime - state.announced_time[h];
           line_ns = model.raster[h].h_active * 1.0;
 
-          // Lines 1 and later of the frame before, read after the announcement
+          // Lines 1 and later of the frame applied, read after the announcement
           if (!waiting_first[h] && state.announcements[h] != seen[h] && since >= 1000.0) begin
             seen[h] = state.announcements[h];
             if (measured[h] >= 0) begin
@@ -451,6 +451,7 @@
       int frame;
       int accepted_before;
       int announced;
+      int faults;
       state.late_ready = 1'b1;
       for (int h = 0; h < 4; h++) begin
         model.raster[h] = short_raster(128, 4, 1'b0);
@@ -547,6 +548,7 @@
       apb_check(ID, ID_VALUE, "ID in the first cycle after the core reset");
       state.present_at_release = 1'b0;
       announced = state.announcements[1];
+      faults = state.faults_done;
       state.early_mark[2] = 1'b1;
       value = 0;
       for (int r = 0; r < 16; r++) begin
@@ -560,7 +562,7 @@
       apb_check(LAYOUT, 32'h0, "LAYOUT after the core reset");
 
       // The ingress must discard a mark that comes before the head's first announcement
-      wait_faults(1, 20);
+      wait_fault(faults, "early mark after the core reset", 20);
       if (state.announcements[1] != announced) begin
         state.fail("bench: head 1 announced before the scaler sent its early mark");
       end
@@ -933,14 +935,14 @@
       return (r.hd ? 6.734 : 1.6835) * (r.h_active + r.h_front + r.h_sync + r.h_back);
     endfunction
 
-    // Wait for the scaler model to apply the faults asked of it
-    task wait_faults(int count, int limit_us);
+    // Wait for the scaler model to apply one more fault than it had applied before the request
+    task wait_fault(int applied, string what, int limit_us);
       realtime started;
       started = $realtime;
-      while (state.faults_done < count) begin
+      while (state.faults_done <= applied) begin
         @(posedge bus.core_clk);
         if ($realtime - started > 1000.0 * limit_us) begin
-          state.fail($sformatf("scaler applied %0d of %0d faults within %0d us", state.faults_done, count, limit_us));
+          state.fail($sformatf("%s: scaler did not apply the fault within %0d us", what, limit_us));
           break;
         end
       end
@@ -987,18 +989,11 @@
       set_window(head, 1, make_window(16, 64, 2, 4, 1, 2 * head), make_attribute(96, 1, 1, 1'b0, 1'b0, 0));
     endfunction
 
-    // Resize and move a window in mid-frame, and check every pixel of the frames after the commit
-    task test_commit_resize();
+    // Resize and move a window in mid-frame, and check every pixel of the frames after the commit (R15)
+    task commit_resize();
       window_t window;
       int frame;
-
-      // Keep sending up to the last beat that the ingress rule allows after ready falls, so that a full ring holds
-      // as many words past the release as it can
-      state.late_ready = 1'b1;
-      small_window_head(0);
-      bring_up(4'b0001);
-      wait_frames(4'b0001, 2, 100);
-
+      $display("%t: case commit_resize", $realtime);
       safe_point(0, frame);
       window = written[0].windows[1];
       window.x0 = 120;
@@ -1009,36 +1004,103 @@
       apb_write(COMMIT, 32'h1);
       check_in_time(0, frame);
       take_commit(0, frame + 1);
-      $display("%t: head 0 window 1 resized and moved for frame %0d", $realtime, frame + 1);
+      $display("%t: commit_resize: head 0 window 1 resized and moved for frame %0d", $realtime, frame + 1);
       wait_commit_clear(4'b0001, 30000);
       wait_frames(4'b0001, 3, 100);
     endtask
 
-    // Lose a mark, a beat or the last line of a frame on ring 0 and expect the picture back within two frames
-    task test_stream_fault(string fault);
+    // Commit while the head waits for its first frame start after a raster_enable toggle (R21)
+    task restart_commit();
+      logic [31:0] value;
+      window_t window;
+      int seen;
+      realtime started;
+      $display("%t: case restart_commit", $realtime);
+      wait_line(0, state.frame[0], 2, 100);
+      disarm(0);
+      apb_write(head_register(0, CONTROL), control_word(0, 1'b0));
+      #300;
+
+      // Lengthen the wait for the first frame start, while the raster is stopped
+      model.raster[0].v_front = 3;
+      apb_write(head_register(0, V_FRONT), 32'd3);
+      seen = state.announcements[0];
+      start_head(0);
+
+      // Commit once the restart exit is announced
+      started = $realtime;
+      while (state.announcements[0] == seen) begin
+        @(posedge bus.apb_clk);
+        if ($realtime - started > 20000.0) begin
+          state.fail("restart_commit: head 0 did not announce within 20 us of raster_enable");
+          return;
+        end
+      end
+      apb_align();
+      window = written[0].windows[1];
+      window.x0 = 140;
+      window.width = 100;
+      window.y0 = 0;
+      window.height = 8;
+      write_window(0, 1, window);
+      apb_write(COMMIT, 32'h1);
+      apb_read(STATUS, value);
+      if (!value[0]) begin
+        state.fail("restart_commit: commit of head 0 took effect at once after the announcement that ended its restart");
+      end
+      apb_check(LAYOUT, layout_word(), "restart_commit: LAYOUT while the commit waits for the frame end");
+      if (state.clean[0]) begin
+        state.fail("bench: restart_commit: the commit was written after the first frame start, not in the wait");
+      end
+      take_commit(0, 1);
+      $display("%t: restart_commit: head 0 window 1 resized and moved during the wait after the restart, for frame 1",
+               $realtime);
+      wait_commit_clear(4'b0001, 30000);
+      wait_frames(4'b0001, 3, 100);
+    endtask
+
+    // Commits in mid-frame and in the wait after a restart, on head 0 with a small window on ring 0
+    task test_commit();
+      state.late_ready = 1'b1;
       small_window_head(0);
       bring_up(4'b0001);
       wait_frames(4'b0001, 2, 100);
-      wait_line(0, state.frame[0], 2, 100);
-      disarm(0);
-      case (fault)
-        "mark": state.drop_mark[0] = 1'b1;
-        "beat": state.drop_beat[0] = 1'b1;
-        default: state.short_frame[0] = 1'b1;
-      endcase
-      wait_faults(1, 50);
-      expect_recovery(0, {"a lost ", fault});
+      commit_resize();
+
+      // Keep to ready with one cycle of delay again
+      state.late_ready = 1'b0;
+      restart_commit();
     endtask
 
-    // Restart head 0 at line 3, while ring 0 holds the unread mark of the frame being shown, and check the frame after
-    task test_old_mark();
-      logic [31:0] value;
-      state.late_ready = 1'b1;
-      model.raster[0] = short_raster(256, 8, 1'b0);
-      set_window(0, 0, make_window(0, 256, 0, 8, 0, 1), make_attribute(0, 0, 0, 1'b0, 1'b0, 0));
-      set_window(0, 1, make_window(64, 64, 6, 2, 1, 0), make_attribute(0, 0, 0, 1'b0, 1'b0, 0));
+    // Lose a mark, a beat or the last line of a frame on ring 0 and expect the picture back within two frames (R20)
+    task stream_fault(string name);
+      int applied;
+      $display("%t: case %s", $realtime, name);
+      wait_line(0, state.frame[0], 2, 100);
+      disarm(0);
+      applied = state.faults_done;
+      case (name)
+        "drop_mark": state.drop_mark[0] = 1'b1;
+        "drop_beat": state.drop_beat[0] = 1'b1;
+        default: state.short_frame[0] = 1'b1;
+      endcase
+      wait_fault(applied, name, 50);
+      expect_recovery(0, name);
+    endtask
+
+    task test_faults();
+      small_window_head(0);
       bring_up(4'b0001);
       wait_frames(4'b0001, 2, 100);
+      stream_fault("drop_mark");
+      stream_fault("drop_beat");
+      stream_fault("short_frame");
+    endtask
+
+    // Restart head 0 at line 3, while ring 0 holds the unread mark of the frame being shown, and check the frame after (R22)
+    task old_mark();
+      logic [31:0] value;
+      $display("%t: case old_mark", $realtime);
 
       // Switch the video clock at line 3, then back
       for (int pass = 0; pass < 2; pass++) begin
@@ -1054,10 +1116,10 @@
       #300;
       apb_read(head_register(0, HEAD_STATUS), value);
       if (value[1]) begin
-        state.fail("head 0: HEAD_STATUS.running is set after raster_enable was cleared");
+        state.fail("old_mark: head 0: HEAD_STATUS.running is set after raster_enable was cleared");
       end
       start_head(0);
-      $display("%t: head 0 raster_enable toggled at line 3", $realtime);
+      $display("%t: old_mark: head 0 raster_enable toggled at line 3", $realtime);
       wait_frames(4'b0001, 1, 100);
 
       // Video reset at line 3
@@ -1070,85 +1132,58 @@
       model.restart(0);
       state.quiet[0] = 1'b1;
       state.armed[0] = 1'b1;
-      $display("%t: video reset at head 0 line 3", $realtime);
+      $display("%t: old_mark: video reset at head 0 line 3", $realtime);
       wait_frames(4'b0001, 2, 100);
     endtask
 
     // A mark with the tag of the next announcement, sent before it, or with the previous tag; either sets STATUS bit 11
-    task test_mark_tag(bit early);
+    task mark_tag(bit early);
       logic [31:0] value;
-      string kind;
-      kind = early ? "early" : "stale";
-      small_window_head(0);
-      bring_up(4'b0001);
-      wait_frames(4'b0001, 2, 100);
-      apb_check(STATUS, 32'h0, "STATUS before the bad mark");
+      string name;
+      int applied;
+      name = early ? "early_mark" : "stale_mark";
+      $display("%t: case %s", $realtime, name);
+      apb_check(STATUS, 32'h0, {name, ": STATUS before the bad mark"});
       wait_line(0, state.frame[0], 2, 100);
+      applied = state.faults_done;
       if (early) begin
         state.early_mark[0] = 1'b1;
-        wait_faults(1, 50);
+        wait_fault(applied, name, 50);
         wait_frames(4'b0001, 2, 100);
       end else begin
         disarm(0);
         state.stale_mark[0] = 1'b1;
-        wait_faults(1, 50);
-        expect_recovery(0, "a mark with the previous tag");
+        wait_fault(applied, name, 50);
+        expect_recovery(0, name);
       end
       apb_read(STATUS, value);
       if (value[11] !== 1'b1) begin
-        state.fail($sformatf("STATUS %h after the %s mark, expected bit 11", value, kind));
+        state.fail($sformatf("%s: STATUS %h after the bad mark, expected bit 11", name, value));
       end
       apb_write(STATUS, 32'h0000_0800);
-      apb_check(STATUS, 32'h0, "STATUS after clearing bit 11");
+      apb_check(STATUS, 32'h0, {name, ": STATUS after clearing bit 11"});
     endtask
 
-    // Commit while the head waits for its first frame start after a raster_enable toggle (R21)
-    task test_restart_commit();
+    // Old marks at restarts with a late-reacting scaler, then an early and a stale mark, on head 0 with a small window
+    // on ring 0 at lines 6 and 7
+    task test_marks();
       logic [31:0] value;
-      window_t window;
-      int seen;
-      realtime started;
-      small_window_head(0);
-      model.raster[0].v_front = 3;
+      state.late_ready = 1'b1;
+      model.raster[0] = short_raster(256, 8, 1'b0);
+      set_window(0, 0, make_window(0, 256, 0, 8, 0, 1), make_attribute(0, 0, 0, 1'b0, 1'b0, 0));
+      set_window(0, 1, make_window(64, 64, 6, 2, 1, 0), make_attribute(0, 0, 0, 1'b0, 1'b0, 0));
       bring_up(4'b0001);
       wait_frames(4'b0001, 2, 100);
+      old_mark();
+      state.late_ready = 1'b0;
+      mark_tag(1'b1);
 
-      wait_line(0, state.frame[0], 2, 100);
-      disarm(0);
-      apb_write(head_register(0, CONTROL), control_word(0, 1'b0));
-      #300;
-      seen = state.announcements[0];
-      start_head(0);
-
-      // Commit once the restart exit is announced
-      started = $realtime;
-      while (state.announcements[0] == seen) begin
-        @(posedge bus.apb_clk);
-        if ($realtime - started > 20000.0) begin
-          state.fail("head 0 did not announce within 20 us of raster_enable");
-          return;
-        end
+      // Only the stale mark may leave an underflow
+      apb_read(head_register(0, HEAD_STATUS), value);
+      if (value[0]) begin
+        state.fail("old_mark, early_mark: head 0: HEAD_STATUS shows an underflow");
       end
-      apb_align();
-      window = written[0].windows[1];
-      window.x0 = 140;
-      window.width = 100;
-      window.y0 = 0;
-      window.height = 8;
-      write_window(0, 1, window);
-      apb_write(COMMIT, 32'h1);
-      apb_read(STATUS, value);
-      if (!value[0]) begin
-        state.fail("commit of head 0 took effect at once after the announcement that ended its restart");
-      end
-      apb_check(LAYOUT, layout_word(), "LAYOUT while the commit waits for the frame end");
-      if (state.clean[0]) begin
-        state.fail("bench: the commit was written after the first frame start, not in the wait");
-      end
-      take_commit(0, 1);
-      $display("%t: head 0 window 1 resized and moved during the wait after the restart, for frame 1", $realtime);
-      wait_commit_clear(4'b0001, 30000);
-      wait_frames(4'b0001, 3, 100);
+      mark_tag(1'b0);
     endtask
 
     // LAYOUT as the model counts the commits
@@ -1196,16 +1231,10 @@
         "resets": test_resets();
         "modes": test_modes();
         "registers": test_registers();
-        "commit_resize": test_commit_resize();
-        "drop_mark": test_stream_fault("mark");
-        "drop_beat": test_stream_fault("beat");
-        "short_frame": test_stream_fault("line");
-        "old_mark": test_old_mark();
-        "early_mark": test_mark_tag(1'b1);
-        "stale_mark": test_mark_tag(1'b0);
-        "restart_commit": test_restart_commit();
+        "commit": test_commit();
+        "faults": test_faults();
+        "marks": test_marks();
         default: state.fail($sformatf("unknown test %s", test));
       endcase
-      check_status(test == "throughput" || test == "drop_mark" || test == "drop_beat"
-                   || test == "short_frame" || test == "stale_mark");
+      check_status(test == "throughput" || test == "faults" || test == "marks");
     endtask
