@@ -23,6 +23,14 @@ report_stage "global route"
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN -skip_pin_swap
 repair_timing -hold -hold_margin $ROUTE_HOLD_MARGIN
+
+# Repair the trees of inputs that every mode holds by case analysis. The timing repairs since the clock tree
+# stage rebuffer them with small cells, and pass by their slew while the inputs are held.
+if {[info exists HELD_INPUTS_REPAIRED]} {
+  unset_case_analysis [get_ports $HELD_INPUTS_REPAIRED]
+  repair_design -slew_margin 15 -cap_margin 15
+  set_case_analysis 0 [get_ports $HELD_INPUTS_REPAIRED]
+}
 detailed_placement
 check_placement -verbose
 global_connect

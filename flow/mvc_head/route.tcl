@@ -7,3 +7,6 @@ set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER 0.25
 set ROUTE_SETUP_MARGIN 5
 set ROUTE_HOLD_MARGIN 10
 set ROUTE_END_ITERATION 64
+
+# Repair the scan enable's tree once more after the timing repairs
+set HELD_INPUTS_REPAIRED scan_en
