@@ -412,6 +412,23 @@ the same loaded machine, and registers (10.7 s), labels (7.5 s) and resets
 (7.4 s) are the longest. No wait was cut, because every remaining wait
 either checks frames or sets up the state that a case needs.
 
+The folded runs were checked once against a copy of the RTL, outside the
+repository, with three changes: no watchdog restart, ``STATUS`` bit 11 never
+set, and commits open in the wait for the first frame start. Each case that
+meets a change fails under its own name:
+
+.. code-block:: text
+
+   commit  ERROR: 67215.000 ns: restart_commit: commit of head 0 took effect at once after the announcement that ended its restart
+   faults  ERROR: 60335.500 ns: head 0: no announcement within two frames of drop_mark
+   marks   ERROR: 192925.000 ns: early_mark: STATUS 00000000 after the bad mark, expected bit 11
+   marks   ERROR: 226981.500 ns: head 0: no announcement within two frames of stale_mark
+
+A head that stops in one case leaves the later cases of its run without a
+picture. With no watchdog restart, drop_beat and short_frame only failed
+with ``scaler did not apply the fault within 50 us``, so such a failure
+names the first case and no more.
+
 The registers run changed
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
