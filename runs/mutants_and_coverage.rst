@@ -273,3 +273,56 @@ What this run leaves open
 - The top's bench has sixteen runs (seventeen with labels), and the sign-off
   design check allows twelve.
 - Survivors top 102 and head 20 are not explained.
+
+Run on the twelve-run bench
+---------------------------
+
+Both levels were run with the bench of commit d4d9b77, which lists the same
+twelve runs at both levels, on the RTL of commit 088dc6f::
+
+   signoff run signoff/mvc_top.toml --only lock,design,bench,mutants,coverage -j 4 --out /var/cache/snowfall-mvc/t3-top
+   signoff run signoff/mvc_head.toml --only lock,design,bench,mutants,coverage -j 4 --out /var/cache/snowfall-mvc/t3-head
+
+The design check now passes at both levels. The labels run still fails on
+its label margin in normal running (see *Frame announcement runs, The labels
+run in normal running*), so the coverage and mutant checks stopped before
+they measured anything:
+
+.. code-block:: text
+
+   mvc_head
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 72 s
+   ERROR coverage     1 of 2 items passed, 170 s
+   FAIL  bench        17 of 18 items passed, 239 s
+   ERROR mutants      0 of 1 items passed, 308 s
+           error run: with no mutant on, run test=labels of mvc_tb does not pass on the RTL as Yosys reads it
+   mvc_top
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 107 s
+   ERROR coverage     1 of 2 items passed, 132 s
+   FAIL  bench        19 of 20 items passed, 198 s
+   ERROR mutants      0 of 1 items passed, 512 s
+           error run: with no mutant on, run test=labels of mvc_tb does not pass on the RTL as Yosys reads it
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutants, all and control
+     - lines, branches
+     - bench time
+   * - mvc_head
+     - not drawn
+     - not measured
+     - 63 s
+   * - mvc_top
+     - not drawn
+     - not measured
+     - 68 s
+
+No survivor was drawn, so none was answered. Head 20 and top 102 are still
+unexplained, and the six survivors that only the labels run showed (head 0,
+4, 24, 100, 102 and 105) and top 5 and 15 wait for a labels run that passes.
+The bench takes 63 to 68 s against the 40 s that the sign-off command asks
+for, and each mutant repeats it.
