@@ -969,7 +969,10 @@ The labelled-mosaic run (16 rings) read 5,338 cycles on line 0 and up to
 4,110 on a later line in bypass mode (bench on the RTL of commit 088dc6f), so
 it takes its figure in normal running, where the refill falls in the
 blanking. A bypass figure measures the refill and not the head, and the
-specification sets no bound on it beyond the sustained workload's.
+specification sets no bound on it beyond the sustained workload's. The run
+then restarts the heads with ``label_en`` clear in every window, keeping the
+windows, rings and raster, and fails when the labelled figure exceeds that
+unlabelled figure by more than 40 cycles.
 
 Timing budgets
 --------------

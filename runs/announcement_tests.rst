@@ -487,6 +487,89 @@ changed, outside the repository:
 With every tag taken as the latest, old_mark still passes, because the
 valid bits that each announcement clears already keep the old marks out.
 
+The labels run against its own layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run A4 failed the labels run with 3,901 cycles on head 2, over the margin
+of ``h_active + 40`` (3,880), while heads 0, 1 and 3 read 3,882 to 3,884.
+Since the scaler array sends a frame only after its announcement, the 16
+rings of the mosaics share the one ingress within each line in normal
+running. A line figure over ``h_active`` is then mostly ingress sharing,
+which the same layout shows without labels (3,952 in run A4), so a fixed
+margin over ``h_active`` can no longer tell a label hold from it.
+
+In run A5 the labels run judges what the labels add. It takes the labelled
+figure as before, over every line of two frames in normal running. It then
+stops every head, clears ``label_en`` in every window's attribute word,
+restarts the heads on the same windows, rings and raster, lets one frame
+pass, and takes the unlabelled figure over two more frames. Every pixel is
+checked in both halves. The run fails when either figure is over 4,096, or
+when a head's labelled figure exceeds its own unlabelled figure by more than
+``LABEL_MARGIN`` (40 cycles). Judging head by head also bounds the largest
+figures, which the run prints:
+
+.. code-block:: text
+
+   170285.000 ns: head 2 LINE_CYCLES_MAX 3901
+   170345.000 ns: head 3 LINE_CYCLES_MAX 3882
+   FIGURE label_line_cycles 3901
+   174955.000 ns: heads restarted with labels off
+   ...
+   319125.000 ns: head 2 LINE_CYCLES_MAX 3945
+   319185.000 ns: head 3 LINE_CYCLES_MAX 3885
+   FIGURE unlabelled_line_cycles 3945
+
+.. list-table::
+   :header-rows: 1
+
+   * - head
+     - with labels
+     - without labels
+     - difference
+   * - 0
+     - 3,882
+     - 3,882
+     - 0
+   * - 1
+     - 3,884
+     - 3,896
+     - -12
+   * - 2
+     - 3,901
+     - 3,945
+     - -44
+   * - 3
+     - 3,882
+     - 3,885
+     - -3
+
+The margin stays at 40. No head is slower with its labels, and the spread
+between the two halves comes from the ingress, not the labels. A copy of
+the run that measured the unlabelled half from the first frame after the
+restart read 3,957 on head 2, because line 0 of that frame meets the refill
+after the restart, so the run waits one frame before it clears the figures.
+The second half adds 150 us of simulated time (the run ends at 320 us
+instead of 170 us) and about 5 s to the run.
+
+The check was run once against copies of the RTL, outside the repository,
+in which the overlay requests fewer font rows ahead of the pixel stream.
+With the row after the pixel stream's character not requested for one
+character in four (characters 0, 4 and 8 of each label), and for one in
+eight (characters 0 and 8), the labelled figure stays under 4,096 and the
+largest figures differ by 40 cycles or less, but head 3 (the labelled
+columns) fails on its own figure:
+
+.. code-block:: text
+
+   one in four   ERROR: 319185.000 ns: head 3: line figure with labels 3985 is over 3885 without labels + 40, so label columns held the pixel stream
+   one in eight  ERROR: 319185.000 ns: head 3: line figure with labels 3949 is over 3885 without labels + 40, so label columns held the pixel stream
+
+With no row requested ahead at all, head 3 read 4,391 and the run failed
+on both the bound and the margin. With only the walk stream's request for
+the first character of a run removed, head 3 read 3,912 and the run
+passed, because the pixel stream's own request for the next character
+still arrives in time.
+
 What is still not checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

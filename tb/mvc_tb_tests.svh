@@ -230,9 +230,20 @@
       end
     endfunction
 
+    // Largest line figure of every head over every line of two frames
+    task settled_figure(output int figure);
+      clear_line_figures(4'hF);
+      $display("%t: line figures cleared", $realtime);
+      wait_frames(4'hF, 2, 300);
+      report_progress(4'hF);
+      line_figure(4'hF, figure);
+    endtask
+
     // Four by four mosaics with a twelve-character label on every window, and labelled columns on head 3
     task test_labels();
-      int figure;
+      int labelled;
+      int unlabelled;
+      int labelled_heads[4];
       for (int h = 0; h < 4; h++) begin
         model.raster[h] = short_raster(3840, 4, 1'b0);
         if (h < 3) begin
@@ -253,18 +264,41 @@
       end
 
       // Take the figure over every line of two frames in normal running
-      clear_line_figures(4'hF);
-      $display("%t: line figures cleared", $realtime);
-      wait_frames(4'hF, 2, 300);
-      report_progress(4'hF);
-      line_figure(4'hF, figure);
-      $display("FIGURE label_line_cycles %0d", figure);
-      check_figure("line figure with labels", figure, 3840);
+      settled_figure(labelled);
+      $display("FIGURE label_line_cycles %0d", labelled);
+      check_figure("line figure with labels", labelled, 3840);
+      labelled_heads = head_figure;
 
-      // Check that font rows requested ahead of the pixel stream keep labels from holding it
-      if (figure > 3840 + LABEL_MARGIN) begin
-        state.fail($sformatf("line figure with labels %0d is over h_active + %0d, so label columns held the pixel stream",
-                             figure, LABEL_MARGIN));
+      // Stop every head and clear label_en in every window, keeping the windows, rings and raster
+      for (int h = 0; h < 4; h++) begin
+        disarm(h);
+        apb_write(head_register(h, CONTROL), control_word(h, 1'b0));
+      end
+      #300;
+      for (int w = 0; w < 64; w++) begin
+        if (written[w / 16].valid[w % 16]) begin
+          model.attribute[w][14] = 1'b0;
+          apb_write(LABELS + 16'(16 * w), model.attribute[w]);
+        end
+      end
+      for (int h = 0; h < 4; h++) begin
+        start_head(h);
+      end
+      $display("%t: heads restarted with labels off", $realtime);
+      wait_frames(4'hF, 1, 200);
+
+      // Measure the same layout without labels
+      settled_figure(unlabelled);
+      $display("FIGURE unlabelled_line_cycles %0d", unlabelled);
+      check_figure("line figure without labels", unlabelled, 3840);
+
+      // Charge the labels only with the cycles that they add to the same layout, head by head, which also bounds the
+      // largest figure of the four
+      for (int h = 0; h < 4; h++) begin
+        if (labelled_heads[h] > head_figure[h] + LABEL_MARGIN) begin
+          state.fail($sformatf("head %0d: line figure with labels %0d is over %0d without labels + %0d, so %s", h,
+                               labelled_heads[h], head_figure[h], LABEL_MARGIN, "label columns held the pixel stream"));
+        end
       end
     endtask
 

@@ -46,6 +46,7 @@ package mvc_tests_pkg;
     realtime apb_edge;
     bit first_after_reset;
     bit started[4];
+    int head_figure[4];
 
     function new(virtual mvc_bench_if bus);
       this.bus = bus;
@@ -427,14 +428,16 @@ package mvc_tests_pkg;
       apb_check(ID, ID_VALUE, "ID");
     endtask
 
-    // Largest line figure of some heads
+    // Largest line figure of some heads, keeping each head's own in head_figure
     task line_figure(logic [3:0] heads, output int largest);
       logic [31:0] value;
       largest = 0;
       for (int h = 0; h < 4; h++) begin
+        head_figure[h] = 0;
         if (heads[h]) begin
           apb_read(head_register(h, LINE_CYCLES_MAX), value);
           $display("%t: head %0d LINE_CYCLES_MAX %0d", $realtime, h, value);
+          head_figure[h] = int'(value);
           if (value == 0) begin
             state.fail($sformatf("head %0d: LINE_CYCLES_MAX is zero after the measured lines", h));
           end
