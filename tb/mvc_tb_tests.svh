@@ -1,10 +1,26 @@
 // Testbench runs
 
+    int ring_turn;
+
+    // Default rings of the head ring_turn places on, which turn_rings gives to this head
     function int default_ring(int head, int column);
+      int owner;
       int rings[4];
-      rings = '{2 * head, 2 * head + 1, 2 * head + 8, 2 * head + 9};
+      owner = (head + ring_turn) % 4;
+      rings = '{2 * owner, 2 * owner + 1, 2 * owner + 8, 2 * owner + 9};
       return rings[column];
     endfunction
+
+    // Hand every head the default rings of the head turn places on, before any head starts. Each turn gives the
+    // ingress other pairs of ring and owning head to judge marks for.
+    task turn_rings(int turn);
+      ring_turn = turn;
+      for (int r = 0; r < 16; r++) begin
+        model.ring_alloc[2 * r +: 2] = 2'((r % 8 / 2 - turn + 4) % 4);
+      end
+      apb_write(RING_ALLOC, model.ring_alloc);
+      $display("%t: RING_ALLOC %h", $realtime, model.ring_alloc);
+    endtask
 
     function void set_window(int head, int index, window_t window, logic [31:0] attribute);
       written[head].windows[index] = window;
@@ -244,6 +260,7 @@
       int labelled;
       int unlabelled;
       int labelled_heads[4];
+      turn_rings(3);
       for (int h = 0; h < 4; h++) begin
         model.raster[h] = short_raster(3840, 4, 1'b0);
         if (h < 3) begin
@@ -304,6 +321,7 @@
 
     // Mosaics on every head at once, with opaque and transparent overlays over black and white
     task test_mosaic();
+      turn_rings(1);
       for (int h = 0; h < 4; h++) begin
         model.raster[h] = short_raster(256, 8, 1'b0);
         model.raster[h].background = 30'(32'h0123_4567 + h);
@@ -341,6 +359,7 @@
       logic [31:0] status;
       window_t window;
       int frame;
+      turn_rings(2);
       for (int h = 0; h < 3; h++) begin
         model.raster[h] = short_raster(256, 8, 1'b0);
         mosaic(h, 1'b0);
@@ -349,7 +368,7 @@
       bring_up(4'b0111);
 
       // Commit to a stopped head takes effect at once
-      set_window(3, 0, make_window(0, 128, 0, 4, 0, 6), make_attribute(0, 0, 0, 1'b0, 1'b0, 0));
+      set_window(3, 0, make_window(0, 128, 0, 4, 0, default_ring(3, 0)), make_attribute(0, 0, 0, 1'b0, 1'b0, 0));
       write_attributes(3, 0);
       write_window(3, 0, written[3].windows[0]);
       commit(4'b1000, 1000);
@@ -687,6 +706,10 @@
       first = state.frame[head] + 1;
       for (int k = 0; k < count; k++) begin
         wait_line(head, first + k / points, (k % points) * model.raster[head].v_active / 2, 100);
+
+        // Start each stall 40 ns later than the one before. From the line start alone the ring always ran empty at
+        // the same write position, because the head frees ring words in bursts.
+        #(40 * k);
         state.ring_stall[2 * head] = 1'b1;
         #(5000 + 370 * k);
         state.ring_stall[2 * head] = 1'b0;
