@@ -506,18 +506,21 @@ pass, and takes the unlabelled figure over two more frames. Every pixel is
 checked in both halves. The run fails when either figure is over 4,096, or
 when a head's labelled figure exceeds its own unlabelled figure by more than
 ``LABEL_MARGIN`` (40 cycles). Judging head by head also bounds the largest
-figures, which the run prints:
+figures, which the run prints. The figures below are from the bench of
+commit 1d94d02, in which the labels run also hands every head the rings of
+the head three places on (see *Mutants and coverage*). With the default
+rings the unlabelled half read 3,896 and 3,945 on heads 1 and 2, and the
+labelled half the same figures as here.
 
 .. code-block:: text
 
-   170285.000 ns: head 2 LINE_CYCLES_MAX 3901
-   170345.000 ns: head 3 LINE_CYCLES_MAX 3882
+   170345.000 ns: head 2 LINE_CYCLES_MAX 3901
+   170405.000 ns: head 3 LINE_CYCLES_MAX 3882
    FIGURE label_line_cycles 3901
-   174955.000 ns: heads restarted with labels off
    ...
-   319125.000 ns: head 2 LINE_CYCLES_MAX 3945
-   319185.000 ns: head 3 LINE_CYCLES_MAX 3885
-   FIGURE unlabelled_line_cycles 3945
+   319185.000 ns: head 2 LINE_CYCLES_MAX 3952
+   319245.000 ns: head 3 LINE_CYCLES_MAX 3887
+   FIGURE unlabelled_line_cycles 3952
 
 .. list-table::
    :header-rows: 1
@@ -532,16 +535,16 @@ figures, which the run prints:
      - 0
    * - 1
      - 3,884
-     - 3,896
-     - -12
+     - 3,893
+     - -9
    * - 2
      - 3,901
-     - 3,945
-     - -44
+     - 3,952
+     - -51
    * - 3
      - 3,882
-     - 3,885
-     - -3
+     - 3,887
+     - -5
 
 The margin stays at 40. No head is slower with its labels, and the spread
 between the two halves comes from the ingress, not the labels. A copy of
@@ -551,13 +554,15 @@ after the restart, so the run waits one frame before it clears the figures.
 The second half adds 150 us of simulated time (the run ends at 320 us
 instead of 170 us) and about 5 s to the run.
 
-The check was run once against copies of the RTL, outside the repository,
-in which the overlay requests fewer font rows ahead of the pixel stream.
-With the row after the pixel stream's character not requested for one
-character in four (characters 0, 4 and 8 of each label), and for one in
-eight (characters 0 and 8), the labelled figure stays under 4,096 and the
-largest figures differ by 40 cycles or less, but head 3 (the labelled
-columns) fails on its own figure:
+The check was run against copies of the RTL, outside the repository, in
+which the overlay requests fewer font rows ahead of the pixel stream. With
+the row after the pixel stream's character not requested for one character
+in four (characters 0, 4 and 8 of each label), or for one in eight
+(characters 0 and 8), the labelled figure stays under 4,096 and the largest
+figures differ by 40 cycles or less, but head 3 (the labelled columns)
+fails on its own figure. These are the messages with the bench of commit
+7fac588. With that of commit 1d94d02, one in eight fails in the same way
+(3,949 against 3,887).
 
 .. code-block:: text
 
@@ -573,6 +578,9 @@ still arrives in time.
 What is still not checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
+- A label hold that adds 40 cycles or less to a head's line passes the
+  labels run. Without the walk stream's font request, head 3 read 27 cycles
+  more than without labels.
 - A commit that reaches the core side in the same cycle as a frame end. The
   runs write commits at active lines 1 and 2, and the testbench cannot aim
   at a single cycle from APB. A probe outside the testbench counted the
