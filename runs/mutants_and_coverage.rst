@@ -326,3 +326,136 @@ unexplained, and the six survivors that only the labels run showed (head 0,
 4, 24, 100, 102 and 105) and top 5 and 15 wait for a labels run that passes.
 The bench takes 63 to 68 s against the 40 s that the sign-off command asks
 for, and each mutant repeats it.
+
+Run on the bench of commit 1d94d02
+----------------------------------
+
+The labels run now compares each head's labelled figure with its own figure
+for the same layout without labels (see *Frame announcement runs, The
+labels run against its own layout*), and every run passes with no mutant
+on. Both levels were run side by side on the bench of commit 1d94d02 and
+the RTL of commit 088dc6f::
+
+   signoff run signoff/mvc_top.toml --only lock,design,bench,mutants,coverage -j 4 --out /var/cache/snowfall-mvc/t4-top
+   signoff run signoff/mvc_head.toml --only lock,design,bench,mutants,coverage -j 4 --out /var/cache/snowfall-mvc/t4-head
+
+.. code-block:: text
+
+   mvc_top
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 106 s
+   PASS  coverage     4 of 4 items passed, 180 s
+   PASS  bench        20 of 20 items passed, 195 s
+   PASS  mutants      2 of 2 items passed, 1744 s
+   mvc_head
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 70 s
+   PASS  coverage     3 of 3 items passed, 179 s
+   PASS  bench        18 of 18 items passed, 203 s
+   PASS  mutants      2 of 2 items passed, 1264 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutants, all modules
+     - mutants, control logic
+     - lines, branches
+     - bench time
+   * - mvc_top
+     - 26 of 30, one more proved equivalent
+     - 18 of 20, one more proved equivalent
+     - 99.52%, 98.75%
+     - 66 s
+   * - mvc_head
+     - 27 of 30
+     - 17 of 20
+     - 99.50%, 99.06%
+     - 69 s
+
+Two bench changes came from the survivors of the first run on this bench,
+which stopped after about half of each draw and was started again on commit
+1d94d02.
+
+Head 20 (bit 2 of ring 4's write position stuck at 1) showed that every
+stall of the registers run left the ring empty at one write position. The
+head frees ring words in bursts, so the scaler array stops at the same
+point of the frame when each stall starts at a line start. Head 2 ran ring
+4 empty at positions 149, 661, 1173 and so on, 149 modulo 512 every time,
+and bit 2 of 149 is already 1. Each stall now starts 40 ns later than the
+one before, and the ring runs empty at 149, 661, 1181, 1697, 2216 and 2734.
+A copy of the RTL with the change by hand then failed the registers run
+(``head 2: frame 11 line 2 column 132: expected 1041504a got 053b28c1``),
+and so did the check.
+
+Top 102 (a ring's mark valid bit never set by a recorded mark) matters only
+for the head that owns the ring. The ingress keeps a valid bit for each
+pair of ring and head, and with the default ``RING_ALLOC`` the runs used 17
+of the 64 pairs. The mosaic, layout and labels runs now give each head the
+default rings of the head one, two and three places on, which brings the
+bench to 60 of the 64 pairs (head 1 with ring 11, and head 3 with rings 2,
+3, 10 and 11, are still unused). The labels run caught it (``head 1: frame 0
+line 0 column 2880: expected 3c5ed334 got 00000000 (window 3, ring 9)``).
+The layout run with turned rings also caught top 110 (ring base reset),
+which the earlier record argued could not be seen.
+
+Survivors of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - fate
+   * - head 6
+     - ``!derived_border_row`` stuck at 1 in the level bar
+     - as before, a border row always wins over the bar
+   * - head 17, top 22
+     - test-mode muxes
+     - as before, the RTL has no scan chains, and ``vclk_hd`` is held low in
+       shift mode
+   * - head 21
+     - ring base reset
+     - as before, every ring's base is loaded by the alignment before use
+   * - head 92
+     - ``stay5`` loaded during a stall
+     - as before, no input that keeps to the ingress rule shows it
+   * - head 109
+     - label character word select
+     - as before, word 2 is written last, so the stored character ends up
+       right
+   * - top 19
+     - label arbiter pointer bit
+     - as before, only the order of service changes
+   * - top 23
+     - HD leg reset synchroniser's first stage not reset
+     - as before, the leg releases one ``vclk_hd`` edge early while it is off
+   * - top 100
+     - walker hit flag frozen
+     - as before, it only adds font prefetches
+   * - top 9, top 90, head 105
+     - head 1's label bank on the walk stream inverted, head 2's label test
+       on the walk stream stuck, the walk stream's font hint never raised
+     - the picture is unchanged and only the labelled line figures rise.
+       Repeated alone, the labels run reads 3,899 on head 1 (top 9, 3,884
+       without the mutant), 3,911 on head 2 (top 90, 3,901) and 3,912 on
+       head 3 (head 105, 3,882), against 3,893, 3,952 and 3,887 without
+       labels. Each stays within the label margin of 40 cycles, so no run
+       kills them.
+
+Top 20 (a queue tag read index in the crossbar) and top 93 (a scan-run
+condition in head 3) were proved equivalent and replaced. Top 6 and 104
+(APB decode changes) hung the layout run, which counts as caught.
+
+What this run leaves open
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Three survivors (top 9, top 90 and head 105) cost 10 to 30 cycles of a
+  labelled line and are below the label margin. A labels run that shows
+  them needs a tighter margin than the ingress spread between its two
+  halves (up to 51 cycles on head 2) allows.
+- Four pairs of ring and owning head are still unused (head 1 with ring 11,
+  head 3 with rings 2, 3, 10 and 11).
+- The runs take 66 s at the top and 69 s at the head, against the 40 s
+  that the sign-off command asks for. The labels run's second half adds
+  about 150 us of simulated time.
