@@ -316,7 +316,7 @@ must match it.
    * - north
      - ingress, core_clk, vclk_uhd, vclk_hd, scan_clk, core_rst_n,
        video_rst_n, scan and test ports
-     - 200
+     - 246
      - M5
    * - west, north strip
      - ``xbus_in``, ``xbus_clk``
