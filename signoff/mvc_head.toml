@@ -23,7 +23,7 @@ sdc = ["constraints/mvc_head/shift.sdc"]
 
 # Port budgets of the partition, registered on both sides of the boundary
 [[timing.port]]
-name = ["lb_*", "ring_*", "list_*", "font_*", "label_*", "reg_*", "scan_in*", "scan_out*"]
+name = ["lb_*", "ring_*", "list_*", "commit_open", "frame_announce", "font_*", "label_*", "reg_*", "scan_in*", "scan_out*"]
 modes = ["uhd", "hd"]
 input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.6]
