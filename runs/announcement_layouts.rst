@@ -1,0 +1,96 @@
+Frame announcement: layouts and sign-off
+========================================
+
+The frame announcement (review case R15, with R20 to R22) changed the head's
+ports, so both levels were built again from the RTL of commit 088dc6f. The
+bench runs of the change, the failing R15 case on the frozen RTL and the
+passing one after it stand in the run record *Frame announcement runs*.
+This record covers the layouts and the sign-off runs on them.
+
+Layouts
+-------
+
+A first build from commit 38b770f, with a line-figure change that was later
+withdrawn, served only to see the outline and timing early. Run R6 built
+both levels from commit e716e55. Synthesis, floorplan,
+placement, clock trees, routing, the top's ECO and GDS ran without a change
+to the flow. The outline did not move: the head's extra cells still fit the
+same number of rows at 58% start utilization.
+
+The sign-off command's physical checks on R6 failed one item, the head's
+slew at SS in every mode: 9 pins of the scan enable's buffer tree read up to
+0.417 ns against 0.32 ns.
+
+.. code-block:: text
+
+   FAIL  electrical   16 of 19 items passed, 2195 s
+           fail slew/uhd/SS: 9 pins over; worst rebuffer10/A 0.4168 ns (at most 0.32), rebuffer9/A 0.4167 ns (at most 0.32)
+
+The tree had been repaired in the clock tree stage with the scan enable's
+case analysis lifted, as before. The setup repair that follows in the same
+stage then rebuffered it with one-x inverters (``rebuffer1`` to
+``rebuffer10``, one INVx1 driving eight inverters), and every later repair
+passed the tree by, since every mode holds the input by case analysis. In
+R5 the same repair had chosen an INVx4, so the tree met the limit by chance.
+The routing stage now repairs the trees of such held inputs once more after
+its timing repairs (``HELD_INPUTS_REPAIRED``, set for the head's scan
+enable), commit e6fb2eb. That repair resized one cell and added two buffers.
+
+Run R7 rebuilt the head from its clock trees on, and the top, from commit
+e6fb2eb (the RTL unchanged).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R5 (frozen RTL)
+     - R7 (announcement)
+   * - head cells after synthesis
+     - 43,107
+     - 43,387
+   * - head die
+     - 62.640 x 233.820 um (14,646.5 um2)
+     - 62.640 x 233.820 um (14,646.5 um2)
+   * - top cells after synthesis, heads as black boxes
+     - 25,530
+     - 26,114
+   * - top die
+     - 272.916 x 456.300 um (124,532 um2)
+     - 272.916 x 456.300 um (124,532 um2)
+   * - outline goals (at most 15,000 and 126,000 um2)
+     - met
+     - met
+   * - head routing, DRC markers of the router
+     - 0
+     - 0
+   * - top routing, DRC markers of the router
+     - 0
+     - 0
+   * - head setup and hold in the flow's final report (SS, FF)
+     - +26.2, +9.3 ps
+     - +27.5, +11.2 ps
+   * - top setup and hold in the flow's final report (SS, FF)
+     - +22.5, +14.1 ps
+     - +37.4, +8.2 ps
+   * - top pins
+     - 1,811
+     - 1,857
+
+Sign-off runs on R7, in part
+----------------------------
+
+The sign-off command's physical group ran on R7 (``--only physical``), and a
+full run of the head was started after it. The machine stopped before either
+finished, and their reports were lost with the build folder; what the
+console had shown by then:
+
+- mvc_head: size, placement, structure, lvs, grid, crossings, parasitics,
+  routing, electrical (19 of 19), corners, slack (54 of 54), equiv, power,
+  rtl, ir and drc (36 of 168 windows) passed; clocks, sdc, constrained,
+  exceptions, goals and faults had not run.
+- mvc_top: size, structure, placement, crossings, equiv, rtl, grid, power,
+  macros, parasitics, electrical, slack (63 of 63), corners, lvs, ir and
+  routing passed; drc and the rest had not run.
+
+These partial runs sign nothing off; ``make signoff`` from a clean checkout
+rebuilds R7 and judges it in full.
