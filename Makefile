@@ -148,8 +148,9 @@ ci-floorplan-head:
 	python3 scripts/check_floorplan.py mvc_head --floorplan $(BUILD)/mvc_head/floorplan.def --placed $(BUILD)/mvc_head/place.def
 
 # Every level from its sources to GDS, the sign-off command on each, and the project's own checks; outside CI
+# SIGNOFF_ARGS="--release" applies the release bars to both sign-off runs
 signoff:
-	@MAKE="$(MAKE)" scripts/signoff_all.sh
+	@MAKE="$(MAKE)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff_all.sh
 
 FORCE:
 

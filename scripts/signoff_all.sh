@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # Full sign-off of every level and the project's own checks
+# SIGNOFF_ARGS adds arguments to both sign-off runs, such as --release or --record
 set -uo pipefail
 
 out=${SIGNOFF_OUT:-build/signoff}
@@ -57,7 +58,8 @@ layout_checks_pid=$!
 # Run the sign-off command on each level, the head first
 for level in mvc_head mvc_top; do
   echo "signoff-all: signoff run on $level"
-  if signoff run "signoff/$level.toml" -j "${SIGNOFF_JOBS:-8}" --out "$out/$level" > "$out/$level.log" 2>&1; then
+  # shellcheck disable=SC2086
+  if signoff run "signoff/$level.toml" -j "${SIGNOFF_JOBS:-8}" --out "$out/$level" ${SIGNOFF_ARGS:-} > "$out/$level.log" 2>&1; then
     record "signoff:$level" "$(tail -1 "$out/$level.log" | awk '{ print $2 }')"
   else
     record "signoff:$level" FAIL
