@@ -131,3 +131,50 @@ area that the placer reports.
      - 0
      - as R4
      - Full sign-off from a clean checkout
+   * - R6
+     - e716e55 (RTL of 088dc6f)
+     - both
+     - routed, ECO, GDS; the sign-off command's physical checks failed the
+       head's slew on its scan enable tree
+     - not kept (the build folder was lost)
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - Frame announcement: layouts and sign-off
+   * - R7
+     - e6fb2eb (RTL of 088dc6f)
+     - mvc_head
+     - the head of R6 from its clock trees on, with the held inputs repaired
+       after the routing stage's timing repairs; routed, GDS and views
+     - +27.5 (SS, extracted)
+     - 0
+     - +11.2 (FF)
+     - none over real capacity (2 gcell edges over the reserve)
+     - 0
+     - 8,962 (64%)
+     - Frame announcement: layouts and sign-off
+   * - R7
+     - e6fb2eb (RTL of 088dc6f)
+     - mvc_top
+     - routed, ECO, GDS merged with the heads
+     - +37.4 (SS, extracted)
+     - 0
+     - +8.2 (FF)
+     - none over real capacity (233 gcell edges over the reserve)
+     - 0
+     - 79,689 with macros and heads (66%)
+     - Frame announcement: layouts and sign-off
+   * - R8
+     - 81f6f28 (RTL of 088dc6f)
+     - both
+     - R7 rebuilt from an empty build folder in a clean checkout (``make
+       finish-top``, 18 min), for the sign-off run SO6
+     - as R7 (head +27.5, top +37.4)
+     - 0
+     - as R7 (head +11.2, top +8.2)
+     - as R7
+     - 0
+     - as R7
+     - Frame announcement: layouts and sign-off
