@@ -239,5 +239,7 @@ specification.
        again. The port constraints of both levels and the head's pin plan take
        the new ports.
      - the port constraints of both levels, and the early sign-off of both
-       levels in CI with its check for unconstrained endpoints (not yet run
-       on the changed RTL)
+       levels in CI with its check for unconstrained endpoints: on commit
+       81f6f28 both passed (head sdc 32 of 32 items, top 4 checks), after the
+       head's sign-off configuration gave the two new outputs the core-side
+       budget
