@@ -324,8 +324,10 @@ Fixed colours
      - in
      - 20
      - scan_clk
-     - scan chain inputs: 0 to 3 the top's, 4 to 19 the heads' (head H
-       takes 4H+4 to 4H+7)
+     - scan chain inputs. Chains 0 to 3 are the top's, and chain 3 holds
+       the frame-store pass-through flops alone, so outside shift its ports
+       are timed on xbus_clk. Chains 4 to 19 are the heads', with head H on
+       4H+4 to 4H+7.
    * - scan_out
      - out
      - 20
@@ -436,10 +438,10 @@ Announcement timing
 The core side leads the raster, so a head announces each frame before the
 raster's vertical front porch ends. The time from the announcement to the
 raster's frame start is the deadline for the first beat of every ring that
-line 0 reads, less the few cycles in the last row of the cycle figures below,
-because the head restarts if it still waits for such a mark at the frame
-start. The time to line 0 is the deadline for line 0's words, after which the
-raster sends zero pixels for a word that is missing.
+line 0 reads, less the core cycles in the last row of the cycle figures
+below, because the head restarts if it still waits for such a mark at the
+frame start. The time to line 0 is the deadline for line 0's words, after
+which the raster sends zero pixels for a word that is missing.
 
 .. list-table::
    :header-rows: 1
@@ -1033,12 +1035,12 @@ Head ``H`` has its block at ``0x1000 + 0x100 H``, word address ``n`` at
 
 The horizontal timing registers (``H_ACTIVE`` to ``H_BACK``) hold 13 bits and
 the vertical ones (``V_ACTIVE`` to ``V_BACK``) 12 bits. They are static, so
-write them only while raster_enable is 0. In HD mode the horizontal values
-are multiples of 2, in UHD mode multiples of 4. ``V_FRONT`` must be at least
-1, so that the first frame start after a restart reaches a core side that is
-ready for it. ``V_FRONT`` also sets the scaler array's deadline for the first
-beats of each frame (see *Announcement timing*). The defaults are 2160p60
-(CTA-861 VIC 97).
+write them only while raster_enable is 0. ``H_FRONT``, ``H_SYNC`` and
+``H_BACK`` are multiples of 2 in HD mode and of 4 in UHD mode. ``V_FRONT``
+must be at least 1, so that the first frame start after a restart reaches a
+core side that is ready for it. ``V_FRONT`` also sets the scaler array's
+deadline for the first beats of each frame (see *Announcement timing*). The
+defaults are 2160p60 (CTA-861 VIC 97).
 For 1080p60 (VIC 16) set 1920, 88, 44, 148 and 1080, 4, 5, 36.
 
 Requests that meet

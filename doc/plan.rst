@@ -4,12 +4,13 @@ snowfall-mvc specification
 snowfall-mvc is the output compositor of a broadcast multiviewer. It takes
 scaled window pictures from the scaler array over one AXI4-Stream port, keeps
 them in sixteen line-buffer rings, and composes four independent video heads
-of up to 16 windows each. Every head draws borders, tally colours, glyph
-labels and audio level bars over its windows, blends them with 8-bit alpha
-and sends four pixels per video clock to its output. A host sets the layout
-over APB. Each head announces every frame to the scaler array with the number
-of its layout, and the scaler array sends the frame after the announcement,
-so that a committed layout is followed from a known frame.
+of up to 16 windows each, at most ten of them on any one line. Every head
+draws borders, tally colours, glyph labels and audio level bars over its
+windows, blends them with 8-bit alpha and sends four pixels per video clock
+to its output. A host sets the layout over APB. Each head announces every
+frame to the scaler array with the number of its layout, and the scaler array
+sends the frame after the announcement, so that a committed layout is
+followed from a known frame.
 
 This specification is normative for the RTL, the reference model and the
 testbench. Ports, registers and word formats are given in *snowfall-mvc
@@ -1009,13 +1010,15 @@ that the 280 ps of the head's own tree is not charged to the ports.
      - 0, 4,000 ps
      - 0, 4,000 ps
 
-The top's port budgets are those of the requirements. The announcement outputs
-(``ingress_frame_start``, ``ingress_frame_layout`` and ``ingress_frame_tag``)
-lie under the ingress prefix and take its budget of 450 ps, and the scan ports
-take the same budget in the functional modes. No clock group covers a real
-crossing. Every crossing between unrelated clocks is bounded by a maximum
-delay that ignores clock latency, with hold removed, and the bound is the
-period of the faster clock of the pair.
+The top's port budgets are those of the requirements. *snowfall-mvc
+integration notes, Port budgets, drivers and loads* lists them with the
+drivers and loads. The announcement outputs (``ingress_frame_start``,
+``ingress_frame_layout`` and ``ingress_frame_tag``) lie under the ingress
+prefix and take its budget of 450 ps, and the scan ports take the same
+budget in the functional modes. No clock group covers a real crossing.
+Every crossing between unrelated clocks is bounded by a maximum delay that
+ignores clock latency, with hold removed, and the bound is the period of the
+faster clock of the pair.
 
 .. list-table::
    :header-rows: 1
@@ -1042,10 +1045,15 @@ period of the faster clock of the pair.
    * - top
      - vclk_uhd and vclk_hd logically exclusive
      - the two clocks meet only at each head's mux, which passes one of them
-   * - both
+   * - head
      - 1,000 ps from every reset port, no hold
      - resets are asserted asynchronously and released through two-stage
        synchronisers
+   * - top
+     - 2,000 ps from every reset port in ``uhd`` and ``hd`` and 1,000 ps in
+       ``shift``, no hold
+     - as in the head, and in the functional modes the bound also covers
+       the top's wiring to each head's reset pins and the head's own bound
 
 Size
 ----
@@ -1176,7 +1184,9 @@ The head's height follows from its cells at 58% start utilization, with each
 flop counted at the area of its scan twin, because the flops are swapped for
 scan flops right after the floorplan. The netlist at 10 entries gives
 8,127 um2 with scan flops. At a core width of 60.48 um this is a core height
-of 231.93 um and a head of 62.64 x 234.09 um.
+of 231.93 um and a head of 62.64 x 234.09 um (run P1). The netlists of the
+frozen RTL (R4) and of the announcement RTL (R7) give a head of
+62.64 x 233.82 um, which the die outline below takes.
 
 Die outline
 ~~~~~~~~~~~
@@ -1193,7 +1203,7 @@ M1 to M4 blocked) cannot pass under the north strip:
        heads' 5 um halo
      - 6.48
    * - head
-     - 234.09
+     - 233.82
    * - gap above the heads
      - 5.00
    * - two font halos
@@ -1342,7 +1352,7 @@ their own on xbus_clk, so that no chain passes between core_clk and xbus_clk,
 whose scan paths would otherwise be timed in the functional modes. Every
 other chain starts and ends on core_clk, and no chain ends on a synchroniser's
 first stage or passes one's first stage to a lockup latch. At SPAN_ENTRIES 10
-the placed levels have these chains:
+the placed levels of run N1 (RTL of commit 39c391f) had these chains:
 
 .. list-table::
    :header-rows: 1
@@ -1361,7 +1371,8 @@ the placed levels have these chains:
      - 2
 
 A head's four chains pass through the top's ``scan_in`` and ``scan_out`` ports
-4 to 19, so the whole design shifts through 20 chains.
+4 to 19, so the whole design shifts through 20 chains. On the routed
+layouts of the announcement RTL (R7) they hold 62,771 scan flops.
 
 Known limitations
 -----------------
@@ -1400,13 +1411,13 @@ Known limitations
 - The ingress decides on a release position that is two cycles old, and the
   heads publish theirs up to 20 cycles late. A scaler array that sends past
   ``ingress_ring_ready`` can see a beat dropped that had room.
-- The top without heads is 25,545 cells against its planned 16,000, before
-  its hold and clock-tree cells.
+- The top without heads is 26,114 cells after synthesis (R7) against its
+  planned 16,000, before its hold and clock-tree cells.
 - A head has one timing view for every mode, so the top times each head
   with the functional and the scan clock's arcs together, as two logically
   exclusive groups. Paths inside a head are judged by the head's own sign-off
   and by flat timing, not by the top's.
 - The shift constraints assume that the tester changes the data inputs no
-  sooner than 1 ns after a scan_clk edge.
+  sooner than 1 ns after a scan_clk edge reaches the block's registers.
 - SRAM timing rests on typical-only views, derated by 10%, and is an
   estimate.
