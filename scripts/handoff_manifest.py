@@ -26,7 +26,7 @@ def git(*words):
 def signoff_line(level, folder, source):
     report = folder / level / "report.json"
     if not report.is_file():
-        return f"{level}: no sign-off run found in {folder / level}"
+        return False, f"{level}: no sign-off run found in {folder / level}"
     data = json.loads(report.read_text())
     date = datetime.datetime.fromtimestamp(report.stat().st_mtime).strftime("%Y-%m-%d %H:%M")
     judged = data.get("inputs", {})
@@ -37,12 +37,12 @@ def signoff_line(level, folder, source):
         if not recorded or recorded[0] != sha256(layout):
             differing.append(name)
     if differing:
-        return f"{level}: none found; the run in {folder / level} ({date}) judged another {' and '.join(differing)}"
+        return False, f"{level}: none found; the run in {folder / level} ({date}) judged another {' and '.join(differing)}"
     verdict = data.get("verdict", "")
     if verdict == "PASS":
-        return f"{level}: SIGNOFF PASS, {folder / level}, {date}, on this final.gds and final.def"
+        return True, f"{level}: SIGNOFF PASS, {folder / level}, {date}, on this final.gds and final.def"
     failed = [name for name, check in data.get("checks", {}).items() if check.get("status") == "fail"]
-    return (f"{level}: no PASS found; the run in {folder / level} ({date}) judged this layout with verdict "
+    return False, (f"{level}: no PASS found; the run in {folder / level} ({date}) judged this layout with verdict "
             f"{verdict or 'missing'}, failed: {', '.join(failed) or 'none listed'}")
 
 
@@ -68,9 +68,13 @@ state = "clean" if not changes else f"not clean, {len(changes)} tracked files mo
 lines = ["snowfall-mvc hand-off", "",
          f"commit: {commit}", f"tree: {state}",
          "constraints: " + ", ".join(pair.replace("=", " from ", 1) for pair in arguments.constraints), "", "sign-off:"]
+unsigned = []
 for pair in arguments.source:
     level, folder = pair.split("=", 1)
-    lines.append("  " + signoff_line(level, pathlib.Path(arguments.signoff), pathlib.Path(folder)))
+    signed, line = signoff_line(level, pathlib.Path(arguments.signoff), pathlib.Path(folder))
+    lines.append("  " + line)
+    if not signed:
+        unsigned.append(level)
 
 lines += ["", "files (sha256, bytes, name):"]
 for view in sorted(arguments.views):
@@ -80,3 +84,8 @@ for view in sorted(arguments.views):
 pathlib.Path(arguments.out).write_text("\n".join(lines) + "\n")
 print("\n".join(lines[2:7 + len(arguments.source)]))
 print(f"handoff: {len(arguments.views)} views listed in {arguments.out}")
+
+# Fail where a level has no passing sign-off run on these layouts, since the hand-off is only of signed-off layouts
+if unsigned:
+    print("handoff: FAIL, no SIGNOFF PASS on the finished layout of " + ", ".join(unsigned))
+    sys.exit(1)
