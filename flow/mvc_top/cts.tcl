@@ -47,10 +47,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 pad_clock_nets $mux_nets core_clk $core_registers 275 BUFx2_ASAP7_75t_R slow $head_clock_pins
 
-# Delay the shared root until the heads' pins reach 275 ps at placement, which brings the registers to about
-# 550 ps. Routing leaves the heads' pins about 6 ps earlier than placement estimates them (259.8 to 267.3 ps
-# after routing with a target of 270, against a window of 260 to 280).
-pad_clock_nets [get_name [get_nets -of_objects [get_ports core_clk]]] core_clk $head_clock_pins 275 BUFx2_ASAP7_75t_R slow
+# Delay the shared root until the heads' pins reach 265 ps at placement, which brings the registers to about
+# 555 ps. Routing leaves the heads' pins about 5 ps later than placement estimates them (279.5 to 286.6 ps
+# after routing with 277.9 at placement, against a window of 260 to 280). A BUFx2 on the root adds about 23 ps,
+# more than the window leaves, so the last step takes a faster buffer.
+set root_net [get_name [get_nets -of_objects [get_ports core_clk]]]
+set head_pin_target 265
+set arrival [pad_clock_nets $root_net core_clk $head_clock_pins $head_pin_target BUFx2_ASAP7_75t_R slow]
+if {$arrival < $head_pin_target} {
+  pad_clock_nets $root_net core_clk $head_clock_pins $head_pin_target BUFx2_ASAP7_75t_SL slow
+}
 
 # Delay the pass-through tree to 350 ps, to match the neighbour's flops
 pad_clock_nets [get_name [get_nets -of_objects [get_ports xbus_clk]]] xbus_clk $xbus_registers 350 BUFx2_ASAP7_75t_R slow
