@@ -271,8 +271,10 @@ module mvc_scaler_model (
           advance(current);
         end
       end
+      // Take no announcement while the core reset is asserted, since the outputs hold their power-up state
+      // until the reset's first clock edge
       for (int h = 0; h < HEADS; h++) begin
-        if (frame_start[h] === 1'b1) begin
+        if (frame_start[h] === 1'b1 && core_rst_n === 1'b1) begin
           announce(h, int'(frame_layout[8 * h +: 8]), frame_tag[2 * h +: 2]);
         end
       end
