@@ -397,6 +397,9 @@ For each head ``H`` the scaler array must follow these rules:
   ``tuser[0]`` = 0.
 - It never sends a beat of a frame of head ``H`` before the head has
   announced that frame.
+- It ignores the three outputs while ``core_rst_n`` is low. Their flops are
+  reset synchronously, so they hold their power-up state until the first
+  ``core_clk`` edge of the reset.
 
 A head announces only after it has asked for the last words that it reads of
 the previous frame, so in normal running the scaler array has by then sent

@@ -94,3 +94,73 @@ console had shown by then:
 
 These partial runs sign nothing off; ``make signoff`` from a clean checkout
 rebuilds R7 and judges it in full.
+
+R8 and the clock windows of the top (R9)
+----------------------------------------
+
+Run R8 rebuilt R7 from an empty build folder in a clean checkout of commit
+81f6f28 (18 minutes, the flow's final slack as in R7). Runs of the sign-off
+checks whose figures had moved renewed the record (commit 5c67c7e), and
+``make signoff`` started on R8 with the release bars (run SO6). Its own
+check of the architecture's clock windows at the top failed:
+
+.. code-block:: text
+
+   FAIL core_clk at the heads' pins: 4 sinks, 279.5 to 286.6 ps, mean 283.1, skew 7.0 (window 260 to 280, skew 20)
+   PASS core_clk at the registers: 6217 sinks, 564.8 to 588.1 ps, mean 576.4, skew 23.3 (window 510 to 590, skew 80)
+   FAIL core_clk at the SRAM clock pins: 11 sinks, 564.9 to 591.1 ps, mean 577.3, skew 26.2 (window 510 to 590, skew 80)
+
+The top's tree stage delays the shared core_clk root with RVT BUFx2 cells
+until the heads' pins reach a target at placement. It aimed at 275 ps,
+because on R4 routing read the pins about 6 ps earlier than placement. On
+R8 it read them about 5 ps later (277.9 ps at placement, 283.1 ps routed),
+and one BUFx2 on the root adds about 23 ps, more than the 20 ps window, so
+no count of them reaches the window. The stage now aims at 265 ps and takes
+its last step with an SLVT BUFx2 (commit cdc20b3). Run R9 rebuilt the top
+from its tree on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS, routed)
+     - R8
+     - R9
+   * - core_clk at the heads' pins
+     - 279.5 to 286.6 ps
+     - 268.2 to 275.1 ps
+   * - core_clk at the top's registers
+     - 564.8 to 588.1 ps
+     - 551.9 to 575.9 ps
+   * - core_clk at the SRAM clock pins
+     - 564.9 to 591.1 ps
+     - 551.9 to 576.4 ps
+   * - flow's final setup and hold slack at the top
+     - +37.4, +8.2 ps
+     - +40.4, +10.8 ps
+
+SO6's head run ended with one failed check, the gate-level simulation,
+whose 24 items all failed:
+
+.. code-block:: text
+
+   FAIL  gatesim      0 of 24 items passed, 2697 s
+           fail synth/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR: model: head 1 has no layout number 151
+   SIGNOFF FAIL mvc_head (not signed off): 27 passed; failed: gatesim; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The gate-level runs start the netlist from three random states and from all
+ones. The announcement outputs come from flops with a synchronous reset, so
+they held a stray pulse and layout number until the reset's first clock
+edge, and the bench's scaler model took that as an announcement at 0 ns.
+The RTL runs start from zero, so they never showed it. The design is
+correct here: the interface now says that the scaler array ignores the
+outputs while ``core_rst_n`` is low, and the scaler model does so (commit
+0f890fd). Rerun on R8's head with that bench (``--only gatesim``), the
+gate-level check passed:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 1091 s
+
+SO6 and a second ``make signoff`` started on commit cdc20b3 (SO7) were
+stopped, and ``make signoff`` started again from a clean checkout of commit
+0f890fd (run SO8).
