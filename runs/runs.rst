@@ -178,3 +178,15 @@ area that the placer reports.
      - 0
      - as R7
      - Frame announcement: layouts and sign-off
+   * - R9
+     - cdc20b3 (RTL of 088dc6f)
+     - mvc_top
+     - R8's top rebuilt from its clock tree on, the shared root padded to
+       265 ps at the heads' pins; routed, ECO, GDS merged with the heads
+     - +40.4 (SS, extracted)
+     - 0
+     - +10.8 (FF)
+     - none over real capacity (280 gcell edges over the reserve)
+     - 0
+     - 79,678 with macros and heads (66%)
+     - Frame announcement: layouts and sign-off
