@@ -11,14 +11,15 @@ The behaviour at the ports is specified in *snowfall-mvc interface*, and the
 design in *snowfall-mvc specification*.
 
 The figures below name the runs that made them, and the run record *Runs*
-lists every run. The current layouts are those of run R7 (commit e6fb2eb,
-RTL of 088dc6f). Where R7 has no figure on record, the figure comes from the
-frozen RTL's layouts (R4, and R5, which rebuilt R4 byte for byte) or from the
-sign-off runs SO3 to SO5 on them. No full sign-off run has yet judged R7
-(run record *Frame announcement: layouts and sign-off, Sign-off runs on R7,
-in part*). Check the manifest of the views that you receive before you use
-them (see *Hand-off views*). A figure that rests on the head's abstract or
-timing view, or on the SRAMs' typical-only views, is marked as an estimate.
+lists every run. The released layouts are those of run R9 (the head of R8
+and the top rebuilt from its clock tree, RTL of 088dc6f), which the sign-off
+run SO8 built from a clean checkout of commit 0f890fd and signed off (run
+record *Release 1.0*). Where R9 has no figure on record, the figure comes
+from the frozen RTL's layouts (R4, and R5, which rebuilt R4 byte for byte)
+or from the sign-off runs SO3 to SO5 on them. Check the manifest of the
+views that you receive before you use them (see *Hand-off views*). A figure
+that rests on the head's abstract or timing view, or on the SRAMs'
+typical-only views, is marked as an estimate.
 
 Clocks
 ------
@@ -91,20 +92,21 @@ these arrivals (see *Port budgets, drivers and loads*).
    * - core_clk
      - the top's registers
      - 550 ps within 40 ps
-     - 525.4 to 555.2 ps at SS (R5, in SO5)
+     - 551.9 to 575.9 ps at SS, SRAM clock pins 551.9 to 576.4 ps (R9,
+       in SO8)
    * - core_clk
      - each head's core_clk pin
      - 270 ps within 10 ps
-     - 265.1 to 274.2 ps at SS (R5, in SO5)
+     - 268.2 to 275.1 ps at SS (R9, in SO8)
    * - xbus_clk
      - the pass-through flops
      - 350 ps within 25 ps
-     - 347.5 to 357.0 ps at SS (R4)
+     - 352.6 to 357.7 ps at SS (R9, in SO8)
    * - muxed video clock
      - a head's flops
      - insertion at most 700 ps, skew at most 80 ps
-     - insertion at most 435.1 ps and skew at most 26.7 ps in any head,
-       mode and corner (flat timing on R5 with the parasitics of SO5)
+     - insertion at most 403.9 ps and skew at most 39.1 ps in any head,
+       mode and corner (flat timing in SO8)
 
 Video clock mux per head
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -476,8 +478,8 @@ scan_clk edge at the block's registers. Your tester must therefore change
 each data input between 1 ns and 4 ns after that edge, and sample each
 output in the last 4 ns before the next edge there. Outputs settle within
 6 ns of an edge and hold until the next. scan_clk reached the registers of
-both levels 364.5 to 498.2 ps after the port, 446.5 ps on average, at FF
-(flat timing on R4). At the port, wait at least 1 ns plus that insertion
+both levels 391.4 to 488.4 ps after the port, 468.4 ps on average, at FF
+(flat timing in SO8). At the port, wait at least 1 ns plus that insertion
 after each edge before you change an input. The insertion grows at slower
 corners.
 
@@ -495,11 +497,11 @@ the routed netlists.
    * - chains
      - top ports
      - flops
-     - length on R4
+     - length on R9
    * - 0 to 2
      - bits 0 to 2 of ``scan_in`` and ``scan_out``
      - the top's flops, starting and ending on core_clk's root
-     - 2,111 each, two lockup latches on chain 1
+     - 2,165 each, two lockup latches on chain 1
    * - 3
      - bit 3 of ``scan_in`` and ``scan_out``
      - the top's frame-store pass-through flops alone, on xbus_clk's root
@@ -508,10 +510,11 @@ the routed netlists.
      - bits ``4H + 4`` to ``4H + 7`` of ``scan_in`` and ``scan_out`` (head
        ``H``'s chains 0 to 3)
      - head ``H``'s flops, starting and ending on core_clk's root
-     - 3,457 each, four lockup latches on the head's chain 1
+     - 3,453 on chains 0 to 2 and 3,454 on chain 3, four lockup latches on
+       the head's chain 1
 
-R4 had 62,669 scan flops on its 20 chains. On R7 the 20 chains hold 62,771
-scan flops, and every chain shifts (``make scan-sim``).
+The 20 chains of R9 hold 62,771 scan flops, and every chain shifts
+(``make scan-sim`` in SO8).
 
 Power and IR drop
 -----------------
@@ -522,8 +525,8 @@ drops add. The sign-off's drop analysis feeds the top only at a bump array on
 M9, and your package's bump map must match it. The feed points are in
 ``signoff/mvc_top_bumps.toml``, which ``make bump-sources`` (the script
 ``scripts/bump_sources.py``) writes from the M9 straps of the routed top.
-``make signoff`` writes the file again on every run, and in SO4 and SO5 it
-came out equal to the committed file.
+``make signoff`` writes the file again on every run, and in SO8 it came out
+equal to the committed file.
 
 Each rail's M9 straps are 1.6 um wide and stand every 50 um, and the two
 rails alternate every 25 um. Each rail has a bump every 50 um on its straps,
@@ -551,9 +554,9 @@ Each bump is taken as a 16 um pad that touches its strap along 16 um, so it
 feeds the strap at five points 4 um apart. The analysis runs in uhd mode. It
 takes the SRAMs at 6 mW per line-buffer bank (eight banks), 4 mW for the font
 and 2 mW each for the label store and the descriptor table, 56 mW in all, as
-estimated in the requirements. In SO5 on R5 it counts each head at
-20.08 mW, the power of the head's sign-off run, and the top with its heads
-draws an estimated 188.67 mW. The drops below (SO5 on R5, ``make ir-split``)
+estimated in the requirements. In SO8 on R9 it counts each head at
+20.01 mW, the power of the head's sign-off run, and the top with its heads
+draws an estimated 188.17 mW. The drops below (SO8 on R9, ``make ir-split``)
 are estimates, since they rest on the SRAM powers and on the heads'
 figures.
 
@@ -565,13 +568,13 @@ figures.
      - in a head (at most 1%)
      - in all (at most 3%)
    * - VDD
-     - 1.477%
-     - 0.214%
-     - 1.692%
+     - 1.472%
+     - 0.244%
+     - 1.715%
    * - VSS
-     - 1.210%
-     - 0.224%
-     - 1.434%
+     - 1.197%
+     - 0.280%
+     - 1.476%
 
 Floorplan and pins
 ------------------
@@ -580,13 +583,14 @@ Floorplan and pins
    :width: 240
    :alt: routed mvc_top with the four heads along the south edge
 
-   The routed top of run R4.
+   The routed top of run R9. Drawn again from R9 by ``make
+   layout-pictures``, it came out equal to the picture of R4 at this size.
 
 The block is a rectangle of 272.916 x 456.300 um (124,532 um2), with its
 core 2.16 um inside each edge. The four heads, 62.640 x 233.820 um each, stand
 side by side along the south edge, the eight line-buffer banks in a row under
 the 30 um north strip, and the font, label store and descriptor table in the
-west column (R7, see *snowfall-mvc specification, Floorplan*).
+west column (R9, see *snowfall-mvc specification, Floorplan*).
 
 The heads stand 6.48 um above the core's south edge. The band under them
 holds the heads' 5 um halo and, below it, five rows of cells with the buffers
@@ -600,7 +604,8 @@ supply pins (``VDD`` and ``VSS``). The top's abstract blocks every layer that
 the block uses, M1 to M9, over the whole outline, so route your signals
 around the block and put nothing over it but the bumps on its M9 straps.
 
-The routed top of R7 has 1,857 signal pins.
+The routed top of R9 has 1,857 signal pins, and ``make handoff-check`` in
+SO8 found the same 1,857 in its netlist, LEF and GDS.
 
 .. list-table::
    :header-rows: 1

@@ -1374,6 +1374,22 @@ A head's four chains pass through the top's ``scan_in`` and ``scan_out`` ports
 4 to 19, so the whole design shifts through 20 chains. On the routed
 layouts of the announcement RTL (R7) they hold 62,771 scan flops.
 
+Exit criteria
+-------------
+
+The design is ready for hand-off when all of the following hold on one
+routed layout of both levels:
+
+- every target of this specification is met in every mode (``uhd``, ``hd``
+  and ``shift``) and at every corner;
+- the mux simulation on the routed netlists passes on every head;
+- the sustained run of the bench shows a line figure of at most 4,096 core
+  cycles.
+
+Every level must also pass the sign-off command's full run with the release
+bars. The hand-off is then the top's GDS, the partition abstracts, the
+timing models and the constraints of each mode.
+
 Known limitations
 -----------------
 

@@ -164,3 +164,49 @@ gate-level check passed:
 SO6 and a second ``make signoff`` started on commit cdc20b3 (SO7) were
 stopped, and ``make signoff`` started again from a clean checkout of commit
 0f890fd (run SO8).
+
+Sign-off of R9 (SO8)
+--------------------
+
+``make signoff SIGNOFF_ARGS=--release`` ran from a clean checkout of commit
+0f890fd, built R9 from an empty build folder and signed off both levels
+with the release bars (run record *Release 1.0*):
+
+.. code-block:: text
+
+   SIGNOFF PASS mvc_head: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mvc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SO5 on R5 (frozen RTL)
+     - SO8 on R9 (announcement)
+   * - head setup and hold, worst over modes and corners
+     - +28.9, +4.6 ps
+     - +29.6, +10.8 ps
+   * - top setup and hold, worst over modes and corners
+     - +33.8, +13.8 ps
+     - +35.7, +9.0 ps
+   * - flat setup (SS) and hold (FF)
+     - +25.1, +9.0 ps
+     - +20.3, +9.0 ps
+   * - head and top cells after synthesis
+     - 43,107 and 25,530
+     - 43,387 and 26,099
+   * - head and top standard cells routed
+     - 53,391 and 41,436
+     - 52,220 and 41,183
+   * - power, head and top with its heads
+     - 20.08 and 188.67 mW
+     - 20.01 and 188.17 mW
+   * - IR drop in all, VDD and VSS
+     - 1.692%, 1.434%
+     - 1.715%, 1.476%
+   * - labelled mosaic line figure
+     - 3,865
+     - 3,901 (3,952 for the same layout without labels)
+   * - gate-level runs of the bench
+     - 24 of 24 at each level
+     - 24 of 24 at each level, after the scaler model's reset fix
