@@ -1,0 +1,239 @@
+Release 1.0
+===========
+
+Release 1.0 is commit 0f890fd. This record covers the run that signed it
+off from a clean checkout, the hand-off views built from it and the exit
+criteria of the specification.
+
+Run SO8: make signoff at commit 0f890fd
+---------------------------------------
+
+A fresh clone of commit 0f890fd, whose ``build/`` was a link to an empty
+folder, ran ``make signoff SIGNOFF_ARGS=--release`` from 16:07 to 19:13 (3 h 6 min), and exited with status 0. The
+variable passes ``--release`` to both sign-off runs, so that each level's
+full run applies the release bars and fails on any open item. This stands
+for the separate ``signoff run --release`` on each level after ``make
+signoff``, which would have judged the same layouts a second time. The
+clone's tracked files were unchanged at the end of the run (the bump feed
+points that the run writes again came out equal to the committed file).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - build (``make finish-top``: both levels from synthesis to GDS), run R9
+     - 16:07 to 16:24
+     - PASS
+   * - bump sources (``make bump-sources``)
+     - under a minute
+     - PASS, equal to the committed file
+   * - scan-sim, fourstate-sim, mux-sim, check-targets, clock-targets-head,
+       clock-targets-top (beside the sign-off runs)
+     - 16:25 to 16:40
+     - PASS, each
+   * - sign-off of mvc_head, release bars
+     - 16:25 to 17:25
+     - SIGNOFF PASS, 28 checks passed
+   * - sign-off of mvc_top, release bars
+     - 17:26 to 18:39
+     - SIGNOFF PASS, 30 checks passed
+   * - flat-timing
+     - 18:39 to 19:13
+     - PASS: setup +20.3 ps (SS), hold +9.0 ps (FF) in uhd and hd,
+       +10.8 ps (FF) in shift
+   * - ir-split
+     - under a minute
+     - PASS: VDD 1.715%, VSS 1.476% at the top and in a head together
+
+The head's run, excerpt:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 765 s
+   PASS  slack        54 of 54 items passed, 1406 s
+   PASS  drc          3 of 3 items passed, 1936 s
+           note: the deck ran on 36 of the die's 168 windows; --seed draws others
+   PASS  gatesim      24 of 24 items passed, 2560 s
+   PASS  mutants      2 of 2 items passed, 3187 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mvc_head: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top's run, excerpt:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 1062 s
+   PASS  slack        63 of 63 items passed, 1278 s
+   PASS  power        8 of 8 items passed, 1364 s
+           note: each mvc_head counts with the 20.01 mW of its own run
+   PASS  ir           2 of 2 items passed, 2038 s
+   PASS  mutants      2 of 2 items passed, 4040 s
+   PASS  drc          3 of 3 items passed, 4390 s
+           note: the deck ran on 258 of the die's 1288 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mvc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The own checks, excerpt:
+
+.. code-block:: text
+
+   PASS core_clk at the heads' pins: 4 sinks, 268.2 to 275.1 ps, mean 271.6, skew 6.9 (window 260 to 280, skew 20)
+   PASS core_clk at the SRAM clock pins: 11 sinks, 551.9 to 576.4 ps, mean 564.3, skew 24.5 (window 510 to 590, skew 80)
+   scan: 20 passed, 0 failed
+   fourstate: 18 passed, 0 failed
+   muxsim: PASS
+   PASS whole design SLVT 2.3% of 250063 cells (5802 SLVT, heads counted 4 times)
+   setup  uhd    slow        20.3        65.0        29.6      20.3      54.9      35.7
+   hold   uhd    fast         9.0        10.8        10.8      46.0       9.0       9.0
+   hold   shift  fast        10.8        10.8        10.8      27.9      14.1      14.1
+   flat timing: PASS
+   PASS VSS top and head together 1.476% (at most 3%)
+   ir split: PASS, 0 failed
+
+Hand-off
+--------
+
+After the run, ``make handoff`` wrote the views into ``build/handoff/`` of
+the same clone, and ``make handoff-check`` loaded them in fresh timing
+sessions.
+
+.. code-block:: text
+
+   commit: 0f890fde768a324a23f418b92d9f968bb01637c1
+   tree: clean
+   sign-off:
+     mvc_head: SIGNOFF PASS, build/signoff/mvc_head, 2026-12-21 17:25, on this final.gds and final.def
+     mvc_top: SIGNOFF PASS, build/signoff/mvc_top, 2026-12-21 18:39, on this final.gds and final.def
+   handoff: 23 views listed in build/handoff/MANIFEST.txt
+   PASS sdc/uhd: 3694 port delays, 0 without a number, 0 helper calls
+   PASS setup/uhd/SS: 41.6 ps against sign-off's 35.7 ps
+   PASS hold/uhd/SS: 13.5 ps against sign-off's 12.3 ps
+   PASS hold/uhd/FF: 10.0 ps against sign-off's 9.0 ps
+   PASS outline: LEF 272.916 x 456.3 um, GDS box (0.0, 0.0, 272.916, 456.3)
+   PASS pins/netlist: 1857 signal pins, 1857 ports; missing [], extra [], other direction []
+   PASS pins/gds: 1859 labels in the GDS for 1859 LEF pins; unlabelled [], not on their pin []
+   views: 43 passed, 0 failed
+
+The flat timing and the drop split had also been run once beside SO8 on its
+parasitics, into a folder of their own, to have their figures early. They
+gave the same figures as SO8's own steps.
+
+Before the sign-off runs had finished, the same ``make handoff`` had built
+every view and then failed at the manifest, as it must: ``handoff: FAIL, no
+SIGNOFF PASS on the finished layout of mvc_head, mvc_top``.
+
+Worst paths and cells
+---------------------
+
+``make path-records`` timed both routed levels of R9 with SO8's parasitics
+and wrote the ten worst setup paths at SS in ``uhd`` and the ten worst hold
+paths at FF in every mode, and the cells of each level by the stage that
+placed them. The generated record *Worst paths and cells of the routed
+levels* holds the tables.
+
+In the head, every one of the ten worst setup paths starts at the input
+``list_done_valid`` and ends at an enable of ``u_seq.list_ring_skip_q``
+(+26.3 to +28.6 ps). The input's budget leaves the rest of the cycle to a
+fanout of about 190 flops. To grow the margin, the first change would be to
+register ``list_done_valid`` in the head before it fans out, which costs one
+cycle of the list hand-over. The head's hold paths at FF are scan
+connections between neighbouring flops (QN to SI, +10.8 to +11.6 ps), which
+hold repair brought up to its margin. A larger hold margin in the tree stage
+raises them for more buffers.
+
+At the top, the worst setup paths in ``uhd`` run from the scan ports
+through the top to the heads' scan inputs and back (+37.0 to +60.2 ps), and
+from the frame-store pass-through flops to ``xbus_out`` (+40.4 ps). They are
+set by the port budgets and the length of the wires between the north pins
+and the heads on the south edge. Moving the heads' scan pins to the south
+edge beside the heads would shorten them first. The top's hold paths at FF
+in ``uhd`` and ``hd`` run from ``xbus_in`` to the west pass-through stage
+(+9.4 to +10.8 ps), set by the input's minimum delay, and in ``shift`` they
+are scan connections (+14.1 ps). A delay cell after each ``xbus_in`` buffer
+would raise the first group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells on R9
+     - mvc_head
+     - mvc_top
+   * - after synthesis
+     - 43,387
+     - 26,099 and 15 macros
+   * - logic, scan lockup latches included
+     - 43,288
+     - 26,096
+   * - hold buffers
+     - 4,079
+     - 4,447
+   * - repeaters and timing buffers
+     - 3,145
+     - 8,561
+   * - clock tree cells
+     - 552
+     - 532
+   * - port buffers
+     - 1,147
+     - 1,480
+   * - tie cells
+     - 9
+     - 67
+   * - standard cells routed, without taps and fill
+     - 52,220
+     - 41,183
+   * - taps
+     - 2,576
+     - 3,421
+   * - fill and decap
+     - 180,398
+     - 789,262
+
+The whole design places 249,063 standard cells without taps and fill (four
+heads of 52,220 and the top's 41,183), against the specification's planned
+112,000 or so. The head was corrected to about 46,000 cells at its first
+synthesis, and routing adds hold buffers, repeaters, clock trees and port
+buffers to both levels (20% more cells in the head and 58% at the top).
+
+Exit criteria
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - criterion of the specification
+     - figure
+     - run
+   * - every target met in every mode on one routed layout
+     - every row of the README's targets table met on R9: slack of both levels
+       in ``uhd``, ``hd`` and ``shift`` at SS, TT and FF (worst setup +29.6
+       ps in the head and +35.7 ps at the top, worst hold +10.8 and +9.0
+       ps), flat timing, the clock windows, IR drop, both outline goals,
+       utilization, channels, SLVT share, scan shift and the four-state run
+     - SO8 on R9
+   * - the mux simulation passing on every head
+     - narrowest pulse 3,367 ps on the muxed clocks and 6,734 ps at the
+       outputs, every head clean after each switch both ways
+     - SO8 (``make mux-sim``)
+   * - the sustained run showing the line figure
+     - 3,882 core cycles a line (at most 4,096), 3,887 with nothing
+       subtracted
+     - SO8 (bench, workload and throughput runs)
+
+What was not checked
+--------------------
+
+- The sign-off deck checks a sample of the die's 10 um windows on ASAP7
+  (36 of 168 in the head and 258 of 1,288 at the top in this run), and the
+  markers of the rules that stock blocks break too are counted, not judged.
+- ``make handoff-check`` reads the top's views only. The head's own views
+  are those that the top was signed off with, and no separate session
+  loads them.
+- The top's Liberty models are written from the ``uhd`` constraints, so they
+  carry no scan-shift arcs, and the SPEF of each corner comes from the
+  extraction rules of the PDK, which hold one corner, so the three files
+  differ in their names only.
