@@ -94,6 +94,10 @@ The own checks, excerpt:
    PASS VSS top and head together 1.476% (at most 3%)
    ir split: PASS, 0 failed
 
+The flat timing and the drop split had also been run once beside SO8 on its
+parasitics, into a folder of their own, to have their figures early. They
+gave the same figures as SO8's own steps.
+
 Hand-off
 --------
 
@@ -118,9 +122,17 @@ sessions.
    PASS pins/gds: 1859 labels in the GDS for 1859 LEF pins; unlabelled [], not on their pin []
    views: 43 passed, 0 failed
 
-The flat timing and the drop split had also been run once beside SO8 on its
-parasitics, into a folder of their own, to have their figures early. They
-gave the same figures as SO8's own steps.
+``make handoff-check-bad`` then spoiled a copy of the views and of the
+sign-off figures, one fault for each item, and each item failed on its own
+fault:
+
+.. code-block:: text
+
+   FAIL objects/uhd/SS: 3 unmatched names in the SDC
+   FAIL outline: LEF 1272.916 x 456.3 um, GDS box (0.0, 0.0, 272.916, 456.3)
+   FAIL pins/netlist: 1857 signal pins, 1857 ports; missing ['apb_penable'], extra ['apb_penable_renamed'], other direction []
+   PASS objects/uhd/SS failed on its spoiled input
+   PASS pins/gds failed on its spoiled input
 
 Before the sign-off runs had finished, the same ``make handoff`` had built
 every view and then failed at the manifest, as it must: ``handoff: FAIL, no
