@@ -10,13 +10,14 @@ import shlex
 import subprocess
 import sys
 
+LEVELS = ["mvc_head", "mvc_top"]
 MODES = ["uhd", "hd", "shift"]
 CORNERS = ["ss", "tt", "ff"]
 SESSION_SECONDS = 900
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--views", required=True, help="hand-off folder")
-parser.add_argument("--signoff", required=True, help="report.json of the top's sign-off run")
+parser.add_argument("--signoff", required=True, help="folder of the sign-off runs, with LEVEL/report.json")
 parser.add_argument("--pnr", required=True, help="command that runs a timing script")
 parser.add_argument("--work", required=True, help="folder for the session logs")
 arguments = parser.parse_args()
@@ -32,59 +33,68 @@ def judge(item, passed, text):
 
 
 # Check the constraints for helper calls and port budgets without a number
-for mode in MODES:
-    path = views / f"mvc_top_{mode}.sdc"
-    if not path.is_file():
-        judge(f"sdc/{mode}", False, f"{path} is missing")
-        continue
-    text = path.read_text()
-    calls = re.findall(r"^\s*source\s.*$|at_mean_arrival|mean_clock_arrival|clock_arrival::", text, re.M)
-    delays = re.findall(r"^set_(?:input|output)_delay .*$", text, re.M)
-    unresolved = [line for line in delays if not re.match(r"^set_(input|output)_delay -?[0-9.]+ ", line)]
-    judge(f"sdc/{mode}", not calls and not unresolved and delays,
-          f"{len(delays)} port delays, {len(unresolved)} without a number, {len(calls)} helper calls")
-
-# Read sign-off's figures and the tolerance, 2% of the core period
-report = json.loads(pathlib.Path(arguments.signoff).read_text())
-figures = report.get("figures", {})
-if "period_ns" not in figures:
-    judge("signoff", False, f"no period_ns in {arguments.signoff}")
-    sys.exit(1)
-tolerance = 0.02 * figures["period_ns"] * 1000.0
-print(f"views: tolerance {tolerance:.1f} ps, 2% of the {figures['period_ns']} ns period", flush=True)
-
-# Time each mode and corner in a session of its own
-line_pattern = re.compile(r"^views: (\w+) (\w+) (unmatched|unloaded|held|unconstrained|setup) (.*)$", re.M)
-for mode in MODES:
-    for corner in CORNERS:
-        name = f"{mode}/{corner.upper()}"
-        log = work / f"time_{mode}_{corner}.log"
-        print(f"views: timing {name}, log in {log}", flush=True)
-        environment = dict(os.environ, VIEWS=str(views), MODE=mode, CORNER=corner)
-        command = shlex.split(arguments.pnr) + ["tests/handoff/time_views.tcl"]
-        try:
-            with open(log, "w") as stream:
-                status = subprocess.run(command, env=environment, stdout=stream, stderr=subprocess.STDOUT,
-                                        timeout=SESSION_SECONDS).returncode
-        except subprocess.TimeoutExpired:
-            status = "a time-out"
-        found = {kind: value for _, _, kind, value in line_pattern.findall(log.read_text())}
-        if status != 0 or len(found) != 5:
-            judge(f"timing/{name}", False, f"the session ended with {status} and gave {len(found)} of 5 results")
+def check_constraints(level):
+    for mode in MODES:
+        path = views / f"{level}_{mode}.sdc"
+        if not path.is_file():
+            judge(f"sdc/{level}/{mode}", False, f"{path} is missing")
             continue
-        judge(f"objects/{name}", found["unmatched"] == "0", f"{found['unmatched']} unmatched names in the SDC")
-        count, _, listed = found["unconstrained"].partition(" ")
-        notes = f"; left out: {found['unloaded'].split()[0]} inputs that drive nothing, {found['held'].split()[0]} held pins"
-        judge(f"constrained/{name}", count == "0", f"{count} unconstrained endpoints {listed}".rstrip() + notes)
-        setup, hold = (float(value) for value in re.findall(r"-?[0-9.]+", found["setup"]))
-        for check, slack in (("setup", setup), ("hold", hold)):
-            key = f"{check}_slack_{mode}_{corner.upper()}_ns"
-            if key not in figures:
-                judge(f"{check}/{name}", False, f"no {key} in {arguments.signoff}")
+        text = path.read_text()
+        calls = re.findall(r"^\s*source\s.*$|at_mean_arrival|mean_clock_arrival|clock_arrival::", text, re.M)
+        delays = re.findall(r"^set_(?:input|output)_delay .*$", text, re.M)
+        unresolved = [line for line in delays if not re.match(r"^set_(input|output)_delay -?[0-9.]+ ", line)]
+        judge(f"sdc/{level}/{mode}", not calls and not unresolved and delays,
+              f"{len(delays)} port delays, {len(unresolved)} without a number, {len(calls)} helper calls")
+
+
+# Time each mode and corner in a session of its own, against the level's sign-off figures within 2% of the
+# core period
+line_pattern = re.compile(r"^views: (\w+) (\w+) (unmatched|unloaded|held|unconstrained|setup) (.*)$", re.M)
+
+
+def check_timing(level):
+    report_path = pathlib.Path(arguments.signoff) / level / "report.json"
+    try:
+        figures = json.loads(report_path.read_text()).get("figures", {})
+    except (OSError, ValueError) as error:
+        judge(f"signoff/{level}", False, f"{report_path} can't be read: {error}")
+        return
+    if "period_ns" not in figures:
+        judge(f"signoff/{level}", False, f"no period_ns in {report_path}")
+        return
+    tolerance = 0.02 * figures["period_ns"] * 1000.0
+    print(f"views: {level} tolerance {tolerance:.1f} ps, 2% of the {figures['period_ns']} ns period", flush=True)
+    for mode in MODES:
+        for corner in CORNERS:
+            name = f"{level}/{mode}/{corner.upper()}"
+            log = work / f"time_{level}_{mode}_{corner}.log"
+            print(f"views: timing {name}, log in {log}", flush=True)
+            environment = dict(os.environ, VIEWS=str(views), LEVEL=level, MODE=mode, CORNER=corner)
+            command = shlex.split(arguments.pnr) + ["tests/handoff/time_views.tcl"]
+            try:
+                with open(log, "w") as stream:
+                    status = subprocess.run(command, env=environment, stdout=stream, stderr=subprocess.STDOUT,
+                                            timeout=SESSION_SECONDS).returncode
+            except subprocess.TimeoutExpired:
+                status = "a time-out"
+            found = {kind: value for _, _, kind, value in line_pattern.findall(log.read_text())}
+            if status != 0 or len(found) != 5:
+                judge(f"timing/{name}", False, f"the session ended with {status} and gave {len(found)} of 5 results")
                 continue
-            reference = figures[key] * 1000.0
-            judge(f"{check}/{name}", abs(slack - reference) <= tolerance,
-                  f"{slack:.1f} ps against sign-off's {reference:.1f} ps")
+            judge(f"objects/{name}", found["unmatched"] == "0", f"{found['unmatched']} unmatched names in the SDC")
+            count, _, listed = found["unconstrained"].partition(" ")
+            notes = (f"; left out: {found['unloaded'].split()[0]} inputs that drive nothing, "
+                     f"{found['held'].split()[0]} held pins")
+            judge(f"constrained/{name}", count == "0", f"{count} unconstrained endpoints {listed}".rstrip() + notes)
+            setup, hold = (float(value) for value in re.findall(r"-?[0-9.]+", found["setup"]))
+            for check, slack in (("setup", setup), ("hold", hold)):
+                key = f"{check}_slack_{mode}_{corner.upper()}_ns"
+                if key not in figures:
+                    judge(f"{check}/{name}", False, f"no {key} in {report_path}")
+                    continue
+                reference = figures[key] * 1000.0
+                judge(f"{check}/{name}", abs(slack - reference) <= tolerance,
+                      f"{slack:.1f} ps against sign-off's {reference:.1f} ps")
 
 
 # Read the abstract, the netlist's ports and the GDS
@@ -152,33 +162,8 @@ def read_gds(path, cell):
     return outline, labels
 
 
-print("views: reading mvc_top.lef, mvc_top.v and mvc_top.gds", flush=True)
-size, pins = read_lef(views / "mvc_top.lef", "mvc_top")
-ports = read_ports(views / "mvc_top.v", "mvc_top")
-outline, labels = read_gds(views / "mvc_top.gds", "mvc_top")
-
-if size is None or outline is None:
-    judge("outline", False, f"no size in mvc_top.lef ({size}) or no cell mvc_top in mvc_top.gds ({outline})")
-else:
-    matches = max(abs(a - b) for a, b in zip((0.0, 0.0, *size), outline)) <= 0.001
-    judge("outline", matches, f"LEF {size[0]} x {size[1]} um, GDS box {outline}")
-
-supplies = {name: pin for name, pin in pins.items() if pin["use"] in ("POWER", "GROUND")}
-layers = {name: sorted({rect[0] for rect in pin["rects"]}) for name, pin in supplies.items()}
-judge("supplies", sorted(supplies) == ["VDD", "VSS"] and all(value == ["M9"] for value in layers.values()),
-      f"supply pins {layers}")
-
-signals = {name: pin for name, pin in pins.items() if name not in supplies}
-directions = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout"}
-missing = sorted(set(ports) - set(signals))
-extra = sorted(set(signals) - set(ports))
-turned = sorted(name for name in set(ports) & set(signals) if directions.get(signals[name]["direction"]) != ports[name])
-judge("pins/netlist", ports and not missing and not extra and not turned,
-      f"{len(signals)} signal pins, {len(ports)} ports; missing {missing[:5]}, extra {extra[:5]}, other direction {turned[:5]}")
-
-
 # A label must lie on a shape of its pin, on the GDS layer of that shape's metal (Mn on layer 10n from M2 up)
-def on_pin(label):
+def on_pin(label, pins):
     name, layer, x, y = label
     for metal, left, bottom, right, top in pins.get(name, {"rects": []})["rects"]:
         if int(metal[1:]) * 10 == layer and left <= x <= right and bottom <= y <= top:
@@ -186,11 +171,48 @@ def on_pin(label):
     return False
 
 
-named = {label[0] for label in labels}
-astray = [label[0] for label in labels if not on_pin(label)]
-judge("pins/gds", named == set(pins) and not astray,
-      f"{len(labels)} labels in the GDS for {len(pins)} LEF pins; unlabelled {sorted(set(pins) - named)[:5]}, "
-      f"not on their pin {astray[:5]}")
+# Compare a level's abstract with its netlist and with its cell in the top's GDS: the top's supply pins lie on M9,
+# the head's on the M6 straps that the top's grid joins
+def check_abstract(level, supply_layer):
+    print(f"views: reading {level}.lef, {level}.v and cell {level} of mvc_top.gds", flush=True)
+    size, pins = read_lef(views / f"{level}.lef", level)
+    ports = read_ports(views / f"{level}.v", level)
+    outline, labels = read_gds(views / "mvc_top.gds", level)
+
+    if size is None or outline is None:
+        judge(f"outline/{level}", False, f"no size in {level}.lef ({size}) or no cell {level} in mvc_top.gds ({outline})")
+    else:
+        matches = max(abs(a - b) for a, b in zip((0.0, 0.0, *size), outline)) <= 0.001
+        judge(f"outline/{level}", matches, f"LEF {size[0]} x {size[1]} um, GDS box {outline}")
+
+    supplies = {name: pin for name, pin in pins.items() if pin["use"] in ("POWER", "GROUND")}
+    layers = {name: sorted({rect[0] for rect in pin["rects"]}) for name, pin in supplies.items()}
+    judge(f"supplies/{level}",
+          sorted(supplies) == ["VDD", "VSS"] and all(value == [supply_layer] for value in layers.values()),
+          f"supply pins {layers}")
+
+    signals = {name: pin for name, pin in pins.items() if name not in supplies}
+    directions = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout"}
+    missing = sorted(set(ports) - set(signals))
+    extra = sorted(set(signals) - set(ports))
+    turned = sorted(name for name in set(ports) & set(signals)
+                    if directions.get(signals[name]["direction"]) != ports[name])
+    judge(f"pins/{level}/netlist", ports and not missing and not extra and not turned,
+          f"{len(signals)} signal pins, {len(ports)} ports; missing {missing[:5]}, extra {extra[:5]}, "
+          f"other direction {turned[:5]}")
+
+    named = {label[0] for label in labels}
+    astray = [label[0] for label in labels if not on_pin(label, pins)]
+    judge(f"pins/{level}/gds", named == set(pins) and not astray,
+          f"{len(labels)} labels in the GDS for {len(pins)} LEF pins; unlabelled {sorted(set(pins) - named)[:5]}, "
+          f"not on their pin {astray[:5]}")
+
+
+for level in LEVELS:
+    check_constraints(level)
+    check_timing(level)
+check_abstract("mvc_head", "M6")
+check_abstract("mvc_top", "M9")
 
 failed = results.count(False)
 print(f"views: {len(results) - failed} passed, {failed} failed")

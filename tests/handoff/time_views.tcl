@@ -1,22 +1,29 @@
-# Timing of the top from its hand-off views
+# Timing of one level from its hand-off views
 
 set views $::env(VIEWS)
+set level $::env(LEVEL)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set tag [string toupper $corner]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count 4
 
-# Read the kit's cells, the SRAMs and the head by their views at this corner. The SRAMs have a typical view only.
+# Read the kit's cells, and at the top the SRAMs and the head, by their views at this corner. The SRAMs have a
+# typical view only.
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-set srams {fakeram_256x128 fakeram7_2048x39 fakeram7_256x32 fakeregfile_128x64}
+set srams {}
+if {$level eq "mvc_top"} {
+  set srams {fakeram_256x128 fakeram7_2048x39 fakeram7_256x32 fakeregfile_128x64}
+}
 foreach cell $srams {
   read_lef $platform/lef/$cell.lef
 }
-read_lef [file join $views mvc_head.lef]
+if {$level eq "mvc_top"} {
+  read_lef [file join $views mvc_head.lef]
+}
 foreach vt {RVT LVT SLVT} {
   foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                  SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
@@ -26,14 +33,16 @@ foreach vt {RVT LVT SLVT} {
 foreach cell $srams {
   read_liberty $platform/lib/NLDM/$cell.lib
 }
-read_liberty [file join $views mvc_head_$corner.lib]
+if {$level eq "mvc_top"} {
+  read_liberty [file join $views mvc_head_$corner.lib]
+}
 
 # Read the netlist, its parasitics and the mode's constraints, counting the names that match nothing
-read_verilog [file join $views mvc_top.v]
-link_design mvc_top
-read_spef [file join $views mvc_top_$corner.spef]
+read_verilog [file join $views $level.v]
+link_design $level
+read_spef [file join $views ${level}_$corner.spef]
 utl::teeStringBegin
-read_sdc [file join $views mvc_top_$mode.sdc]
+read_sdc [file join $views ${level}_$mode.sdc]
 set messages [utl::teeStringEnd]
 set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*(not found|nothing|empty)} $messages]
 puts "views: $mode $corner unmatched $unmatched"
