@@ -19,7 +19,8 @@ HANDOFF_SCRIPTS := flow/run_handoff.tcl flow/mvc_head/settings.tcl flow/mvc_top/
 HANDOFF_VIEWS := $(HANDOFF_DIR)/mvc_top.gds $(HANDOFF_DIR)/mvc_top.lef $(HANDOFF_DIR)/mvc_head.lef \
 	$(foreach level,mvc_head mvc_top,$(HANDOFF_DIR)/$(level).v \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)_$(corner).spef $(HANDOFF_DIR)/$(level)_$(corner).lib) \
-		$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)_$(mode).sdc))
+		$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)_$(mode).sdc)) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/mvc_top_shift_$(corner).lib)
 
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/MANIFEST.txt
@@ -72,10 +73,14 @@ $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/mvc_top_$(mode).sdc): $(HANDOFF_D
 		$(HANDOFF_DIR)/mvc_top_ss.spef $(HANDOFF_HEAD_VIEWS) $(wildcard $(HANDOFF_TOP_SDC_DIR)/*.sdc)
 	$(call run_handoff,mvc_top,constraints,mvc_top_constraints_$*,MODE=$* SDC_DIR=$(HANDOFF_TOP_SDC_DIR))
 
-# Write the top's timing model at each corner, from its main mode
+# Write the top's timing models at each corner, from its main mode, which serves hd too, and from shift
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/mvc_top_$(corner).lib): $(HANDOFF_DIR)/mvc_top_%.lib: \
 		$(HANDOFF_DIR)/mvc_top_%.spef $(HANDOFF_DIR)/mvc_top_uhd.sdc
-	$(call run_handoff,mvc_top,model,mvc_top_model_$*,CORNERS=$*)
+	$(call run_handoff,mvc_top,model,mvc_top_model_$*,CORNERS=$* MODE=uhd)
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/mvc_top_shift_$(corner).lib): $(HANDOFF_DIR)/mvc_top_shift_%.lib: \
+		$(HANDOFF_DIR)/mvc_top_%.spef $(HANDOFF_DIR)/mvc_top_shift.sdc
+	$(call run_handoff,mvc_top,model,mvc_top_model_shift_$*,CORNERS=$* MODE=shift)
 
 # List every view, the commit and the sign-off runs that judged the layouts
 $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) scripts/handoff_manifest.py FORCE

@@ -81,10 +81,12 @@ if {$step eq "constraints"} {
   exit
 }
 
-# Write the timing model from the main mode, without the driving cells of the clock ports, which the model
-# would otherwise count into every arc
+# Write the timing model of a mode, the main one or shift, without the driving cells of the clock ports, which
+# the model would otherwise count into every arc. The main mode's model keeps the level's name at each corner,
+# and the shift model is named after its mode.
 if {$step eq "model"} {
-  set channel [open [file join $out_dir ${DESIGN_NAME}_uhd.sdc]]
+  set mode $::env(MODE)
+  set channel [open [file join $out_dir ${DESIGN_NAME}_$mode.sdc]]
   set text [read $channel]
   close $channel
   set clock_ports {}
@@ -101,17 +103,17 @@ if {$step eq "model"} {
     lappend kept $line
   }
   if {$dropped == 0} {
-    utl::error FLW 22 "handoff: no driving cell of a clock port found in the uhd constraints"
+    utl::error FLW 22 "handoff: no driving cell of a clock port found in the $mode constraints"
   }
-  set model_sdc [file join $::env(WORK_DIR) ${DESIGN_NAME}_model_$corners.sdc]
+  set model_sdc [file join $::env(WORK_DIR) ${DESIGN_NAME}_model_${mode}_$corners.sdc]
   set channel [open $model_sdc w]
   puts $channel [join $kept \n]
   close $channel
   read_sdc $model_sdc
   puts "handoff: left out the driving cells of $dropped clock ports"
-  write_timing_model -library_name ${DESIGN_NAME}_$corners -cell_name $DESIGN_NAME \
-    [file join $out_dir ${DESIGN_NAME}_$corners.lib]
-  puts "handoff: wrote the timing model of $DESIGN_NAME at $corners"
+  set library [expr {$mode eq "uhd" ? "${DESIGN_NAME}_$corners" : "${DESIGN_NAME}_${mode}_$corners"}]
+  write_timing_model -library_name $library -cell_name $DESIGN_NAME [file join $out_dir $library.lib]
+  puts "handoff: wrote the $mode timing model of $DESIGN_NAME at $corners"
   exit
 }
 
