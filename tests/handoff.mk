@@ -13,11 +13,13 @@ handoff-check:
 
 # Spoil a copy of the views and of sign-off's figures, one fault for each item that must then fail: a port
 # renamed in the top's uhd constraints and in the head's hd ones, a helper sourced in the top's hd ones, the
-# outline of both abstracts and a pin of the top's changed, figures moved by 10 ns and one removed
+# outline of both abstracts and a pin of the top's changed, the top's main model given as its shift model at SS,
+# figures moved by 10 ns and one removed
 HANDOFF_BAD := $(BUILD)/handoff_check_bad
 HANDOFF_BAD_FAILS := objects/mvc_top/uhd/SS sdc/mvc_top/hd setup/mvc_top/shift/SS hold/mvc_top/shift/FF outline/mvc_top \
-	pins/mvc_top/netlist pins/mvc_top/gds objects/mvc_head/hd/SS hold/mvc_head/uhd/FF outline/mvc_head
-HANDOFF_BAD_SPOILED := mvc_top_uhd.sdc mvc_top_hd.sdc mvc_top.lef mvc_head_hd.sdc mvc_head.lef
+	pins/mvc_top/netlist pins/mvc_top/gds objects/mvc_head/hd/SS hold/mvc_head/uhd/FF outline/mvc_head \
+	model/mvc_top_shift_ss
+HANDOFF_BAD_SPOILED := mvc_top_uhd.sdc mvc_top_hd.sdc mvc_top.lef mvc_head_hd.sdc mvc_head.lef mvc_top_shift_ss.lib
 
 handoff-check-bad:
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/views $(HANDOFF_BAD)/signoff/mvc_top $(HANDOFF_BAD)/signoff/mvc_head
@@ -27,6 +29,7 @@ handoff-check-bad:
 	@{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF_CHECK_VIEWS)/mvc_top_hd.sdc; } > $(HANDOFF_BAD)/views/mvc_top_hd.sdc
 	@sed -e 's/^  SIZE \([0-9.]*\) BY/  SIZE 1\1 BY/' -e 's/^\(  PIN\|  END\) apb_penable$$/\1 apb_penable_renamed/' \
 		$(HANDOFF_CHECK_VIEWS)/mvc_top.lef > $(HANDOFF_BAD)/views/mvc_top.lef
+	@cp $(HANDOFF_CHECK_VIEWS)/mvc_top_ss.lib $(HANDOFF_BAD)/views/mvc_top_shift_ss.lib
 	@sed 's/{test_mode}/{test_mode_renamed}/' $(HANDOFF_CHECK_VIEWS)/mvc_head_hd.sdc > $(HANDOFF_BAD)/views/mvc_head_hd.sdc
 	@sed 's/^  SIZE \([0-9.]*\) BY \([0-9.]*\)/  SIZE \1 BY 1\2/' $(HANDOFF_CHECK_VIEWS)/mvc_head.lef > $(HANDOFF_BAD)/views/mvc_head.lef
 	@sed -e 's/"setup_slack_shift_SS_ns": \([0-9.-]*\),/"setup_slack_shift_SS_ns": 1\1,/' \

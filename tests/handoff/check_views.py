@@ -208,11 +208,51 @@ def check_abstract(level, supply_layer):
           f"not on their pin {astray[:5]}")
 
 
+# Compare each timing model's pins with its level's netlist ports, and count the arcs that scan_clk clocks: the
+# head's views, which serve every mode, and the top's shift models need them; the top's main models have none,
+# since that mode holds scan_clk at 0
+def read_model(path):
+    pins = {}
+    scan_arcs = 0
+    pin = None
+    for line in path.read_text().splitlines():
+        match = re.match(r'^\s*pin\("([^"]+)"\)', line)
+        if match:
+            pin = match.group(1)
+            continue
+        match = re.match(r"^\s*direction : (\w+);", line)
+        if match and pin is not None:
+            pins.setdefault(pin, match.group(1))
+        if re.match(r'^\s*related_pin : "scan_clk";', line):
+            scan_arcs += 1
+    return pins, scan_arcs
+
+
+def check_models(level, names):
+    ports = read_ports(views / f"{level}.v", level)
+    for name, shift in names:
+        path = views / f"{name}.lib"
+        if not path.is_file():
+            judge(f"model/{name}", False, f"{path} is missing")
+            continue
+        pins, scan_arcs = read_model(path)
+        missing = sorted(set(ports) - set(pins))
+        extra = sorted(set(pins) - set(ports))
+        turned = sorted(port for port in set(ports) & set(pins) if pins[port] != ports[port])
+        arcs = scan_arcs > 0 if shift else True
+        judge(f"model/{name}", ports and not missing and not extra and not turned and arcs,
+              f"{len(pins)} pins, {len(ports)} ports; missing {missing[:5]}, extra {extra[:5]}, "
+              f"other direction {turned[:5]}; {scan_arcs} arcs clocked by scan_clk")
+
+
 for level in LEVELS:
     check_constraints(level)
     check_timing(level)
 check_abstract("mvc_head", "M6")
 check_abstract("mvc_top", "M9")
+check_models("mvc_head", [(f"mvc_head_{corner}", True) for corner in CORNERS])
+check_models("mvc_top", [(f"mvc_top_{corner}", False) for corner in CORNERS]
+             + [(f"mvc_top_shift_{corner}", True) for corner in CORNERS])
 
 failed = results.count(False)
 print(f"views: {len(results) - failed} passed, {failed} failed")
