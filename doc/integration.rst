@@ -13,7 +13,8 @@ design in *snowfall-mvc specification*.
 The figures below name the runs that made them, and the run record *Runs*
 lists every run. The released layouts are those of run R9 (the head of R8
 and the top rebuilt from its clock tree, RTL of 088dc6f), which the sign-off
-run SO8 built from a clean checkout of commit 0f890fd and signed off (run
+run SO8 built from a clean checkout of commit 0f890fd and signed off, and
+which ``signoff run --release`` signed off again on each level in SO9 (run
 record *Release 1.0*). Where R9 has no figure on record, the figure comes
 from the frozen RTL's layouts (R4, and R5, which rebuilt R4 byte for byte)
 or from the sign-off runs SO3 to SO5 on them. Check the manifest of the
@@ -650,8 +651,8 @@ Hand-off views
 starts a flow stage, so build them first with ``make signoff``, which also
 runs the sign-off that the manifest reports, or with ``make finish-top``. A
 missing layout stops it, and so does a head view that its log does not show
-written from the finished head. ``make handoff-check`` then reads the top's
-views back as you would (see the end of this section).
+written from the finished head. ``make handoff-check`` then reads the views
+of both levels back as you would (see the end of this section).
 
 .. list-table::
    :header-rows: 1
@@ -676,9 +677,14 @@ views back as you would (see the end of this section).
      - The head's abstract, the one that the top was built with.
      - Read the top's netlist or layout with the heads as blocks.
    * - ``mvc_top_ss.lib``, ``mvc_top_tt.lib``, ``mvc_top_ff.lib``
-     - The top's timing model at each corner, an estimate, since it rests
-       on the head's views and the SRAMs' typical-only views.
+     - The top's timing model of the main mode at each corner, an estimate,
+       since it rests on the head's views and the SRAMs' typical-only views.
      - Time the chip's paths to the block in uhd and hd.
+   * - ``mvc_top_shift_ss.lib``, ``mvc_top_shift_tt.lib``,
+       ``mvc_top_shift_ff.lib``
+     - The top's timing model of shift at each corner, an estimate for the
+       same reason. Its cell is ``mvc_top`` too.
+     - Time the chip's scan paths to the block in shift.
    * - ``mvc_head_ss.lib``, ``mvc_head_tt.lib``, ``mvc_head_ff.lib``
      - The head's timing view at each corner, written from the finished
        head, with which the top was built and signed off.
@@ -693,8 +699,10 @@ views back as you would (see the end of this section).
    * - ``mvc_top_ss.spef``, ``mvc_top_tt.spef``, ``mvc_top_ff.spef`` and
        ``mvc_head_ss.spef``, ``mvc_head_tt.spef``, ``mvc_head_ff.spef``
      - Each level's parasitics, extracted from its finished layout with the
-       PDK's rules at each corner. The top's parasitics stop at the heads'
-       pins.
+       PDK's rules. Those rules hold one RC corner, so the three files of a
+       level hold the same values under their corners' names, as the
+       sign-off run's own extraction does. The top's parasitics stop at the
+       heads' pins.
      - Time the top with the head's timing view, or both levels flat with
        both files, together with the netlists.
    * - ``mvc_top_uhd.sdc``, ``mvc_top_hd.sdc``, ``mvc_top_shift.sdc`` and
@@ -716,37 +724,45 @@ views back as you would (see the end of this section).
 
 The timing views cover the three modes as follows.
 
-- The head's view is one view for every mode. It keeps both legs of the
-  video mux, and it holds its functional clocks and scan_clk as two
-  logically exclusive groups, so the top times its paths into the heads in
-  shift too. It has no derates, since the top derates its arcs as its own
-  cells, and no drivers.
+- The head's view is one view for every mode. It keeps both legs of the video
+  mux, and it holds its functional clocks and scan_clk as two logically
+  exclusive groups, so the top times its paths into the heads in shift too. It
+  has no derates, since the top derates its arcs as its own cells, and no
+  drivers.
 - The top's model is written from ``mvc_top_uhd.sdc`` without the driving
-  cells of the clock ports, one corner at a time. These constraints
-  hold ``test_mode``, ``scan_en`` and scan_clk at 0, so the model has no scan
-  arcs. Because the head's view keeps both legs, both video clocks reach the
-  video outputs and the same model serves hd. A chip whose heads run in
-  different modes times each head's outputs against its own clock.
-- No model covers shift. Time shift, and any mode that you want to see path
-  by path, from ``mvc_top.v`` with ``mvc_top_<corner>.spef``, the PDK's cell
-  and SRAM views, ``mvc_head.lef``, ``mvc_head_<corner>.lib`` and
-  ``mvc_top_<mode>.sdc``, as ``tests/handoff/time_views.tcl`` does. Slack
-  read this way is an estimate, since it rests on the head's view and the
-  SRAMs' typical-only views.
+  cells of the clock ports, one corner at a time. These constraints hold
+  ``test_mode``, ``scan_en`` and scan_clk at 0, so the model has no scan arcs.
+  Because the head's view keeps both legs, both video clocks reach the video
+  outputs and the same model serves hd. A chip whose heads run in different
+  modes times each head's outputs against its own clock.
+- The top's shift model is written in the same way from ``mvc_top_shift.sdc``,
+  without scan_clk's driving cell. Those constraints hold ``test_mode`` and
+  ``scan_en`` at 1 and define scan_clk as the only clock, so it has the scan
+  arcs and no functional ones. Use the main mode's model or the shift model,
+  whichever mode the chip is timed in.
+- Time any mode that you want to see path by path from ``mvc_top.v`` with
+  ``mvc_top_<corner>.spef``, the PDK's cell and SRAM views, ``mvc_head.lef``,
+  ``mvc_head_<corner>.lib`` and ``mvc_top_<mode>.sdc``, as
+  ``tests/handoff/time_views.tcl`` does. Slack read this way is an estimate,
+  since it rests on the head's view and the SRAMs' typical-only views.
 
-``make handoff-check`` times the top in that way in each mode at SS, TT and
-FF, with a separate timer run for each. It fails where a mode's constraints
-source another file, call a procedure of the project's constraints or leave
-a port budget without a number, and where a name in them matches nothing.
-It fails where an endpoint is unconstrained, and where the worst setup or
-hold slack is more than 2% of the core period (20 ps) from the figure of the
-top's sign-off run, so run it after ``make signoff``. It also fails where the
-abstract's outline differs from the GDS, where a supply pin lies on another
-layer than M9, where the abstract's pins differ from the netlist's ports,
-and where a GDS label misses its pin. It reads neither the top's timing
-models nor the head's views on their own. ``make handoff-check-bad`` spoils
-a copy of the views and of the sign-off figures, one fault for each of seven
-items, and sees each of those items fail.
+``make handoff-check`` times each level in that way in each mode at SS, TT and
+FF, with a separate timer run for each; the head from ``mvc_head.v``,
+``mvc_head_<corner>.spef`` and ``mvc_head_<mode>.sdc`` alone. It fails where a
+mode's constraints source another file, call a procedure of the project's
+constraints or leave a port budget without a number, and where a name in them
+matches nothing. It fails where an endpoint is unconstrained, and where the
+worst setup or hold slack is more than 2% of the core period (20 ps) from the
+figure of the level's own sign-off run, so run it after ``make signoff``. It
+also fails where an abstract's outline differs from its cell in
+``mvc_top.gds``, where a supply pin lies on another layer than M9 (the top) or
+M6 (the head), where an abstract's pins differ from its netlist's ports, and
+where a GDS label misses its pin. It compares each timing model's pins and
+their directions with its level's netlist ports, and fails where the head's
+views or the top's shift models have no arc clocked by scan_clk. It does not
+time a chip through the top's models. ``make handoff-check-bad`` spoils a copy
+of the views and of the sign-off figures, one fault for each of eleven items,
+and sees each of those items fail.
 
 Known limitations
 -----------------

@@ -1,9 +1,13 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 0f890fd. This record covers the run that signed it
+Release 1.0 is commit 0f890fd. This record covers the runs that signed it
 off from a clean checkout, the hand-off views built from it and the exit
-criteria of the specification.
+criteria of the specification. In that checkout, ``make signoff`` with the
+release bars (SO8) came first, then ``signoff run --release`` on each level
+(SO9), then ``make handoff`` and the view check. A later commit, 11c719b,
+adds the top's shift models to the hand-off and the head's views to the
+view check; both ran on the same layouts and sign-off runs.
 
 Run SO8: make signoff at commit 0f890fd
 ---------------------------------------
@@ -11,9 +15,8 @@ Run SO8: make signoff at commit 0f890fd
 A fresh clone of commit 0f890fd, whose ``build/`` was a link to an empty
 folder, ran ``make signoff SIGNOFF_ARGS=--release`` from 16:07 to 19:13 (3 h 6 min), and exited with status 0. The
 variable passes ``--release`` to both sign-off runs, so that each level's
-full run applies the release bars and fails on any open item. This stands
-for the separate ``signoff run --release`` on each level after ``make
-signoff``, which would have judged the same layouts a second time. The
+full run applies the release bars and fails on any open item. The
+separate ``signoff run --release`` on each level followed (SO9, below). The
 clone's tracked files were unchanged at the end of the run (the bump feed
 points that the run writes again came out equal to the committed file).
 
@@ -98,33 +101,82 @@ The flat timing and the drop split had also been run once beside SO8 on its
 parasitics, into a folder of their own, to have their figures early. They
 gave the same figures as SO8's own steps.
 
+Run SO9: signoff run --release on each level
+--------------------------------------------
+
+In the same clone, with the build folder that SO8 left and nothing rebuilt,
+``signoff run signoff/<level>.toml --release -j 8`` ran on each level into
+the default folders ``build/signoff/mvc_head`` and ``build/signoff/mvc_top``,
+the head first, since the top's ``levels`` and ``power`` checks read the
+head's run there. SO8's runs were copied aside first. Signoff 1.6d, the same
+version as SO8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - time
+     - result
+   * - mvc_head
+     - 19:52 to 20:49 (56 min)
+     - SIGNOFF PASS, 28 checks passed, exit 0
+   * - mvc_top
+     - 20:49 to 21:53 (64 min)
+     - SIGNOFF PASS, 30 checks passed, exit 0
+
+Each run's ``report.json`` says ``release: true`` with nothing left unrun,
+and every figure in it equals SO8's except the bench's simulation time
+(head 56.6 s against 52.3 s, top 70.9 s against 83.4 s). Excerpts:
+
+.. code-block:: text
+
+   signoff 1.6d: mvc_head (block, asap7)
+   PASS  slack        54 of 54 items passed, 1095 s
+   PASS  drc          3 of 3 items passed, 1710 s
+           note: the deck ran on 36 of the die's 168 windows; --seed draws others
+   PASS  gatesim      24 of 24 items passed, 2893 s
+   PASS  mutants      2 of 2 items passed, 3282 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mvc_head: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+   signoff 1.6d: mvc_top (block, asap7)
+   PASS  power        8 of 8 items passed, 1120 s
+           note: each mvc_head counts with the 20.01 mW of its own run
+   PASS  ir           2 of 2 items passed, 1624 s
+   PASS  mutants      2 of 2 items passed, 3617 s
+   PASS  drc          3 of 3 items passed, 3836 s
+           note: the deck ran on 258 of the die's 1288 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS mvc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Hand-off
 --------
 
-After the run, ``make handoff`` wrote the views into ``build/handoff/`` of
-the same clone, and ``make handoff-check`` loaded them in fresh timing
-sessions.
+After SO8, ``make handoff`` wrote the views into ``build/handoff/`` of the
+same clone, and ``make handoff-check`` loaded them in fresh timing sessions
+(43 of 43 items). After SO9, both ran again at commit 0f890fd. The views
+were taken as they stood, the manifest was written again and now names the
+SO9 runs, and the check passed 43 of 43 items once more:
 
 .. code-block:: text
 
    commit: 0f890fde768a324a23f418b92d9f968bb01637c1
    tree: clean
    sign-off:
-     mvc_head: SIGNOFF PASS, build/signoff/mvc_head, 2026-12-21 17:25, on this final.gds and final.def
-     mvc_top: SIGNOFF PASS, build/signoff/mvc_top, 2026-12-21 18:39, on this final.gds and final.def
+     mvc_head: SIGNOFF PASS, build/signoff/mvc_head, 2026-12-21 20:48, on this final.gds and final.def
+     mvc_top: SIGNOFF PASS, build/signoff/mvc_top, 2026-12-21 21:53, on this final.gds and final.def
    handoff: 23 views listed in build/handoff/MANIFEST.txt
    PASS sdc/uhd: 3694 port delays, 0 without a number, 0 helper calls
    PASS setup/uhd/SS: 41.6 ps against sign-off's 35.7 ps
-   PASS hold/uhd/SS: 13.5 ps against sign-off's 12.3 ps
    PASS hold/uhd/FF: 10.0 ps against sign-off's 9.0 ps
    PASS outline: LEF 272.916 x 456.3 um, GDS box (0.0, 0.0, 272.916, 456.3)
-   PASS pins/netlist: 1857 signal pins, 1857 ports; missing [], extra [], other direction []
    PASS pins/gds: 1859 labels in the GDS for 1859 LEF pins; unlabelled [], not on their pin []
    views: 43 passed, 0 failed
 
-``make handoff-check-bad`` then spoiled a copy of the views and of the
-sign-off figures, one fault for each item, and each item failed on its own
-fault:
+``make handoff-check-bad`` spoiled a copy of the views and of the sign-off
+figures after SO8, one fault for each of seven items, and each item failed
+on its own fault:
 
 .. code-block:: text
 
@@ -133,6 +185,30 @@ fault:
    FAIL pins/netlist: 1857 signal pins, 1857 ports; missing ['apb_penable'], extra ['apb_penable_renamed'], other direction []
    PASS objects/uhd/SS failed on its spoiled input
    PASS pins/gds failed on its spoiled input
+
+Then the clone was moved to commit 11c719b, which changes no flow stage,
+and ``make handoff`` ran again on the same layouts. It wrote 26 views: the
+23 of the release came out with the same SHA-256 as before, and the three
+new ones are the top's shift models. The manifest names commit 11c719b, a
+clean tree and the SO9 runs. ``make handoff-check`` of that commit reads
+both levels' views (95 of 95 items), and ``make handoff-check-bad`` saw all
+eleven of its spoiled items fail, three of them in the head's views and one
+a shift model without scan arcs:
+
+.. code-block:: text
+
+   PASS setup/mvc_head/uhd/SS: 28.2 ps against sign-off's 29.6 ps
+   PASS hold/mvc_head/uhd/FF: 11.2 ps against sign-off's 10.8 ps
+   PASS hold/mvc_head/shift/FF: 11.2 ps against sign-off's 10.8 ps
+   PASS setup/mvc_top/uhd/SS: 41.6 ps against sign-off's 35.7 ps
+   PASS hold/mvc_top/uhd/FF: 10.0 ps against sign-off's 9.0 ps
+   PASS outline/mvc_head: LEF 62.64 x 233.82 um, GDS box (0.0, 0.0, 62.64, 233.82)
+   PASS pins/mvc_head/gds: 1336 labels in the GDS for 1336 LEF pins; unlabelled [], not on their pin []
+   PASS model/mvc_top_shift_ss: 1857 pins, 1857 ports; missing [], extra [], other direction []; 3685 arcs clocked by scan_clk
+   views: 95 passed, 0 failed
+   FAIL objects/mvc_head/hd/SS: 2 unmatched names in the SDC
+   FAIL model/mvc_top_shift_ss: 1857 pins, 1857 ports; missing [], extra [], other direction []; 0 arcs clocked by scan_clk
+   PASS model/mvc_top_shift_ss failed on its spoiled input
 
 Before the sign-off runs had finished, the same ``make handoff`` had built
 every view and then failed at the manifest, as it must: ``handoff: FAIL, no
@@ -242,10 +318,11 @@ What was not checked
 - The sign-off deck checks a sample of the die's 10 um windows on ASAP7
   (36 of 168 in the head and 258 of 1,288 at the top in this run), and the
   markers of the rules that stock blocks break too are counted, not judged.
-- ``make handoff-check`` reads the top's views only. The head's own views
-  are those that the top was signed off with, and no separate session
-  loads them.
-- The top's Liberty models are written from the ``uhd`` constraints, so they
-  carry no scan-shift arcs, and the SPEF of each corner comes from the
-  extraction rules of the PDK, which hold one corner, so the three files
-  differ in their names only.
+- The view check times each level from its own views and compares the
+  timing models' pins with the netlists, but it times no chip through the
+  top's models.
+- The extraction rules of the PDK hold one RC corner, so the three SPEF files
+  of a level hold the same values under their corners' names. The sign-off
+  run's own extraction is one file read at every corner as well.
+- The manifest names the commit that was checked out when it was written;
+  the layouts themselves were built at commit 0f890fd.
