@@ -312,12 +312,50 @@ Exit criteria
        subtracted
      - SO8 (bench, workload and throughput runs)
 
+DRC on other draws
+------------------
+
+On ASAP7 the sign-off command's deck checks a sample of the die's 10 um
+windows, drawn by the run's seed. After SO9, ``signoff run
+signoff/<level>.toml --only drc --seed N`` drew other windows of release
+1.0's GDS, each run into a folder of its own under ``build/signoff-drc/``, in
+the same clone at commit 11c719b (whose GDS, constraints and sign-off
+configuration are those of 0f890fd). The head's seeds 3 to 6 ran one after
+another at ``-j 4`` and seeds 7 to 10 at ``-j 3``; the top's seeds 3 and 4
+ran side by side at ``-j 4``, then seeds 5 to 7.
+
+.. code-block:: text
+
+   mvc_head --seed 3    PASS  drc  3 of 3 items passed, 833 s
+   mvc_head --seed 4    PASS  drc  3 of 3 items passed, 741 s
+   mvc_head --seed 5    PASS  drc  3 of 3 items passed, 741 s
+   mvc_head --seed 6    PASS  drc  3 of 3 items passed, 706 s
+   mvc_head --seed 7    PASS  drc  3 of 3 items passed, 917 s
+   mvc_head --seed 8    PASS  drc  3 of 3 items passed, 993 s
+   mvc_head --seed 9    PASS  drc  3 of 3 items passed, 950 s
+   mvc_head --seed 10   PASS  drc  3 of 3 items passed, 992 s
+                        note: the deck ran on 36 of the die's 168 windows; --seed draws others
+   mvc_top  --seed 3    PASS  drc  3 of 3 items passed, 4190 s
+   mvc_top  --seed 4    PASS  drc  3 of 3 items passed, 4197 s
+   mvc_top  --seed 5    PASS  drc  3 of 3 items passed, 4323 s
+   mvc_top  --seed 6    PASS  drc  3 of 3 items passed, 4227 s
+   mvc_top  --seed 7    PASS  drc  3 of 3 items passed, 4171 s
+                        note: the deck ran on 258 of the die's 1288 windows; --seed draws others
+
+With the default draw of SO8 and SO9, the head's GDS has had nine draws of 36
+windows (324 window checks on 168 windows) and the top's six draws of 258
+(1,548 on 1,288), all passing. The draws overlap, and the runs list their
+windows only in their working files, so no count of distinct windows is on
+record, and no run has checked every window.
+
 What was not checked
 --------------------
 
 - The sign-off deck checks a sample of the die's 10 um windows on ASAP7
-  (36 of 168 in the head and 258 of 1,288 at the top in this run), and the
+  (36 of 168 in the head and 258 of 1,288 at the top in each run; nine draws
+  of the head and six of the top passed, see *DRC on other draws*), and the
   markers of the rules that stock blocks break too are counted, not judged.
+  No run has checked every window.
 - The view check times each level from its own views and compares the
   timing models' pins with the netlists, but it times no chip through the
   top's models.
