@@ -1,0 +1,24 @@
+#!/usr/bin/env bash
+# Patched sources of the ECO
+set -euo pipefail
+
+out=${1:-build/eco/src}
+scratch=$out.new
+rm -rf "$scratch"
+mkdir -p "$scratch" "$out"
+
+# Copy the frozen sources
+cp -r rtl tb sim model designs design.json "$scratch"/
+
+# Apply the patches in order
+for patch_file in eco/*.patch; do
+  echo "eco: applying $patch_file"
+  patch --quiet --no-backup-if-mismatch -p1 -d "$scratch" < "$patch_file"
+done
+
+# Keep the dates of files whose content is unchanged
+rsync -rc --delete "$scratch"/ "$out"/
+rm -rf "$scratch"
+
+# Point the design files at the copy
+python3 scripts/eco_designs.py "$out" "$(dirname "$out")"
