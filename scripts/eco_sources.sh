@@ -10,8 +10,8 @@ mkdir -p "$scratch" "$out"
 # Copy the frozen sources
 cp -r rtl tb sim model designs design.json "$scratch"/
 
-# Apply the patches in order
-for patch_file in eco/*.patch; do
+# Apply the patches in order; ECO_PATCHES can name a subset, such as the bench alone on the frozen RTL
+for patch_file in ${ECO_PATCHES:-eco/*.patch}; do
   echo "eco: applying $patch_file"
   patch --quiet --no-backup-if-mismatch -p1 -d "$scratch" < "$patch_file"
 done
