@@ -82,15 +82,17 @@ ECO of release 1.1 in the head: frame end against the release target (R25), rele
    always_ff @(posedge clk) begin
      if (rst) begin
        for (int r = 0; r < 16; r++) begin
-@@ -782,6 +787,11 @@
+@@ -815,6 +820,13 @@
+           release_pos[s3_ring] <= s3_release;
+         end
        end
-       sof_seen <= '0;
-       in_step  <= '0;
-+    end else if (restart) begin
-+      for (int r = 0; r < 16; r++) begin
-+        release_pos[r] <= write_pos[r];
++
++      if (restart) begin
++        for (int r = 0; r < 16; r++) begin
++          release_pos[r] <= write_pos[r];
++        end
++        in_step <= '0;
 +      end
-+      in_step <= '0;
-     end else begin
-       if (line_end) begin
-         for (int r = 0; r < 16; r++) begin
+     end
+   end
+ 
