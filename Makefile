@@ -29,7 +29,7 @@ TOP_WORDS := blackbox=mvc_head $(addprefix lib=,$(TOP_MACRO_LIBS))
 HEAD_SYNTH = $(call synthesize,mvc_head,$(BUILD)/mvc_head,$(HEAD_WORDS),$(HEAD_SOURCES))
 TOP_SYNTH = $(call synthesize,mvc_top,$(BUILD)/mvc_top,$(TOP_WORDS),$(TOP_SOURCES))
 
-.PHONY: help synth-head synth-top synth bench equiv-head check-tools ci signoff FORCE
+.PHONY: help synth-head synth-top synth bench equiv-head check-tools ci signoff signoff-1.0 FORCE
 
 help:
 	@echo "Targets:"
@@ -40,7 +40,10 @@ help:
 	@echo "  equiv-head   prove the placed mvc_head netlist equal to the RTL"
 	@echo "  ci           the checks of every landing, each step timed (logs in build/ci)"
 	@echo "  finish-head, finish-top  a level (the top with its heads) from synthesis to GDS"
-	@echo "  signoff      every level to GDS, the sign-off command on each, and the own checks (outside CI)"
+	@echo "  signoff      release 1.1: every level to GDS with the head's ECO, the sign-off command on each, and the own checks (outside CI)"
+	@echo "  signoff-1.0  the same for release 1.0, without the ECO"
+	@echo "  eco          the head's ECO on release 1.0's routed head, and the top's GDS with it (build/eco)"
+	@echo "  eco-bench, eco-confirm  the bench on the patched sources; the new cases on release 1.0's RTL, where they must fail"
 	@echo "  scan-sim, fourstate-sim, mux-sim  the own netlist simulations (NETSIM_HEAD, NETSIM_TOP name the netlists)"
 	@echo "  flat-timing, check-targets, ir-split, clock-targets-head, clock-targets-top  the own target checks"
 	@echo "  targets-bad-inputs  each target check on a spoiled input, where it must fail"
@@ -147,10 +150,14 @@ ci-early-top:
 ci-floorplan-head:
 	python3 scripts/check_floorplan.py mvc_head --floorplan $(BUILD)/mvc_head/floorplan.def --placed $(BUILD)/mvc_head/place.def
 
-# Every level from its sources to GDS, the sign-off command on each, and the project's own checks; outside CI
-# SIGNOFF_ARGS="--release" applies the release bars to both sign-off runs
+# Every level from its sources to GDS, the sign-off command on each, and the project's own checks; outside CI.
+# signoff takes release 1.1, the ECO'd design that ships, into build/signoff-1.1; signoff-1.0 the frozen release 1.0
+# into build/signoff. SIGNOFF_ARGS="--release" applies the release bars to both sign-off runs.
 signoff:
-	@MAKE="$(MAKE)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff_all.sh
+	@RELEASE=1.1 MAKE="$(MAKE)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff_all.sh
+
+signoff-1.0:
+	@RELEASE=1.0 MAKE="$(MAKE)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff_all.sh
 
 FORCE:
 

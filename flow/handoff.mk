@@ -83,7 +83,8 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/mvc_top_shift_$(corner).lib):
 	$(call run_handoff,mvc_top,model,mvc_top_model_shift_$*,CORNERS=$* MODE=shift)
 
 # List every view, the commit and the sign-off runs that judged the layouts
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) scripts/handoff_manifest.py FORCE
-	$(PYTHON) scripts/handoff_manifest.py --out $@ --signoff $(BUILD)/signoff \
+	$(PYTHON) scripts/handoff_manifest.py --out $@ --signoff $(HANDOFF_SIGNOFF) \
 		--source mvc_head=$(HEAD_BUILD) --source mvc_top=$(TOP_BUILD) \
 		--constraints mvc_head=$(HANDOFF_HEAD_SDC_DIR) --constraints mvc_top=$(HANDOFF_TOP_SDC_DIR) $(HANDOFF_VIEWS)

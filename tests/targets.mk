@@ -9,9 +9,13 @@ SIGNOFF_BUILD := $(BUILD)/signoff
 FLAT_SDC_DIR ?= constraints/mvc_top
 FLAT_JOBS ?= 3
 
+# Routed levels that the checks read: release 1.0's unless the ECO's are named
+CHECK_HEAD_BUILD ?= $(HEAD_BUILD)
+CHECK_TOP_BUILD ?= $(TOP_BUILD)
+
 # Time the top with its four heads flat, in every mode, one corner a session
 flat-timing:
-	@tests/targets/run_flat_timing.sh $(TARGETS_BUILD)/flat $(TOP_BUILD) $(HEAD_BUILD) $(SIGNOFF_BUILD) $(FLAT_SDC_DIR) $(FLAT_JOBS)
+	@tests/targets/run_flat_timing.sh $(TARGETS_BUILD)/flat $(CHECK_TOP_BUILD) $(CHECK_HEAD_BUILD) $(SIGNOFF_BUILD) $(FLAT_SDC_DIR) $(FLAT_JOBS)
 
 # Utilization, channels between the heads, SLVT share and routing layers
 TARGETS_INPUTS := $(TARGETS_BUILD)/inputs
@@ -29,7 +33,7 @@ check-targets:
 	 cp -p $(TARGETS_TOP_DEF) $(TARGETS_INPUTS)/top_final.def && \
 	 cp -p $(TARGETS_HEAD_NETLIST) $(TARGETS_INPUTS)/head_final.v && \
 	 cp -p $(TARGETS_TOP_NETLIST) $(TARGETS_INPUTS)/top_final.v && \
-	 cp -p $(HEAD_BUILD)/mvc_head.lef $(TARGETS_INPUTS)/mvc_head.lef \
+	 cp -p $(CHECK_HEAD_BUILD)/mvc_head.lef $(TARGETS_INPUTS)/mvc_head.lef \
 	 || { echo "targets: an input is missing"; echo "targets: FAIL"; exit 1; }
 	@$(PYTHON) $(TARGETS_SCRIPTS)/check_targets.py \
 		--head-floorplan $(TARGETS_INPUTS)/head_floorplan.def --head-def $(TARGETS_INPUTS)/head_final.def \

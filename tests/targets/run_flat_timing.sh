@@ -100,7 +100,7 @@ for session in "${sessions[@]}"; do
     grep -E '^(PASS|FAIL|INFO) |^  ' "$log"
     if grep -q '^FAIL ' "$log"; then status=1; fi
 done
-python3 "$here/compare_levels.py" "$work" build/signoff/mvc_top/report.json build/signoff/mvc_head/report.json \
+python3 "$here/compare_levels.py" "$work" "$signoff/mvc_top/report.json" "$signoff/mvc_head/report.json" \
     "$work/mvc_top_finish.log" "$work/mvc_head_finish.log"
 if [ $status = 0 ]; then echo "flat timing: PASS"; else echo "flat timing: FAIL"; fi
 exit $status
