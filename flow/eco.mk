@@ -114,3 +114,22 @@ eco-handoff-check-bad:
 .PHONY: eco-frozen-table
 eco-frozen-table: $(ECO_HEAD_BUILD)/route.odb
 	$(PYTHON) scripts/eco_frozen.py $(ECO_HEAD_BUILD)/eco_removed.txt signoff/mvc_head_eco_frozen.toml
+
+# What the ECO changed in the head against release 1.0, and its picture with the added cells highlighted
+.PHONY: eco-changes eco-picture
+ECO_PICTURE_VIEWER ?= openroad -gui -no_init
+
+eco-changes: $(ECO_HEAD_BUILD)/changes.txt
+
+$(ECO_HEAD_BUILD)/changes.txt: $(ECO_HEAD_BUILD)/final.odb scripts/eco_changes.py
+	$(PYTHON) scripts/eco_changes.py $(HEAD_BUILD)/final.def $(ECO_HEAD_BUILD)/final.def --report $@ \
+		--added-list $(ECO_HEAD_BUILD)/added.txt
+
+eco-picture: $(PICTURE_DIR)/mvc_head_eco.png
+
+$(PICTURE_DIR)/mvc_head_eco.png: $(ECO_HEAD_BUILD)/changes.txt scripts/eco_picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_HEAD_BUILD)/final.def PICTURE_CELLS=$(ECO_HEAD_BUILD)/added.txt \
+		PICTURE_PNG=$@ PICTURE_WIDTH=300 $(ECO_PICTURE_VIEWER) scripts/eco_picture.tcl > $(ECO_HEAD_BUILD)/picture.log 2>&1 \
+		|| { tail -20 $(ECO_HEAD_BUILD)/picture.log; exit 1; }
+	@grep '^picture: ' $(ECO_HEAD_BUILD)/picture.log
