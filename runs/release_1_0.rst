@@ -281,11 +281,14 @@ would raise the first group.
      - 180,398
      - 789,262
 
-The whole design places 249,063 standard cells without taps and fill (four
-heads of 52,220 and the top's 41,183), against the specification's planned
-112,000 or so. The head was corrected to about 46,000 cells at its first
-synthesis, and routing adds hold buffers, repeaters, clock trees and port
-buffers to both levels (20% more cells in the head and 58% at the top).
+The whole design places 250,063 standard cells without taps and fill (four
+heads of 52,220 and the top's 41,183, the count that ``make check-targets``
+prints as "whole design SLVT 2.3% of 250063 cells" in SO8 and SO9). An
+earlier version of this record gave 249,063, a slip of the sum. That is
+against the specification's planned 112,000 or so. The head was corrected
+to about 46,000 cells at its first synthesis, and routing adds hold
+buffers, repeaters, clock trees and port buffers to both levels (20% more
+cells in the head and 58% at the top).
 
 Exit criteria
 -------------
