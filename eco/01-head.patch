@@ -73,21 +73,38 @@ ECO of release 1.1 in the head: frame end against the release target (R25), rele
    assign rings_behind = |lagging;
  
    always_ff @(posedge clk) begin
-@@ -774,6 +777,8 @@
+@@ -771,6 +774,25 @@
+     end
+   end
+ 
++  // Note the restart's first cycle
++  logic restart_q;
++  logic restart_release;
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      restart_q <= 1'b0;
++    end else begin
++      restart_q <= restart;
++    end
++  end
++
++  // A restart releases every ring up to its write position and takes it out of step, so that the
++  // first mark after the restart is never behind a release position left from before. This is done
++  // in the restart's first cycle and again while the scanner's last sample leaves its pipeline, which
++  // would otherwise write an older release position. The release then holds for the rest of the
++  // restart, so a stopped head's rings still fill and hold back the scaler array.
++  assign restart_release = restart && (!restart_q || s3_valid);
++
    // Update release positions, bases and start-of-frame lock.
    // The alignment pass takes a valid mark at or ahead of the release position; any other ring
    // goes out of step, releases what is written and takes the next mark that becomes valid.
-+  // A restart releases every ring up to its write position and takes it out of step, so that
-+  // the first mark after the restart is never behind a release position left from before.
-   always_ff @(posedge clk) begin
-     if (rst) begin
-       for (int r = 0; r < 16; r++) begin
-@@ -815,6 +820,13 @@
+@@ -815,6 +837,13 @@
            release_pos[s3_ring] <= s3_release;
          end
        end
 +
-+      if (restart) begin
++      if (restart_release) begin
 +        for (int r = 0; r < 16; r++) begin
 +          release_pos[r] <= write_pos[r];
 +        end
