@@ -10,7 +10,8 @@ copied = ("rtl/", "tb/", "sim/", "model/")
 
 
 def moved(path):
-    if isinstance(path, str) and path.startswith(copied):
+    # An include folder is named without its slash ("tb"), and must move as well
+    if isinstance(path, str) and (path.startswith(copied) or f"{path}/" in copied):
         return f"{source_dir}/{path}"
     return path
 

@@ -9,7 +9,7 @@ mkdir -p "$folder"
 
 # Read the file lists and runs from the design file
 python3 - "$design" "$folder" <<'EOF'
-import json, sys
+import json, os, sys
 design = json.load(open(sys.argv[1]))
 bench = design["bench"]
 folder = sys.argv[2]
@@ -17,6 +17,16 @@ files = list(dict.fromkeys(design["files"] + bench["files"]))
 with open(f"{folder}/files.f", "w") as listing:
     for name in files:
         listing.write(name + "\n")
+
+# Take the macro models from the folder that the design names, so that a patched copy
+# uses its own, and leave out those that the file list already holds
+named = files + [macro["model"] for macro in design.get("macros") or [] if macro.get("model")]
+macro_dir = next((os.path.dirname(name) for name in named if "/sim/macros/" in f"/{name}"), "sim/macros")
+with open(f"{folder}/macros.f", "w") as listing:
+    for name in sorted(os.listdir(macro_dir)):
+        path = f"{macro_dir}/{name}"
+        if name.endswith(".sv") and path not in files:
+            listing.write(path + "\n")
 with open(f"{folder}/runs.txt", "w") as runs:
     for plusargs in bench["plusargs"]:
         runs.write(plusargs + "\n")
@@ -35,12 +45,15 @@ if [ "${SKIP_BUILD:-0}" != 1 ]; then
     -j 2 --output-split-cfuncs 1000 --output-groups 2 -CFLAGS -O1 \
     --top-module "$(cat $folder/top.txt)" $(cat $folder/inc.txt) \
     --Mdir "$folder/obj" -o bench \
-    sim/macros/*.sv $(cat $folder/files.f) > "$folder/build.log" 2>&1 || {
+    $(cat $folder/macros.f) $(cat $folder/files.f) > "$folder/build.log" 2>&1 || {
       grep -m 5 "%Error" "$folder/build.log" || tail -5 "$folder/build.log"
       echo "build failed; see $folder/build.log"
       exit 1
     }
   echo "built in $(( $(date +%s) - start )) s"
+fi
+if [ "${BUILD_ONLY:-0}" = 1 ]; then
+  exit 0
 fi
 
 # Run each selected run and print its verdict
