@@ -246,11 +246,56 @@ global_connect
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage "edited, global route"
+set drc_report [file join $out_dir route_drc.rpt]
 detailed_route \
-  -output_drc [file join $out_dir route_drc.rpt] \
+  -output_drc $drc_report \
   -bottom_routing_layer $MIN_ROUTING_LAYER \
   -top_routing_layer $MAX_ROUTING_LAYER \
   -droute_end_iter $ROUTE_END_ITERATION
+
+# Route again, from new global routes, every net that a violation still names, frozen nets included, since the
+# router leaves a violation between a held net and a new one where neither can move within its window
+proc violation_nets {report} {
+  set names {}
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          lappend names $name
+        }
+      }
+    }
+  }
+  close $stream
+  return [lsort -unique $names]
+}
+for {set round 1} {$round <= $ECO_ROUTE_ROUNDS} {incr round} {
+  set names [violation_nets $drc_report]
+  if {[llength $names] == 0} {
+    break
+  }
+  puts "eco: routing round $round takes the wires off [llength $names] nets with violations: [join $names {, }]"
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set ::eco_touched $name 1
+  }
+  global_route -end_incremental
+  detailed_route \
+    -output_drc $drc_report \
+    -bottom_routing_layer $MIN_ROUTING_LAYER \
+    -top_routing_layer $MAX_ROUTING_LAYER \
+    -droute_end_iter $ROUTE_END_ITERATION
+}
+set left [llength [violation_nets $drc_report]]
+puts "figures: eco routing violations left $left"
+if {$left > 0} {
+  utl::error FLW 44 "eco: routing violations remain on $left nets after $ECO_ROUTE_ROUNDS rounds, see $drc_report"
+}
 
 # Count what changed against the frozen database
 set added 0

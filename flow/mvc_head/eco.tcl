@@ -9,6 +9,9 @@ set ECO_SETUP_MARGIN 5
 set ECO_HOLD_MARGIN 10
 set ROUTE_END_ITERATION 64
 
+# Rounds of routing again the nets that violations still name
+set ECO_ROUTE_ROUNDS 3
+
 # Ports that uhd holds by case analysis, with their values, freed while slew and load are repaired
 set ECO_HELD_VALUES {scan_en 0}
 set ECO_HELD_PORTS [dict keys $ECO_HELD_VALUES]
