@@ -115,7 +115,7 @@ SIGNOFF_JOBS := 4
 # The mutants take most of a landing: 38 minutes on 3 cores
 MUTANT_JOBS := 8
 CI_DIR := $(BUILD)/ci
-CI_STEPS := tools function-top function-head flow-head equiv-head early-head early-top floorplan-head
+CI_STEPS := tools function-top function-head eco-confirm flow-head equiv-head early-head early-top floorplan-head
 
 # Run every step, even after a failure, in two lanes: the RTL's function, and the placed head with what reads it
 ci:
@@ -125,14 +125,17 @@ ci:
 
 ci-tools: check-tools
 
-# Function of the RTL with line and branch coverage, mutants at the top
-ci-function-top:
-	$(SIGNOFF) run signoff/mvc_top.toml --only lock,design,bench,mutants,coverage -j $(MUTANT_JOBS) --out $(CI_DIR)/mvc_top.function
+# Function of the shipped RTL (release 1.1, the patched sources) with line and branch coverage, mutants at the top
+ci-function-top: eco-sources
+	$(SIGNOFF) run signoff/mvc_top_eco.toml --only lock,design,bench,mutants,coverage -j $(MUTANT_JOBS) --out $(CI_DIR)/mvc_top.function
 
-ci-function-head:
-	$(SIGNOFF) run signoff/mvc_head.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(CI_DIR)/mvc_head.function
+ci-function-head: eco-sources
+	$(SIGNOFF) run signoff/mvc_head_eco.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(CI_DIR)/mvc_head.function
 
 # Head through placement, whose stage fails on open constraints, illegal macros and open supplies
+# The ECO's new bench cases on release 1.0's RTL, where each must fail with its message
+ci-eco-confirm: eco-confirm
+
 ci-flow-head:
 	$(MAKE) --no-print-directory synth-head place-head
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Design files of the ECO, written from the patched copies with their paths moved into the copy."""
 import json
+import os
 import sys
 from pathlib import Path
 
@@ -34,5 +35,7 @@ for name, target in (("design.json", "design.json"), ("designs/mvc_head.json", "
     text = json.dumps(design, indent=2) + "\n"
     path = out_dir / target
     if not path.exists() or path.read_text() != text:
-        path.write_text(text)
+        scratch = path.with_name(f"{path.name}.{os.getpid()}")
+        scratch.write_text(text)
+        os.replace(scratch, path)
     print(f"eco: {path} names {len(design['files'])} design files and {len(design['bench']['files'])} bench files")

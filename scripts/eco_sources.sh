@@ -3,9 +3,8 @@
 set -euo pipefail
 
 out=${1:-build/eco/src}
-scratch=$out.new
-rm -rf "$scratch"
-mkdir -p "$scratch" "$out"
+mkdir -p "$out"
+scratch=$(mktemp -d "$(dirname "$out")/src.XXXXXX")
 
 # Copy the frozen sources
 cp -r rtl tb sim model designs design.json "$scratch"/
