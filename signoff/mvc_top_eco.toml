@@ -10,6 +10,7 @@ gds = "build/eco/mvc_top/final.gds"
 
 [vars]
 head_views = "build/eco/mvc_head"
+head_signoff = "build/signoff-1.1/mvc_head"
 
 # Release 1.0's routed top, which the ECO leaves as it is: only the head's layout inside its GDS changes
 [frozen]
@@ -78,7 +79,7 @@ model = ["sim/macros/fakeregfile_128x64.sv"]
 name = "mvc_head"
 lef = "$head_views/mvc_head.lef"
 gds = "build/eco/mvc_head/final.gds"
-report = "build/signoff-1.1/mvc_head/report.json"
+report = "$head_signoff/report.json"
 lib = { slow = "$head_views/mvc_head_ss.lib", fast = "$head_views/mvc_head_ff.lib", typical = "$head_views/mvc_head_tt.lib" }
 
 # Scan
