@@ -45,53 +45,11 @@ than 128 words locked the ring to position 0. With a 640-pixel window on
 ring 0 the resets run showed 5,056 pixel errors. Commit 3bdc768 fixes it,
 and the resets run keeps the case.
 
-Survivors left, and why no test catches them:
-
-.. list-table::
-   :header-rows: 1
-
-   * - level, mutant
-     - change
-     - reason
-   * - top 19
-     - label arbiter pointer bit
-     - every requesting head is still served; only the order changes, and no
-       port shows it
-   * - top 22
-     - test_mode into a head's HD test mux
-     - in shift mode vclk_hd is held low, so the mux output is unchanged
-   * - top 23
-     - HD leg reset synchroniser's first stage not reset
-     - the leg releases one vclk_hd edge early while it is off
-   * - top 96
-     - a frame-start pulse seen as a level
-     - shows only when the toggle is 1 at a restart, which no run reaches on
-       that head
-   * - top 98
-     - restart handshake step skipped
-     - the drain still waits for reads, and the APB-paced causes outlast them
-   * - top 100
-     - walker hit flag frozen
-     - its random start value 1 only adds font prefetches
-   * - top 107, head 21
-     - ring base reset
-     - every ring's base is loaded by the resynchronisation before use
-   * - head 6
-     - border against level bar
-     - a border row always wins over the bar
-   * - head 17
-     - test-mode only
-     - the RTL has no scan chains
-   * - head 23
-     - an earlier release
-     - it would have to pass a read still queued in the crossbar when the
-       scaler rewrites the word
-   * - head 92
-     - release state during a stall
-     - shifts a release by a few cycles only
-   * - head 109
-     - label character word select
-     - word 2 is written last, so the stored character ends up right
+Thirteen mutants survived the final runs: top 19, 22, 23, 96, 98, 100 and
+107, and head 6, 17, 21, 23, 92 and 109. Top 96 and 98 and head 23 were
+caught later (see *Former survivors*), and so was top 107 (ring base reset),
+drawn later as top 110 (see *Run on the bench of commit 1d94d02*).
+*Survivors of release 1.0's draw* gives the fate of the others.
 
 Four branch arms are unreachable but are not excluded, because an exclusion
 matches the whole line and would also drop the covered arm: a flush arm in
@@ -132,88 +90,23 @@ bench that the check had built. It shows pixel errors on survivors 0, 4,
 3,891 on survivor 105. These six are therefore left to a labels run that
 passes, which needs the decision on the bypass figure.
 
-Survivors at the head level:
+At the head level, the labels run showed survivors 0, 4, 24, 100, 102 and
+105 (head 0 with ``head 3: frame 0 line 1 column 3692``, head 24 with pixel
+errors, and heads 100 and 105 by the figure), and the late scaler of commit
+13fd921 killed head 23 (see *Former survivors*). Head 6, 17, 21 and 109
+kept their earlier arguments, and head 92 got the one in *Former
+survivors*. Head 20 (bit 2 of ring 4's write position
+stuck at 1 in the fetch unit) was not explained: a copy of the RTL with the
+same change passed the workload, mosaic, resets and registers runs,
+although the registers run drains ring 4 six times.
 
-.. list-table::
-   :header-rows: 1
-
-   * - mutant
-     - change
-     - fate
-   * - head 0
-     - ``owner[j] && !on_ring[i]`` stuck at 0 in the release scanner
-     - shown by the labels run (``head 3: frame 0 line 1 column 3692``)
-   * - head 4, 102, 109
-     - label character store's write select (``char_write`` term inverted,
-       ``char_slot`` term stuck at 0, ``char_word`` term stuck at 1)
-     - 4 and 102 shown by the labels run. 109 as before: word 2 is written
-       last, so the stored character ends up right.
-   * - head 6
-     - border against level bar
-     - as before, a border row always wins over the bar
-   * - head 17
-     - test-mode only
-     - as before, the RTL has no scan chains
-   * - head 20
-     - bit 2 of ring 4's write position stuck at 1 in the fetch unit
-     - not explained. A copy of the RTL with the same change passes the
-       workload, mosaic, resets and registers runs, although the registers
-       run drains ring 4 six times, and needs a closer look.
-   * - head 21
-     - ring base reset
-     - as before, every ring's base is loaded by the alignment before use
-   * - head 23
-     - bit 2 of the oldest unreturned read's position stuck at 1, so the
-       release can pass that read by up to four words
-     - killed by the late scaler of commit 13fd921 (cases commit_resize and
-       old_mark of the commit and marks runs, and the resets run)
-   * - head 24, 100, 105
-     - overlay's label walk and font hint
-     - shown by the labels run (24 with pixel errors, 100 and 105 by the
-       figure)
-   * - head 92
-     - ``stay5`` loaded during a stall
-     - no legal input shows it, see below
-
-Survivors at the top level:
-
-.. list-table::
-   :header-rows: 1
-
-   * - mutant
-     - change
-     - fate
-   * - top 5, 15
-     - head 1's label character store write select, and its font row
-       reuse
-     - shown by the labels run (5 with pixel errors, 15 with a figure of
-       4,323)
-   * - top 9, 90
-     - head 1's label bank on the walk stream, head 2's label test on the
-       walk stream
-     - only the labels run's figure moves (3,909 and 3,907 against 3,891),
-       so no run is known to kill them
-   * - top 19
-     - label arbiter pointer bit
-     - as before, every requesting head is still served and only the order
-       changes
-   * - top 22
-     - test_mode into a head's HD test mux
-     - as before, vclk_hd is held low in shift mode
-   * - top 23
-     - HD leg reset synchroniser's first stage not reset
-     - as before, the leg releases one vclk_hd edge early while it is off
-   * - top 100
-     - walker hit flag frozen
-     - as before, its random start value 1 only adds font prefetches
-   * - top 102
-     - the term that sets a ring's mark valid bit for a head, stuck at 0
-     - not explained yet. Only the owning head's bit is read, so the term
-       matters only for the ring and head that the mutant hits, which was
-       not traced.
-   * - top 110
-     - ring base reset (107 before)
-     - as before, every ring's base is loaded by the alignment before use
+At the top level, the labels run showed top 5 (head 1's label character
+store write select) with pixel errors and top 15 (head 1's font row reuse)
+with a figure of 4,323. Top 9 and 90 (head 1's label bank and head 2's label
+test on the walk stream) moved only the labels run's figure (3,909 and 3,907
+against 3,891). Top 19, 22, 23, 100 and 110 kept their earlier arguments,
+and top 102 (the term that sets a ring's mark valid bit for a head, stuck at
+0) was not explained.
 
 Former survivors
 ~~~~~~~~~~~~~~~~
@@ -399,49 +292,14 @@ line 0 column 2880: expected 3c5ed334 got 00000000 (window 3, ring 9)``).
 The layout run with turned rings also caught top 110 (ring base reset),
 which the earlier record argued could not be seen.
 
-Survivors of this run:
-
-.. list-table::
-   :header-rows: 1
-
-   * - mutant
-     - change
-     - fate
-   * - head 6
-     - ``!derived_border_row`` stuck at 1 in the level bar
-     - as before, a border row always wins over the bar
-   * - head 17, top 22
-     - test-mode muxes
-     - as before, the RTL has no scan chains, and ``vclk_hd`` is held low in
-       shift mode
-   * - head 21
-     - ring base reset
-     - as before, every ring's base is loaded by the alignment before use
-   * - head 92
-     - ``stay5`` loaded during a stall
-     - as before, no input that keeps to the ingress rule shows it
-   * - head 109
-     - label character word select
-     - as before, word 2 is written last, so the stored character ends up
-       right
-   * - top 19
-     - label arbiter pointer bit
-     - as before, only the order of service changes
-   * - top 23
-     - HD leg reset synchroniser's first stage not reset
-     - as before, the leg releases one ``vclk_hd`` edge early while it is off
-   * - top 100
-     - walker hit flag frozen
-     - as before, it only adds font prefetches
-   * - top 9, top 90, head 105
-     - head 1's label bank on the walk stream inverted, head 2's label test
-       on the walk stream stuck, the walk stream's font hint never raised
-     - the picture is unchanged and only the labelled line figures rise.
-       Repeated alone, the labels run reads 3,899 on head 1 (top 9, 3,884
-       without the mutant), 3,911 on head 2 (top 90, 3,901) and 3,912 on
-       head 3 (head 105, 3,882), against 3,893, 3,952 and 3,887 without
-       labels. Each stays within the label margin of 40 cycles, so no run
-       kills them.
+Twelve mutants survived this run: head 6, 17, 21, 92, 105 and 109, and top
+9, 19, 22, 23, 90 and 100. Release 1.0's sign-off run SO9 left the same
+survivors. Top 9, top 90 and head 105 left the
+picture unchanged and only raised the labelled line figures. Repeated alone,
+the labels run read 3,899 on head 1 (top 9, 3,884 without the mutant), 3,911
+on head 2 (top 90, 3,901) and 3,912 on head 3 (head 105, 3,882), against
+3,893, 3,952 and 3,887 without labels, all within the label margin of 40
+cycles. *Survivors of release 1.0's draw* answers each survivor.
 
 Top 20 (a queue tag read index in the crossbar) and top 93 (a scan-run
 condition in head 3) were proved equivalent and replaced. Top 6 and 104
@@ -459,3 +317,242 @@ What this run leaves open
 - The runs take 66 s at the top and 69 s at the head, against the 40 s
   that the sign-off command asks for. The labels run's second half adds
   about 150 us of simulated time.
+
+Run with the follow-up cases
+----------------------------
+
+Five cases were folded into existing runs, so both levels still list the
+same twelve runs, and every run passes on release 1.0's RTL (commit
+0f890fd) at both levels. Both levels were then run side by side on that RTL
+with this bench::
+
+   signoff run signoff/mvc_top.toml --only lock,design,bench,mutants,coverage -j 4 --out build/so-top-mutants
+   signoff run signoff/mvc_head.toml --only lock,design,bench,mutants,coverage -j 4 --out build/so-head-mutants
+
+.. code-block:: text
+
+   mvc_top
+   PASS  design       14 of 14 items passed, 16 s
+   PASS  bench        20 of 20 items passed, 259 s
+           note: the runs took 74 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     4 of 4 items passed, 268 s
+   PASS  mutants      2 of 2 items passed, 1917 s
+   mvc_head
+   PASS  design       14 of 14 items passed, 12 s
+   PASS  bench        18 of 18 items passed, 302 s
+           note: the runs took 72 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 314 s
+   PASS  mutants      2 of 2 items passed, 1561 s
+
+The RTL is unchanged, so the draw is the release's and the mutant numbers
+below are those of SO9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - check
+     - SO9 (release 1.0)
+     - this run
+   * - mvc_top
+     - mutants, all modules
+     - 26 of 30, one more proved equivalent
+     - 28 of 30, one more proved equivalent
+   * - mvc_top
+     - mutants, control logic
+     - 18 of 20, one more proved equivalent
+     - 19 of 20, one more proved equivalent
+   * - mvc_top
+     - lines, branches
+     - 99.52%, 98.75%
+     - 99.52%, 98.85%
+   * - mvc_head
+     - mutants, all modules
+     - 27 of 30
+     - 28 of 30
+   * - mvc_head
+     - mutants, control logic
+     - 17 of 20
+     - 18 of 20
+   * - mvc_head
+     - lines, branches
+     - 99.50%, 99.06%
+     - 99.50%, 99.06%
+
+The top's new branch is the APB side's wait for the previous handshake to
+close (``mvc_apb_hub_apb``, state ``S_ACK_LOW``), which the slow core root
+of test mode reaches. Other jobs shared the machine during these runs (load
+average above 20), so their bench times of 74 s and 72 s cannot be set
+against SO9's 71 s and 57 s. The new cases add 71 us of simulated time to
+the release's 1,698 us. With each run of the release's bench followed by the
+same run of this bench, on a quieter machine, the twelve runs took 47.0 s and
+49.2 s of CPU time, and 61.1 s and 62.7 s in a second pass.
+
+New cases
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (run)
+     - what it checks
+   * - labels_ahead (labels)
+     - line 1 of a 1024-pixel raster with five labelled windows, whose rings
+       hold the whole line before it starts, against the same line without
+       labels, within 4 cycles
+   * - test_mode_roots (modes)
+     - with every functional clock held high at the pins, register accesses,
+       a settled video mux in HD and in UHD on every head, and raster lines
+       of exactly 8 scan_clk cycles in UHD and 16 in HD
+   * - commit_race (commit)
+     - a COMMIT that reaches the core side in the cycle of the frame end's
+       ``commit_open``, and the commit one core cycle earlier
+   * - turned rings (layout)
+     - head 3 running on rings 2, 3, 10 and 11
+   * - fourth window (modes)
+     - every head on its ring 2h + 9, so head 1 on ring 11
+
+In the labels run each head's rings are in step and each carries 64 words
+of a line, while a ring holds 120, so line 1 of the first frame never waits
+on the scaler array and its figure depends on the head alone. Line 0 is
+left out, because the core side starts it at the announcement while the
+scaler array is still filling every ring. On release 1.0's RTL line 1 takes
+1,034 cycles on every head with and without labels. Top 9, top 90 and head
+105 raise it to 1,051 or 1,052 (``head 1: labels_ahead: line figure with
+labels 1052 is over 1034 without labels + 4``).
+
+The modes run starts in test mode, then leaves it under reset and goes on
+as before. Head 17 stops every raster (``head 0: 0 hsync pulses within 2 us
+of raster_enable in test mode, HD``). Top 22 passes the held vclk_hd through
+head 3's HD test mux, so the HD leg never clocks and its mux never settles
+(``head 3: HEAD_STATUS.switching still set 3000 ns after a switch to HD in
+test mode``). With the functional clocks held low, as in shift mode, the
+mux would hide top 22.
+
+The commit run ends with head 0 on a 128-pixel raster whose frame of
+2,909.1 ns moves 0.91 ns a frame earlier against the APB clock. Each frame
+one COMMIT starts on the APB edge 12 to 22 ns ahead of the predicted
+announcement, so its lead falls by at most one core cycle a frame, and the
+case stops at the first commit that waits for the next frame end right
+after one that took effect, one core cycle apart. One of these two reached
+the core side in the cycle of ``commit_open``. The interface states no
+latency from the APB write to the core side, so the case cannot tell which
+one, and it would not see the boundary move by a cycle. It checks that
+neither commit is lost or split: the announcement after the frame end that
+applies it carries its layout number, the pending bit stays set until then,
+and the video shows it from the frame that the announcement begins. On
+release 1.0's RTL a COMMIT started 16.5 ns before the announcement took
+effect at that frame end, and one started 15.5 ns before waited.
+
+With these cases the scaler model sends frames on all 64 pairs of ring and
+owning head, counted from the announcements of every run.
+
+The changed runs (labels, layout, modes and commit) also passed on release
+1.0's final netlists of both levels, taken from SO9's gate-level folders and
+built with this bench, from one random start each. The gate-level check
+itself was not run.
+
+Survivors of release 1.0's draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - fate
+   * - top 9
+     - head 1's ``walk_label_bank`` inverted
+     - killed by the labels run (labels_ahead)
+   * - top 90
+     - head 2's ``!walk_character[9]`` stuck at 0, so no label column hints
+       a font row
+     - killed by the labels run (labels_ahead)
+   * - head 105
+     - ``hint_valid`` never set
+     - killed by the labels run (labels_ahead)
+   * - head 17
+     - ``scan_clk`` stuck at 0 at the video test mux
+     - killed by the modes run (test_mode_roots)
+   * - top 22
+     - ``test_mode`` stuck at 0 into head 3's HD test mux
+     - killed by the modes run (test_mode_roots)
+   * - top 19
+     - bit 1 of the label arbiter's next pointer stuck at 0
+     - survives, against a stated rule (see below)
+   * - top 23
+     - stage 1 of head 0's HD leg reset synchroniser never reset
+     - survives, no input shows it
+   * - top 100
+     - head 0's ``walk_hit`` cleared instead of held while the walker stalls
+     - survives, never read
+   * - head 6
+     - ``!derived_border_row`` stuck at 1 in ``bar_lit``
+     - survives, the border wins
+   * - head 21
+     - ring 13's base not reset
+     - survives, written before it is read
+   * - head 92
+     - ``stay5`` loaded during a stall
+     - survives under the ingress rule
+   * - head 109
+     - character 10 of entry 9 in bank 1 written by every label word
+     - survives, the last write is right
+
+Top 19 leaves the label arbiter's pointer at head 0 or 1, so after a grant
+to head 1 or 3 the search starts again at head 0. Every head that asks is
+still granted within a few cycles, since a head asks again no sooner than 6
+cycles after its grant (*snowfall-mvc interface, Font and label requests*)
+and APB keeps its turn after 8 head grants. The order of service is not
+free, though. *snowfall-mvc interface, Requests that meet* (font and label
+store) and *snowfall-mvc specification, Font and label server* both state
+round-robin from the head after the one granted last, and the mutant breaks
+that. No port of mvc_top shows the order. The label reads are inside the
+top, and they fill the overlay's back bank for the next line, which the
+line figure does not count, since it starts at the line's first walk
+column. A test would need a head whose label fill decides whether its next
+line starts in time, and the bench has none.
+
+Top 23 releases head 0's HD leg from a core reset one leg clock early. That
+leg only brings the mux select across, and the core side clears the select
+at its first clock edge in the reset (the mux returns to vclk_uhd, see
+*snowfall-mvc interface, Resets*), so the leg samples UHD either way. In
+test mode the core root and the leg both run on scan_clk and the select is
+cleared during the reset, so test_mode_roots does not show it either.
+
+Top 100 clears ``walk_hit`` in a stall where it should hold it. The overlay
+reads the flag only with ``walk_valid``, which is 0 in the cycle after every
+stall, so the cleared value is never read. The proof did not finish within
+its minute, so the check counts it as a survivor. The earlier argument (a
+random start value) described another mutant of an earlier draw.
+
+Head 6 lights the level bar on border rows too. Every pixel of a border row
+is a border pixel, which takes the border colour at the window's alpha
+whether the bar is lit or not, so no pixel changes.
+
+Head 21 keeps ring 13's base through a core reset. The base is read only
+for a ring in step, a core reset takes every ring out of step, and the
+alignment pass that follows every restart and every frame end writes the
+base of every ring it visits, with the mark or the write position, before
+the walker reads a word.
+
+Head 92 keeps the argument of *Former survivors*, which needs the scaler
+array to send past the ingress rule of *snowfall-mvc interface, Ingress*.
+
+Head 109 writes character 10 of entry 9 in bank 1 with lane 2 of each of the
+three label words, not of word 3 alone. The fill writes the words in order,
+and the font unit reads a bank only after the fill has finished it, so the
+character is right whenever it is read.
+
+What this run leaves open
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Top 19 survives against the round-robin rule that both documents state.
+  No port of mvc_top shows the order of service.
+- The commit_race case covers a COMMIT in the frame end's cycle, but the
+  interface states no latency from the APB write to the core side, so a
+  boundary one core cycle off would pass.
+- The runs take about 2 s more CPU time than the release's, and both levels
+  remain over the 40 s that the sign-off command asks for.
+- The gate-level check was not run with this bench.
+- The test-mode case holds ``scan_en`` at 0 and checks no scan chain.

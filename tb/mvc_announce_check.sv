@@ -57,7 +57,8 @@ module mvc_announce_check (
             if (tag !== last_tag[2 * h +: 2] + 2'd1) begin
               report($sformatf("head %0d announced tag %0d after tag %0d", h, tag, last_tag[2 * h +: 2]));
             end
-            if (layout_number !== 8'(model.layout_count[h])) begin
+            if (layout_number !== 8'(model.layout_count[h])
+                && !(state.commit_racing[h] && layout_number === 8'(model.layout_count[h] + 1))) begin
               report($sformatf("head %0d announced layout %0d after %0d commits took effect", h, layout_number,
                                model.layout_count[h] % 256));
             end

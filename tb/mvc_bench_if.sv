@@ -8,4 +8,8 @@ interface mvc_bench_if (
   logic        apb_pready;
   logic        apb_pslverr;
 
+  // Test mode, and the functional clocks held high at the pins while it is on
+  logic test_mode = 1'b0;
+  logic clocks_held = 1'b0;
+
 endinterface

@@ -37,8 +37,17 @@ package mvc_bench_pkg;
     longint pixels_checked[HEADS];
     int zero_words[HEADS];
 
+    // Horizontal sync pulses, counted and timed for the raster checks in test mode
+    int hs_rises[HEADS];
+    realtime hs_rise[HEADS];
+    realtime hs_shortest[HEADS];
+    realtime hs_longest[HEADS];
+
     // Frame-store pass-through
     longint xbus_checked;
+
+    // A commit written so close to a frame end that either of the next two announcements may carry it
+    bit commit_racing[HEADS];
 
     // Announcements seen by the scaler model, counted from the start of the run
     int announcements[HEADS];
@@ -87,6 +96,7 @@ package mvc_bench_pkg;
         quiet[h] = 1'b0;
         check_data[h] = 1'b1;
         tolerate_zero[h] = 1'b0;
+        commit_racing[h] = 1'b0;
         announcements[h] = 0;
         announced_layout[h] = 0;
         announced_tag[h] = '0;
@@ -96,6 +106,10 @@ package mvc_bench_pkg;
         frames_done[h] = 0;
         pixels_checked[h] = 0;
         zero_words[h] = 0;
+        hs_rises[h] = 0;
+        hs_rise[h] = 0;
+        hs_shortest[h] = 0;
+        hs_longest[h] = 0;
       end
       for (int r = 0; r < RINGS; r++) begin
         ring_on[r] = 1'b0;

@@ -6,13 +6,23 @@ module mvc_tb;
   import mvc_tests_pkg::*;
 
   // Clocks and resets
-  logic core_clk = 1'b0;
+  logic core_clk_source = 1'b0;
   logic vclk_uhd = 1'b0;
   logic vclk_hd = 1'b0;
   logic apb_clk = 1'b0;
   logic xbus_clk = 1'b0;
   logic scan_clk = 1'b0;
   real core_period = 1.0;
+
+  // Clock of the bench's core-side models, which follows the design's core root to scan_clk in test mode
+  wire core_clk = bus.test_mode ? scan_clk : core_clk_source;
+
+  // Hold the functional clocks high at the pins in test mode, so that only scan_clk can reach the roots
+  wire core_clk_pin = core_clk_source | bus.clocks_held;
+  wire vclk_uhd_pin = vclk_uhd | bus.clocks_held;
+  wire vclk_hd_pin = vclk_hd | bus.clocks_held;
+  wire apb_clk_pin = apb_clk | bus.clocks_held;
+  wire xbus_clk_pin = xbus_clk | bus.clocks_held;
 
   // Ingress
   logic [127:0] ingress_tdata;
@@ -94,7 +104,7 @@ module mvc_tb;
   logic [19:0]  scan_in = '0;
   logic [19:0]  scan_out;
   logic         scan_en = 1'b0;
-  logic         test_mode = 1'b0;
+  wire          test_mode = bus.test_mode;
 
   initial begin
     if ($value$plusargs("period_ns=%f", core_period)) begin
@@ -103,7 +113,7 @@ module mvc_tb;
       end
     end
     forever begin
-      #(core_period / 2.0) core_clk = ~core_clk;
+      #(core_period / 2.0) core_clk_source = ~core_clk_source;
     end
   end
 
@@ -133,11 +143,11 @@ module mvc_tb;
   end
 
   mvc_top dut (
-    .core_clk             (core_clk),
-    .vclk_uhd             (vclk_uhd),
-    .vclk_hd              (vclk_hd),
-    .apb_clk              (apb_clk),
-    .xbus_clk             (xbus_clk),
+    .core_clk             (core_clk_pin),
+    .vclk_uhd             (vclk_uhd_pin),
+    .vclk_hd              (vclk_hd_pin),
+    .apb_clk              (apb_clk_pin),
+    .xbus_clk             (xbus_clk_pin),
     .scan_clk             (scan_clk),
     .core_rst_n           (core_rst_n),
     .apb_rst_n            (apb_rst_n),

@@ -317,6 +317,104 @@
                                labelled_heads[h], head_figure[h], LABEL_MARGIN, "label columns held the pixel stream"));
         end
       end
+      labels_ahead();
+    endtask
+
+    // Stop every head and keep its windows, rings and raster
+    task stop_heads();
+      for (int h = 0; h < 4; h++) begin
+        disarm(h);
+        apb_write(head_register(h, CONTROL), control_word(h, 1'b0));
+      end
+      #300;
+    endtask
+
+    // Five labelled windows across a 1024-pixel line, every other window off
+    function void label_row(int head);
+      model.raster[head] = short_raster(1024, 2, 1'b0);
+      for (int index = 0; index < 16; index++) begin
+        if (index < 5) begin
+          set_window(head, index, make_window(204 * index, 200, 0, 2, index % 2, default_ring(head, index % 4)),
+                     make_attribute(index % 2 == 0 ? 0 : 160, 0, index % 4, 1'b1, 1'b0, 0));
+          model.set_label(head, index, $sformatf("ROW%0d%0d QZX%0dWV", head, index, 4 - index));
+        end else if (written[head].valid[index]) begin
+          written[head].windows[index].enable = 1'b0;
+        end
+      end
+    endfunction
+
+    // Start every head and read its figure of line 1 of the first frame. Line 0 is left out because the core side
+    // starts it at the announcement, while the scaler array is still filling the rings.
+    task line_one_figures(output int figures[4]);
+      int largest;
+      for (int h = 0; h < 4; h++) begin
+        start_head(h);
+      end
+
+      // Clear while the raster shows line 1 and read at the next frame start, before the next line 0 can end
+      for (int h = 0; h < 4; h++) begin
+        wait_line(h, 0, 1, 100);
+      end
+      clear_line_figures(4'hF);
+      for (int h = 0; h < 4; h++) begin
+        if (state.frame[h] != 0 || state.line[h] != 1) begin
+          state.fail($sformatf("bench: head %0d: line figures cleared at frame %0d line %0d, not frame 0 line 1", h,
+                               state.frame[h], state.line[h]));
+        end
+      end
+      wait_frames(4'hF, 1, 100);
+      line_figure(4'hF, largest);
+      figures = head_figure;
+    endtask
+
+    // Labels on lines that never wait on the scaler array: each ring holds the 64 words of its part of line 1
+    // before the walker starts it, so the labels may add no more than AHEAD_MARGIN cycles. A font row that the walk
+    // stream does not hint costs a fetch at the label's first character.
+    task labels_ahead();
+      int labelled[4];
+      int unlabelled[4];
+      $display("%t: case labels_ahead", $realtime);
+
+      // Restart every head on the narrow raster with five labels
+      stop_heads();
+      for (int h = 0; h < 4; h++) begin
+        label_row(h);
+        program_raster(h);
+        for (int i = 0; i < 5; i++) begin
+          write_attributes(h, i);
+        end
+      end
+      write_needed_font();
+      for (int h = 0; h < 4; h++) begin
+        for (int i = 0; i < 16; i++) begin
+          if (written[h].valid[i]) begin
+            write_window(h, i, written[h].windows[i]);
+          end
+        end
+      end
+      commit(4'hF, 3000);
+      for (int h = 0; h < 4; h++) begin
+        take_commit(h, -1);
+      end
+      line_one_figures(labelled);
+
+      // Measure the same lines without labels
+      stop_heads();
+      for (int h = 0; h < 4; h++) begin
+        for (int i = 0; i < 5; i++) begin
+          model.attribute[16 * h + i][14] = 1'b0;
+          apb_write(LABELS + 16'(16 * (16 * h + i)), model.attribute[16 * h + i]);
+        end
+      end
+      line_one_figures(unlabelled);
+      for (int h = 0; h < 4; h++) begin
+        $display("%t: head %0d labels_ahead: %0d cycles with labels, %0d without", $realtime, h, labelled[h],
+                 unlabelled[h]);
+        if (labelled[h] > unlabelled[h] + AHEAD_MARGIN) begin
+          state.fail($sformatf("head %0d: labels_ahead: line figure with labels %0d is over %0d without labels + %0d",
+                               h, labelled[h], unlabelled[h], AHEAD_MARGIN));
+        end
+      end
     endtask
 
     // Mosaics on every head at once, with opaque and transparent overlays over black and white
@@ -367,13 +465,19 @@
       model.raster[3] = short_raster(128, 4, 1'b0);
       bring_up(4'b0111);
 
-      // Commit to a stopped head takes effect at once
-      set_window(3, 0, make_window(0, 128, 0, 4, 0, default_ring(3, 0)), make_attribute(0, 0, 0, 1'b0, 1'b0, 0));
-      write_attributes(3, 0);
-      write_window(3, 0, written[3].windows[0]);
+      // Commit to the stopped head 3, which takes effect at once, and run it on the rings of head 1
+      for (int k = 0; k < 4; k++) begin
+        set_window(3, k, make_window(32 * k, 32, 0, 4, 0, default_ring(3, k)), make_attribute(0, 0, 0, 1'b0, 1'b0, 0));
+        write_attributes(3, k);
+        write_window(3, k, written[3].windows[k]);
+      end
       commit(4'b1000, 1000);
       take_commit(3, -1);
       $display("%t: commit to the stopped head 3 took effect", $realtime);
+      program_raster(3);
+      start_head(3);
+      $display("%t: head 3 started on rings %0d, %0d, %0d and %0d", $realtime, default_ring(3, 0), default_ring(3, 1),
+               default_ring(3, 2), default_ring(3, 3));
 
       // Move one window of head 0 and commit; further descriptor writes are refused while pending
       safe_point(0, frame);
@@ -424,7 +528,7 @@
       take_commit(2, frame + 1);
       wait_commit_clear(4'b0101, 30000);
       $display("%t: head 0 window 9 moved, head 2 committed with nothing written", $realtime);
-      wait_frames(4'b0111, 2, 100);
+      wait_frames(4'hF, 2, 100);
     endtask
 
     // Shared start columns, zero-width, hidden and clipped windows, and two busy windows in one bank
@@ -673,14 +777,121 @@
       $display("%t: head %0d switched to %s", $realtime, head, model.raster[head].hd ? "HD" : "UHD");
     endtask
 
-    // HD and mixed heads, and a switch of every head both ways in mid-frame
+    // Poll HEAD_STATUS until the head's video mux has settled
+    task wait_mux_settled(int head, int limit_ns, string what);
+      logic [31:0] value;
+      realtime started;
+      started = $realtime;
+      forever begin
+        apb_read(head_register(head, HEAD_STATUS), value);
+        if (!value[2]) begin
+          break;
+        end
+        if ($realtime - started > limit_ns) begin
+          state.fail($sformatf("head %0d: HEAD_STATUS.switching still set %0d ns after %s", head, limit_ns, what));
+          break;
+        end
+      end
+    endtask
+
+    // Enter or leave test mode under all three resets
+    task set_test_mode(bit on);
+      state.core_rst_n = 1'b0;
+      state.apb_rst_n = 1'b0;
+      state.video_rst_n = 1'b0;
+      #50;
+      bus.test_mode = on;
+      bus.clocks_held = on;
+      slow_core = on;
+      #100;
+      apb_align();
+      state.core_rst_n = 1'b1;
+      state.apb_rst_n = 1'b1;
+      state.video_rst_n = 1'b1;
+      first_after_reset = 1'b1;
+      if (on) begin
+        apb_check(ID, ID_VALUE, "ID in test mode");
+        $display("%t: test mode on, functional clocks held high at the pins", $realtime);
+      end else begin
+        apb_check(ID, ID_VALUE, "ID after test mode");
+        $display("%t: test mode off", $realtime);
+      end
+    endtask
+
+    // Run on scan_clk alone with the functional clocks held high: registers, both legs of every video mux and each
+    // raster's line period. A test mux that let its held clock through would stop a mux leg or a raster.
+    task test_mode_roots();
+      int line_clocks;
+      realtime started;
+      realtime expected;
+      string mode;
+      $display("%t: case test_mode_roots", $realtime);
+      set_test_mode(1'b1);
+
+      // Program a 32-pixel line and eight front-porch lines
+      for (int h = 0; h < 4; h++) begin
+        apb_write(head_register(h, H_ACTIVE), 32'd16);
+        apb_write(head_register(h, H_FRONT), 32'd4);
+        apb_write(head_register(h, H_SYNC), 32'd4);
+        apb_write(head_register(h, H_BACK), 32'd8);
+        apb_write(head_register(h, V_ACTIVE), 32'd2);
+        apb_write(head_register(h, V_FRONT), 32'd8);
+        apb_write(head_register(h, V_SYNC), 32'd1);
+        apb_write(head_register(h, V_BACK), 32'd1);
+      end
+
+      // Switch to HD, then back to UHD
+      for (int hd = 1; hd >= 0; hd--) begin
+        mode = "UHD";
+        if (hd) begin
+          mode = "HD";
+        end
+        for (int h = 0; h < 4; h++) begin
+          apb_write(head_register(h, CONTROL), {30'h0, 1'(hd), 1'b0});
+        end
+        #300;
+        for (int h = 0; h < 4; h++) begin
+          wait_mux_settled(h, 3000, {"a switch to ", mode, " in test mode"});
+        end
+
+        // Time the lines of the first front porch, before any watchdog restart
+        for (int h = 0; h < 4; h++) begin
+          state.hs_rises[h] = 0;
+          apb_write(head_register(h, CONTROL), {30'h0, 1'(hd), 1'b1});
+        end
+        line_clocks = hd ? 16 : 8;
+        expected = 10.0 * line_clocks;
+        started = $realtime;
+        for (int h = 0; h < 4; h++) begin
+          while (state.hs_rises[h] < 7 && $realtime - started < 2000.0) begin
+            @(posedge bus.apb_clk);
+          end
+          if (state.hs_rises[h] < 7) begin
+            state.fail($sformatf("head %0d: %0d hsync pulses within 2 us of raster_enable in test mode, %s", h,
+                                 state.hs_rises[h], mode));
+          end else if (state.hs_shortest[h] != expected || state.hs_longest[h] != expected) begin
+            state.fail($sformatf("head %0d: lines of %.1f to %.1f ns in test mode, %s, expected %0d scan_clk cycles", h,
+                                 state.hs_shortest[h], state.hs_longest[h], mode, line_clocks));
+          end
+        end
+        for (int h = 0; h < 4; h++) begin
+          apb_write(head_register(h, CONTROL), {30'h0, 1'(hd), 1'b0});
+        end
+        $display("%t: test mode: every head settled in %s and ran its raster on scan_clk", $realtime, mode);
+      end
+      set_test_mode(1'b0);
+    endtask
+
+    // Every root on scan_clk in test mode, then HD and mixed heads, and a switch of every head both ways in mid-frame
     task test_modes();
+      test_mode_roots();
       for (int h = 0; h < 4; h++) begin
         model.raster[h] = short_raster(128, 2, 1'b0);
         model.raster[h].hd = h >= 2;
         set_window(h, 0, make_window(0, 64, 0, 2, 0, 2 * h), make_attribute(255, 1, h, 1'b0, 1'b1, 200));
         set_window(h, 1, make_window(64, 64, 0, 2, 1, 2 * h + 8), make_attribute(128, 0, 0, 1'b0, 1'b0, 0));
         set_window(h, 2, make_window(40, 48, 1, 1, 2, 2 * h + 1), make_attribute(0, 0, 0, 1'b0, 1'b0, 0));
+        set_window(h, 3, make_window(88, 40, 1, 1, 3, 2 * h + 9), make_attribute(0, 0, 0, 1'b0, 1'b0, 0));
       end
 
       // Give ring 0 a frame longer than the ring, so that a switch of head 0 finds the start of frame already
@@ -1116,6 +1327,140 @@
       wait_frames(4'b0001, 3, 100);
     endtask
 
+    // Wait until a head has announced more often than seen, and return the time of its latest announcement
+    task announcement_after(int head, int seen, output realtime time_ns);
+      realtime started;
+      started = $realtime;
+      while (state.announcements[head] <= seen) begin
+        @(posedge bus.core_clk);
+        if ($realtime - started > 3.0 * frame_ns(head)) begin
+          state.fail($sformatf("head %0d: no announcement within three frames", head));
+          break;
+        end
+      end
+      time_ns = state.announced_time[head];
+    endtask
+
+    // Commit ever closer to a frame end until a COMMIT reaches the core side in the cycle of commit_open and waits
+    // for the next frame end. The 2,909.1 ns frame drifts 0.91 ns a frame against the APB clock, so the lead of the
+    // write over the announcement falls by one core cycle at most each frame. The interface states no latency from
+    // APB to the core side, so the case takes the boundary from the outcomes: the first commit that waits must
+    // follow, one core cycle later, a commit that took effect.
+    task commit_race();
+      raster_t r;
+      window_t window;
+      realtime announced;
+      realtime predicted;
+      realtime write_edge;
+      realtime lead;
+      realtime last_lead;
+      realtime latest_waited;
+      realtime earliest_taken;
+      logic [31:0] value;
+      bit last_taken;
+      bit met;
+      int seen;
+      int trials;
+      $display("%t: case commit_race", $realtime);
+
+      // Restart head 0 on the short raster with a window to move
+      disarm(0);
+      apb_write(head_register(0, CONTROL), control_word(0, 1'b0));
+      #300;
+      r = short_raster(128, 2, 1'b0);
+      r.h_back = 288 - 128 - r.h_front - r.h_sync;
+      r.v_back = 2;
+      model.raster[0] = r;
+      program_raster(0);
+      set_window(0, 0, make_window(0, 128, 0, 2, 0, 1), make_attribute(0, 0, 0, 1'b0, 1'b0, 0));
+      set_window(0, 1, make_window(16, 32, 0, 2, 1, 0), make_attribute(120, 1, 2, 1'b0, 1'b0, 0));
+      for (int i = 0; i < 2; i++) begin
+        write_attributes(0, i);
+        write_window(0, i, written[0].windows[i]);
+      end
+      commit(4'b0001, 1000);
+      take_commit(0, -1);
+      start_head(0);
+      wait_frames(4'b0001, 1, 100);
+
+      // Move window 1 and commit once a frame
+      met = 1'b0;
+      last_taken = 1'b0;
+      last_lead = 0;
+      latest_waited = 0;
+      earliest_taken = 1.0e9;
+      trials = 0;
+      announcement_after(0, state.announcements[0], announced);
+      while (!met && trials < 16) begin
+        trials++;
+        window = written[0].windows[1];
+        window.x0 = window.x0 == 16 ? 64 : 16;
+        write_window(0, 1, window);
+
+        // Give the scaler model the layout under its next number now, since either announcement may carry it
+        model.numbered[0][(model.layout_count[0] + 1) % 256] = written[0].copy();
+
+        // Start COMMIT on the APB edge RACE_LEAD to RACE_LEAD + 10 ns ahead of the predicted announcement
+        predicted = announced + frame_ns(0);
+        write_edge = 5.0 + 10.0 * $floor((predicted - RACE_LEAD - 5.0) / 10.0);
+        if (write_edge - $realtime < 20.0) begin
+          state.fail($sformatf("bench: commit_race: descriptor written %.1f ns before the COMMIT edge",
+                               write_edge - $realtime));
+        end else begin
+          #(write_edge - $realtime - 2.0);
+        end
+        seen = state.announcements[0];
+        state.commit_racing[0] = 1'b1;
+        apb_write(COMMIT, 32'h1);
+        announcement_after(0, seen, announced);
+        lead = announced - write_edge;
+
+        // Check that it takes effect at this frame end, or stays pending until the next
+        if (state.announced_layout[0] == (model.layout_count[0] + 1) % 256) begin
+          take_commit(0, state.frame[0] + 1);
+          $display("%t: commit_race: COMMIT %.1f ns before the announcement, taken at that frame end", $realtime, lead);
+          if (lead < earliest_taken) begin
+            earliest_taken = lead;
+          end
+          last_taken = 1'b1;
+        end else begin
+          apb_read(STATUS, value);
+          if (!value[0]) begin
+            state.fail($sformatf("commit_race: head 0: a commit %.1f ns before the announcement missed it and is not pending",
+                                 lead));
+          end
+          announcement_after(0, seen + 1, announced);
+          if (state.announced_layout[0] != (model.layout_count[0] + 1) % 256) begin
+            state.fail($sformatf("commit_race: head 0: a commit %.1f ns before an announcement is not in the one after it",
+                                 lead));
+          end
+          take_commit(0, state.frame[0] + 1);
+          $display("%t: commit_race: COMMIT %.1f ns before the announcement, taken at the next frame end", $realtime,
+                   lead);
+          if (lead > latest_waited) begin
+            latest_waited = lead;
+          end
+          met = last_taken && last_lead - lead > 0.5 && last_lead - lead < 1.5;
+          last_taken = 1'b0;
+        end
+        last_lead = lead;
+        state.commit_racing[0] = 1'b0;
+        wait_commit_clear(4'b0001, 2000);
+      end
+
+      // Check for one boundary, crossed one core cycle apart
+      if (earliest_taken <= latest_waited) begin
+        state.fail($sformatf("commit_race: a commit %.1f ns before the announcement waited, one %.1f ns before took effect",
+                             latest_waited, earliest_taken));
+      end else if (!met) begin
+        state.fail($sformatf("bench: commit_race: no commit met the frame end in %0d frames", trials));
+      end else begin
+        $display("%t: commit_race: a COMMIT %.1f ns before the announcement waited, one a core cycle earlier did not",
+                 $realtime, last_lead);
+      end
+      wait_frames(4'b0001, 2, 100);
+    endtask
+
     // Commits in mid-frame and in the wait after a restart, on head 0 with a small window on ring 0
     task test_commit();
       state.late_ready = 1'b1;
@@ -1127,6 +1472,7 @@
       // Keep to ready with one cycle of delay again
       state.late_ready = 1'b0;
       restart_commit();
+      commit_race();
     endtask
 
     // Lose a mark, a beat or the last line of a frame on ring 0 and expect the picture back within two frames (R20)

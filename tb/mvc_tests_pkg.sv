@@ -9,6 +9,8 @@ package mvc_tests_pkg;
     localparam logic [31:0] ID_VALUE = 32'h4D564301;
     localparam logic [31:0] RING_ALLOC_DEFAULT = 32'hFA50FA50;
     localparam int LABEL_MARGIN = 40;
+    localparam int AHEAD_MARGIN = 4;
+    localparam real RACE_LEAD = 12.0;
 
     localparam logic [15:0] ID = 16'h0000;
     localparam logic [15:0] RING_ALLOC = 16'h0004;
@@ -45,6 +47,7 @@ package mvc_tests_pkg;
     int apb_longest_wait;
     realtime apb_edge;
     bit first_after_reset;
+    bit slow_core;
     bit started[4];
     int head_figure[4];
 
@@ -56,6 +59,7 @@ package mvc_tests_pkg;
       apb_longest_wait = 0;
       apb_edge = -1.0;
       first_after_reset = 1'b0;
+      slow_core = 1'b0;
     endfunction
 
     // APB master
@@ -88,10 +92,10 @@ package mvc_tests_pkg;
           break;
         end
       end
-      if (waited > apb_longest_wait) begin
+      if (!slow_core && waited > apb_longest_wait) begin
         apb_longest_wait = waited;
       end
-      if (waited > (first_after_reset ? 12 : 5)) begin
+      if (!slow_core && waited > (first_after_reset ? 12 : 5)) begin
         state.fail($sformatf("APB: %s of %h took %0d wait states", write ? "write" : "read", address, waited));
       end
       first_after_reset = 1'b0;

@@ -204,6 +204,24 @@ module mvc_video_monitor #(
     end
   end
 
+  // Time the line from each rising hsync to the next
+  always @(posedge hs) begin
+    if (state != null && state.active) begin
+      if (state.hs_rises[HEAD] > 0) begin
+        realtime period;
+        period = $realtime - state.hs_rise[HEAD];
+        if (state.hs_rises[HEAD] == 1 || period < state.hs_shortest[HEAD]) begin
+          state.hs_shortest[HEAD] = period;
+        end
+        if (state.hs_rises[HEAD] == 1 || period > state.hs_longest[HEAD]) begin
+          state.hs_longest[HEAD] = period;
+        end
+      end
+      state.hs_rise[HEAD] = $realtime;
+      state.hs_rises[HEAD]++;
+    end
+  end
+
   // No output pulse may be narrower than half a UHD clock
   always @(data or de or hs or vs) begin
     if (state != null && state.active && $realtime > last_change && $realtime - last_change < NARROWEST) begin
