@@ -1,4 +1,5 @@
 Bench cases for the head ECO of release 1.1
+
 --- a/tb/mvc_tb_eco_cases.svh
 +++ b/tb/mvc_tb_eco_cases.svh
 @@ -0,0 +1,389 @@
@@ -123,7 +124,7 @@ Bench cases for the head ECO of release 1.1
 +      end
 +    endtask
 +
-+    task stop_heads(logic [3:0] heads);
++    task stop_chosen_heads(logic [3:0] heads);
 +      for (int h = 0; h < 4; h++) begin
 +        if (heads[h]) begin
 +          disarm(h);
@@ -196,7 +197,7 @@ Bench cases for the head ECO of release 1.1
 +    task clipped_frame_end_case();
 +      bring_up_burst_head();
 +      clipped_frame_end();
-+      stop_heads(4'b0011);
++      stop_chosen_heads(4'b0011);
 +    endtask
 +
 +    // Watchdog bit of HEAD_STATUS, cleared with a one when set (R28)
@@ -276,7 +277,7 @@ Bench cases for the head ECO of release 1.1
 +      bit kept[10];
 +      realtime start;
 +      $display("%t: case watchdog_race", $realtime);
-+      stop_heads(4'b0001);
++      stop_chosen_heads(4'b0001);
 +      r = model.raster[0];
 +      r.h_active = 16;
 +      r.h_front = 16;
@@ -344,7 +345,7 @@ Bench cases for the head ECO of release 1.1
 +    // A raster_enable toggle, which also brings the clipped head back after the race
 +    task watchdog_toggle();
 +      $display("%t: case watchdog_toggle", $realtime);
-+      stop_heads(4'b0001);
++      stop_chosen_heads(4'b0001);
 +      apb_write(head_register(0, HEAD_STATUS), 32'h8);
 +      state.ring_stall[9] = 1'b0;
 +      clipped_head();
@@ -356,7 +357,7 @@ Bench cases for the head ECO of release 1.1
 +
 +    // Restarts of the clipped head and the watchdog bit (R26, R28)
 +    task clipped_restarts();
-+      stop_heads(4'b0001);
++      stop_chosen_heads(4'b0001);
 +      clipped_head();
 +      bring_up(4'b0001);
 +      wait_frames(4'b0001, 2, 100);
@@ -393,7 +394,7 @@ Bench cases for the head ECO of release 1.1
 +    endtask
 --- a/tb/mvc_tb_tests.svh
 +++ b/tb/mvc_tb_tests.svh
-@@ -1118,6 +1118,7 @@
+@@ -1463,6 +1463,7 @@
  
      // Commits in mid-frame and in the wait after a restart, on head 0 with a small window on ring 0
      task test_commit();
@@ -401,7 +402,7 @@ Bench cases for the head ECO of release 1.1
        state.late_ready = 1'b1;
        small_window_head(0);
        bring_up(4'b0001);
-@@ -1133,6 +1134,7 @@
+@@ -1479,6 +1480,7 @@
      task stream_fault(string name);
        int applied;
        $display("%t: case %s", $realtime, name);
@@ -409,7 +410,7 @@ Bench cases for the head ECO of release 1.1
        wait_line(0, state.frame[0], 2, 100);
        disarm(0);
        applied = state.faults_done;
-@@ -1143,6 +1145,7 @@
+@@ -1489,6 +1491,7 @@
        endcase
        wait_fault(applied, name, 50);
        expect_recovery(0, name);
@@ -417,7 +418,7 @@ Bench cases for the head ECO of release 1.1
      endtask
  
      task test_faults();
-@@ -1152,6 +1155,7 @@
+@@ -1498,6 +1501,7 @@
        stream_fault("drop_mark");
        stream_fault("drop_beat");
        stream_fault("short_frame");
@@ -425,7 +426,7 @@ Bench cases for the head ECO of release 1.1
      endtask
  
      // Restart head 0 at line 3, while ring 0 holds the unread mark of the frame being shown, and check the frame after (R22)
-@@ -1278,6 +1282,10 @@
+@@ -1624,6 +1628,10 @@
      endtask
  
      task run_test(string test);
@@ -436,7 +437,7 @@ Bench cases for the head ECO of release 1.1
        case (test)
          "workload": test_workload(1'b0);
          "throughput": test_workload(1'b1);
-@@ -1295,3 +1303,5 @@
+@@ -1641,3 +1649,5 @@
        endcase
        check_status(test == "throughput" || test == "faults" || test == "marks");
      endtask

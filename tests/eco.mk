@@ -1,6 +1,6 @@
 # Bench of the head ECO, on the patched copy and on release 1.0's RTL
 
-ECO_SOURCES := $(BUILD)/eco/src
+ECO_SOURCES := $(BUILD)/eco-bench/src
 ECO_BENCH_DIR := $(BUILD)/eco-bench
 ECO_CONFIRM_SOURCES := $(BUILD)/eco-confirm/src
 ECO_CONFIRM_DIR := $(BUILD)/eco-confirm-bench
