@@ -8,7 +8,8 @@ took and the bench run or layout run that covers it. Bench runs are named by
 their ``+test=`` argument. Cases R14 to R19 came from a second reading of the
 plan and the requirements. Cases R20 to R24 came from a review of the frame
 announcement that closes R15, made with the requirements, the plan and the
-specification.
+specification. Cases R25 to R28 came from a review after release 1.0 of the
+decisions that no earlier review had seen, and release 1.1 takes their fixes.
 
 .. list-table::
    :header-rows: 1
@@ -115,14 +116,23 @@ specification.
      - serious
      - Windows of 270 within 10 ps to head pins, 280 within 30 ps in the
        head, 550 within 40 ps at top flops and SRAM pins.
-     - the project's skew script on the routed levels (not yet run)
+     - ``make clock-targets-head clock-targets-top`` on R9 in SO8, every
+       window met at SS: head pins 268.2 to 275.1 ps, head tree 285.3 to
+       303.6 ps, top flops 551.9 to 575.9 ps, SRAM pins 551.9 to 576.4 ps;
+       ``make flat-timing`` in SO8: 60,028 core_clk sinks of both levels at
+       542.2 to 582.7 ps (skew 40.4 ps) at SS, hold +9.0 ps at FF (run
+       record *Release 1.0*)
    * - R13
      - About 1,342 SRAM inputs need 50 ps of hold each, and the plan neither
        counted the hold cells nor bounded the SRAM clock pins.
      - minor
      - About 3,500 hold and clock cells are counted in the top, and each SRAM
        clock pin is hung on the register tree.
-     - placed and routed top (not yet run)
+     - routed top of R9: 4,447 hold buffers and 532 clock tree cells, more
+       than the 3,500 counted (record *Worst paths and cells of the routed
+       levels*); each SRAM clock pin 551.9 to 576.4 ps at SS and within
+       20 ps of the registers beside its clock buffer (``make
+       clock-targets-top`` in SO8); hold of the top +9.0 ps at FF (SO8)
    * - R14
      - A window hidden for more than 512 pixels and then shown again hangs
        the head, because its unread words fill the ring.
@@ -243,3 +253,53 @@ specification.
        81f6f28 both passed (head sdc 32 of 32 items, top 4 checks), after the
        head's sign-off configuration gave the two new outputs the core-side
        budget
+   * - R25
+     - The frame end could be taken before a ring was written up to its
+       release position. A ring's lagging bit compared the write position
+       with the release, which an outstanding read holds back, so a late
+       last read let the frame end pass with clipped words unsent. The next
+       mark landed behind the release position and the watchdog restarted
+       the head, with two frames lost.
+     - serious
+     - The lagging bit compares the write position with the release target,
+       which no outstanding read holds back. Release 1.1, in the head alone.
+     - bench cases of the ECO: ``<case>``, built from the failing case (one
+       window 4,000 pixels wide on ring 9 of head 0, its last read on line
+       2,159 late behind a burst to ring 8 of head 1), fails on release
+       1.0's RTL (run ``<run>``) and passes on release 1.1's (run
+       ``<run>``)
+   * - R26
+     - A restart kept each ring's release position. After a dropped beat or
+       a short frame on a ring with clipped words, or a video reset with
+       clipped words unsent, the next mark landed behind it and was taken as
+       stale, and a second watchdog restart followed (about four disturbed
+       frames).
+     - minor
+     - In every cycle of a restart each ring's release position is set to
+       its write position and the ring goes out of step. Release 1.1, in
+       the head alone.
+     - bench cases of the ECO: the ``faults`` run with a dropped beat on a
+       ring with clipped words (``<case>``) and a video reset with clipped
+       words unsent (``<case>``), each with the picture clean within two
+       frames (runs ``<run>`` and ``<run>``)
+   * - R27
+     - The integration notes asked for scan_clk held low in every mode but
+       shift, while a capture cycle has ``test_mode`` high and takes its
+       edge from scan_clk alone, so a chip that followed them gave no
+       capture edge.
+     - minor
+     - scan_clk is held low in the functional modes and pulsed for capture
+       with ``test_mode`` at 1 and ``scan_en`` at 0.
+     - the integration notes, *Clocks* and *Test*; text only, and no run
+       checks a capture cycle
+   * - R28
+     - A watchdog restart was invisible to the host, so a faulty link from
+       the scaler array could not be told from a good one.
+     - minor
+     - ``HEAD_STATUS`` bit 3, set by each watchdog restart and cleared by
+       writing 1, read through the head's register path, so no port
+       changes. Release 1.1.
+     - bench cases of the ECO: each fault case of the ``faults`` run sets
+       the bit, a ``raster_enable`` toggle does not, a write of 1 clears
+       it, and a watchdog restart in the cycle of the clear wins (runs
+       ``<run>``)

@@ -69,16 +69,19 @@ each clock the setup uncertainty in the table and a hold uncertainty of
      - 10.000 ns (100 MHz)
      - tester
      - 300 ps
-     - the shift clock in shift mode, held low in every other mode, since
-       the heads take it raw
+     - held low in the functional modes (``test_mode`` at 0), since the
+       heads take it raw; with ``test_mode`` at 1, the shift clock while
+       ``scan_en`` is 1 and one pulse for each capture while ``scan_en`` is
+       0
 
 core_clk, apb_clk, xbus_clk and the video clocks are asynchronous to each
 other, and every crossing between them ends on a two-stage synchroniser or a
 handshake (*snowfall-mvc specification, Timing budgets*). vclk_hd is
 vclk_uhd divided by two outside the block, but the block does not rely on
 their phase, because the two meet only at each head's glitch-free mux. The
-frame-store bus runs on xbus_clk alone. In shift mode a test clock mux at
-every clock root of both levels selects scan_clk.
+frame-store bus runs on xbus_clk alone. While ``test_mode`` is 1, in shift
+and in capture, a test clock mux at every clock root of both levels selects
+scan_clk.
 
 Inside the block the clocks arrive as follows. The port budgets count from
 these arrivals (see *Port budgets, drivers and loads*).
@@ -470,9 +473,16 @@ Test
 Shift is the one test mode that the constraints time. No constraint times a
 capture cycle (``scan_en`` at 0 with ``test_mode`` at 1), and the scan
 enable's tree is repaired for slew but not timed as a switching signal. To
-shift, set ``test_mode`` and ``scan_en`` to 1 and keep them static. Hold
-core_clk, vclk_uhd and vclk_hd low, since the heads take them raw, and hold
-the three resets high. Run scan_clk with a period of 10 ns or more.
+shift, set ``test_mode`` and ``scan_en`` to 1 and keep them static while you
+shift. Hold core_clk, vclk_uhd and vclk_hd low, since the heads take them
+raw, and hold the three resets high. Run scan_clk with a period of 10 ns or
+more.
+
+For a capture cycle, keep ``test_mode`` at 1, set ``scan_en`` to 0 and
+pulse scan_clk once, then set ``scan_en`` back to 1 to shift the result out.
+With ``test_mode`` at 1 only scan_clk reaches the clock roots, so scan_clk
+gives the capture edge, and core_clk and the video clocks give none. In the
+functional modes (``test_mode`` at 0) hold scan_clk low.
 
 The shift budgets (see *Port budgets, drivers and loads*) count from the
 scan_clk edge at the block's registers. Your tester must therefore change

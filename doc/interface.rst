@@ -406,6 +406,15 @@ the previous frame, so in normal running the scaler array has by then sent
 every word of that frame that the head reads. Abandoning a frame matters
 after a restart or a fault.
 
+The head also waits until each of its rings that is in step has been written
+up to the ring's release target, the position that the head releases it up to
+once every read on it has returned, whether or not a read is still
+outstanding. The words of clipped and hidden windows at the end of each ring's
+last line are therefore sent before the announcement, although the head never
+reads them. This applies from release 1.1. Release 1.0 compared the write
+position with the release position, which an outstanding read holds back, so a
+late read could let the frame end pass with clipped words still unsent.
+
 The ingress treats a mark on ring ``r``, whose owning head ``H`` is given by
 ``RING_ALLOC``, as follows. Bits 2:1 of ``tuser`` are ignored on a beat
 without a mark.
@@ -434,6 +443,16 @@ mark and releases every word before the mark unread. If a ring that the
 walker needs has no mark yet, the head waits for it, and if it still waits
 at the raster's next frame start, the head restarts and announces again with
 a new tag (*snowfall-mvc specification, Watchdog*).
+
+In every cycle of a restart, whatever its cause, the head sets the release
+position of each of its rings to the ring's write position and takes the ring
+out of step. ``ring_rd_ptr`` then follows ``ring_wr_ptr`` until the restart
+exit, and the first mark that the scaler array sends after the announcement
+never lies behind a release position. This applies from release 1.1. Release
+1.0 kept each release position through a restart, so a ring whose write
+position had fallen behind it, after a dropped beat on a ring with clipped
+words for example, took the next mark as stale and the head restarted a
+second time.
 
 Announcement timing
 ~~~~~~~~~~~~~~~~~~~
@@ -1018,7 +1037,11 @@ Head ``H`` has its block at ``0x1000 + 0x100 H``, word address ``n`` at
      - 0
      - bit 0 underflow (W1C); bit 1 running (RO), set when the core side
        begins its first frame after a restart and cleared by the next
-       restart; bit 2 switching (RO)
+       restart; bit 2 switching (RO); bit 3 watchdog (W1C), set by each
+       watchdog restart. No other restart sets it (a ``raster_enable``
+       toggle, a mux switch, a core or video reset), and a watchdog restart
+       in the cycle of a clear wins over the clear. Bit 3 is there from
+       release 1.1, and in release 1.0 it reads zero.
    * - 0x30
      - LINE_CYCLES
      - RO
@@ -1080,6 +1103,11 @@ Requests that meet
        both seen by the core side in one cycle
      - the commit waits for the next frame end, because its pending bit is
        set on the core side only in the next cycle
+   * - ``HEAD_STATUS`` bit 3 of a head
+     - a watchdog restart of the head and a write of 1 to the bit, in one
+       cycle
+     - the restart wins and the bit stays set, so no watchdog restart goes
+       unseen. From release 1.1.
    * - a head's tag and valid bits
      - announcement and the recording of a mark on one of its rings, in one
        cycle

@@ -220,11 +220,11 @@ line. When the last column of a line passes the issue stage, the line base of
 every ring that is in step moves on by the sum of ``skip`` and
 ``ceil(width / 4)`` over the ring's entries, plus ``list_ring_skip``.
 
-A scanner visits one ring per cycle in four stages and sets the ring's
-release position to its line base plus the offset of the latest window on the
-ring that has begun. It holds the position at the oldest read on the ring
-that has not returned. Each ring's ``ring_rd_ptr`` can therefore lag the
-columns by up to 20 cycles.
+A scanner visits one ring per cycle in four stages and works out the ring's
+release target, its line base plus the offset of the latest window on the
+ring that has begun. It sets the release position to the target, but holds
+it at the oldest read on the ring that has not returned. Each ring's
+``ring_rd_ptr`` can therefore lag the columns by up to 20 cycles.
 
 Words of a hidden window are released as the walker passes them, whether or
 not they have arrived. ``R`` can therefore lead ``W``. The ingress then writes
@@ -245,7 +245,7 @@ interface, Frame announcement*).
 The frame end of a head comes when the walker's last column of line
 ``v_active - 1`` has passed the fetch unit's issue stage, no line-buffer
 read of the head is outstanding, and on every ring of the head that is in
-step the write position has reached the release position. Every word of the
+step the write position has reached the release target. Every word of the
 frame that the head reads has then been asked for and has returned. The last
 condition is needed because the head releases the words of hidden and
 clipped windows without reading them, so at the end of the walk a release
@@ -258,6 +258,16 @@ arriving (a ring holds 512 pixels). An announcement at that point would let
 the scaler array abandon words that the head still has to read. The head
 therefore asks for the list of line 0 only after the announcement, which
 costs one list build in the vertical blanking and nothing on an active line.
+
+The scanner notes on each visit whether an in-step ring lags, and it compares
+the write position with the release target, not with the release position.
+A visit made while a read on the ring is still outstanding sees the release
+held at that read, and the frame end could then be taken two cycles after
+the last return, before the next visit saw the clipped words behind it. This
+applies from release 1.1. Release 1.0 compared with the release position, so
+a late last read could let the frame end pass with clipped words unsent, the
+scaler array abandoned them, and the next frame's mark landed behind the
+release position.
 
 The restart exit comes when the core side leaves restart, at step 3 of the
 restart sequence, once no read or list request of the head is outstanding
@@ -852,6 +862,15 @@ side to hold:
        next frame start, aligns its rings and begins line 0
      - sends the frame start ``v_front`` lines after step 3
 
+In every cycle of a restart, whatever its cause, the fetch unit sets each
+ring's release position to its write position and takes the ring out of
+step, so the first mark after the restart exit lies at or after the release
+position. This applies from release 1.1. Release 1.0 kept the release
+positions through a restart, so a ring whose write position was behind its
+release position (a dropped beat or a short frame on a ring with clipped
+words, or a video reset with clipped words unsent) took its next mark as
+stale, and a second watchdog restart followed.
+
 During a restart the head drops returned words and absorbs list entries of an
 earlier request. A font or label request already raised is held until its
 grant and its data is dropped. Request credits are counted through a restart,
@@ -881,7 +900,13 @@ new tag, and aligns every ring at the next raster frame start, so such a
 fault disturbs the frames up to the raster frame start at which the watchdog
 fires and the one that the restart takes. With ``fifo_bypass`` set the core
 side runs free and passes its frame ends faster than the raster, so only the
-other two causes can fire. No status bit records a watchdog restart.
+other two causes can fire.
+
+From release 1.1 each watchdog restart sets ``HEAD_STATUS.watchdog`` (bit 3),
+which stays set until the host writes 1 to it. A watchdog restart in the
+cycle of the clear wins, and no other restart sets the bit, so it tells a
+fault on the link from the scaler array from a restart that the host asked
+for. In release 1.0 no status bit recorded a watchdog restart.
 
 Resets
 ~~~~~~
@@ -1402,7 +1427,8 @@ Known limitations
   short, the output is wrong or blank up to the next raster frame start and
   through the frame that the restart takes. The restart takes the raster back
   to its first front-porch line, so the sink also sees one frame of irregular
-  sync timing, and no status bit records it.
+  sync timing. From release 1.1 ``HEAD_STATUS.watchdog`` records the
+  restart, and in release 1.0 no status bit did.
 - The tag has two bits, so a mark sent for the fourth announcement before the
   latest one carries the latest tag and is taken as current.
 - With ``fifo_bypass`` set, frames follow each other with no blanking and
