@@ -263,11 +263,12 @@ decisions that no earlier review had seen, and release 1.1 takes their fixes.
      - serious
      - The lagging bit compares the write position with the release target,
        which no outstanding read holds back. Release 1.1, in the head alone.
-     - bench cases of the ECO: ``<case>``, built from the failing case (one
-       window 4,000 pixels wide on ring 9 of head 0, its last read on line
-       2,159 late behind a burst to ring 8 of head 1), fails on release
-       1.0's RTL (run ``<run>``) and passes on release 1.1's (run
-       ``<run>``)
+     - bench case of the ECO ``clipped_frame_end`` in the ``commit`` run,
+       the failing case on the bench's short raster (a window 2,048 pixels
+       wide on a 256-pixel screen, on ring 9 of head 0, its last read late
+       behind a burst to ring 8 of head 1 at 16 offsets): fails on release
+       1.0's RTL (``make eco-confirm``) and passes on release 1.1's (SO10;
+       record *Release 1.1*)
    * - R26
      - A restart kept each ring's release position. After a dropped beat or
        a short frame on a ring with clipped words, or a video reset with
@@ -275,13 +276,15 @@ decisions that no earlier review had seen, and release 1.1 takes their fixes.
        stale, and a second watchdog restart followed (about four disturbed
        frames).
      - minor
-     - In every cycle of a restart each ring's release position is set to
-       its write position and the ring goes out of step. Release 1.1, in
-       the head alone.
-     - bench cases of the ECO: the ``faults`` run with a dropped beat on a
-       ring with clipped words (``<case>``) and a video reset with clipped
-       words unsent (``<case>``), each with the picture clean within two
-       frames (runs ``<run>`` and ``<run>``)
+     - When a restart begins, each ring's release position is set to its
+       write position and the ring goes out of step; the positions then hold
+       for the rest of the restart, so a stopped head still holds back the
+       scaler array. Release 1.1, in the head alone.
+     - bench cases of the ECO in the ``faults`` run: a dropped beat on a
+       ring with clipped words (``clipped_drop_beat``) and a video reset
+       with clipped words unsent (``clipped_video_reset``), each with the
+       picture clean within two frames: both fail on release 1.0's RTL
+       (``make eco-confirm``) and pass on release 1.1's (SO10)
    * - R27
      - The integration notes asked for scan_clk held low in every mode but
        shift, while a capture cycle has ``test_mode`` high and takes its
@@ -299,7 +302,7 @@ decisions that no earlier review had seen, and release 1.1 takes their fixes.
      - ``HEAD_STATUS`` bit 3, set by each watchdog restart and cleared by
        writing 1, read through the head's register path, so no port
        changes. Release 1.1.
-     - bench cases of the ECO: each fault case of the ``faults`` run sets
-       the bit, a ``raster_enable`` toggle does not, a write of 1 clears
-       it, and a watchdog restart in the cycle of the clear wins (runs
-       ``<run>``)
+     - bench checks of the ECO in the ``faults`` run: each fault case sets
+       the bit, a ``raster_enable`` toggle and a video reset do not, a write
+       of 1 clears it, and a watchdog restart in the cycle of the clear wins
+       (SO10)

@@ -444,11 +444,13 @@ walker needs has no mark yet, the head waits for it, and if it still waits
 at the raster's next frame start, the head restarts and announces again with
 a new tag (*snowfall-mvc specification, Watchdog*).
 
-In every cycle of a restart, whatever its cause, the head sets the release
+When a restart begins, whatever its cause, the head sets the release
 position of each of its rings to the ring's write position and takes the ring
-out of step. ``ring_rd_ptr`` then follows ``ring_wr_ptr`` until the restart
-exit, and the first mark that the scaler array sends after the announcement
-never lies behind a release position. This applies from release 1.1. Release
+out of step. The release positions then hold until the head aligns its rings
+after the restart exit, so the rings of a stopped head still fill and
+``ingress_ring_ready`` falls as before. The first mark that the scaler array
+sends after the announcement never lies behind a release position. This
+applies from release 1.1. Release
 1.0 kept each release position through a restart, so a ring whose write
 position had fallen behind it, after a dropped beat on a ring with clipped
 words for example, took the next mark as stale and the head restarted a

@@ -862,10 +862,14 @@ side to hold:
        next frame start, aligns its rings and begins line 0
      - sends the frame start ``v_front`` lines after step 3
 
-In every cycle of a restart, whatever its cause, the fetch unit sets each
-ring's release position to its write position and takes the ring out of
-step, so the first mark after the restart exit lies at or after the release
-position. This applies from release 1.1. Release 1.0 kept the release
+When a restart begins, whatever its cause, the fetch unit sets each ring's
+release position to its write position and takes the ring out of step, so
+the first mark after the restart exit lies at or after the release position.
+It does so in the restart's first cycle and again while the release
+scanner's last sample leaves its three-stage pipeline, which would otherwise
+write an older position back. The release positions then hold for the rest
+of the restart, so a stopped head's rings fill and hold back the scaler
+array as in release 1.0. This applies from release 1.1. Release 1.0 kept the release
 positions through a restart, so a ring whose write position was behind its
 release position (a dropped beat or a short frame on a ring with clipped
 words, or a video reset with clipped words unsent) took its next mark as
