@@ -113,7 +113,8 @@ eco-handoff-check-bad:
 # Write the head's [frozen] table again from the registers that the ECO stage added and the cells it removed
 .PHONY: eco-frozen-table
 eco-frozen-table: $(ECO_HEAD_BUILD)/route.odb
-	$(PYTHON) scripts/eco_frozen.py $(ECO_HEAD_BUILD)/eco_removed.txt $(ECO_HEAD_BUILD)/patch.txt signoff/mvc_head_eco_frozen.toml
+	$(PYTHON) scripts/eco_frozen.py $(ECO_HEAD_BUILD)/eco_removed.txt $(ECO_HEAD_BUILD)/patch.txt \
+		$(ECO_HEAD_BUILD)/eco_clock_swaps.txt signoff/mvc_head_eco_frozen.toml
 
 # What the ECO changed in the head against release 1.0, and its picture with the added cells highlighted
 .PHONY: eco-changes eco-picture

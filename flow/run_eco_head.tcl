@@ -18,6 +18,21 @@ report_stage "frozen"
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# Remember each clock net's wire, so that the branches that routing moves are known afterwards
+proc wire_signature {wire} {
+  set items {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    lappend items [$wire getOpcode $index] [$wire getData $index]
+  }
+  return [join $items ,]
+}
+set clock_wires {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    dict set clock_wires [$net getName] [wire_signature [$net getWire]]
+  }
+}
+
 # Remember every instance's master and place, so that new, resized and moved cells are known afterwards
 set before {}
 foreach inst [$block getInsts] {
@@ -296,6 +311,48 @@ puts "figures: eco routing violations left $left"
 if {$left > 0} {
   utl::error FLW 44 "eco: routing violations remain on $left nets after $ECO_ROUTE_ROUNDS rounds, see $drc_report"
 }
+
+# Take the leaf buffers of the clock branches that routing moved to the fastest threshold. The router moves trunks
+# and leaves beside the changed nets, which made one branch of the core clock up to 7 ps later, past the tree's
+# window. The cells keep their footprint and pins, so no wire changes.
+set swapped {}
+dict for {name signature} $clock_wires {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL" || [wire_signature [$net getWire]] eq $signature} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+
+  # Take only leaf buffers, which drive registers, so that the rest of the tree keeps its timing
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isSequential]} {
+      set leaf 1
+      break
+    }
+  }
+  if {!$leaf} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^(BUF|CKINV|INV)\S*_ASAP7_75t_(R|L)$} $master_name]} {
+    continue
+  }
+  set fast [$db findMaster [regsub {_(R|L)$} $master_name _SL]]
+  if {$fast eq "NULL"} {
+    continue
+  }
+  $inst swapMaster $fast
+  lappend swapped [$inst getName]
+}
+puts "eco: [llength $swapped] leaf buffers of moved clock branches take the fastest threshold: [join [lsort $swapped] {, }]"
+set stream [open [file join $out_dir eco_clock_swaps.txt] w]
+puts $stream [join [lsort $swapped] "\n"]
+close $stream
 
 # Count what changed against the frozen database
 set added 0
