@@ -134,3 +134,32 @@ $(PICTURE_DIR)/mvc_head_eco.png: $(ECO_HEAD_BUILD)/changes.txt scripts/eco_pictu
 		PICTURE_PNG=$@ PICTURE_WIDTH=300 $(ECO_PICTURE_VIEWER) scripts/eco_picture.tcl > $(ECO_HEAD_BUILD)/picture.log 2>&1 \
 		|| { tail -20 $(ECO_HEAD_BUILD)/picture.log; exit 1; }
 	@grep '^picture: ' $(ECO_HEAD_BUILD)/picture.log
+
+# The top's own layout after the ECO is release 1.0's, byte for byte; this stands in for the top's [frozen] table,
+# which the sign-off command does not judge when the layout equals its start. ECO_TOP_CHECK_DIR names another folder
+# to compare, as eco-top-unchanged-bad does with a spoiled copy, where the check must fail.
+.PHONY: eco-top-unchanged eco-top-unchanged-bad
+ECO_TOP_CHECK_DIR ?= $(ECO_TOP_BUILD)
+ECO_TOP_FROZEN_FILES := final.def final.v final.spef
+
+eco-top-unchanged:
+	@status=0; \
+	for file in $(ECO_TOP_FROZEN_FILES); do \
+		if [ ! -f $(ECO_TOP_CHECK_DIR)/$$file ] || [ ! -f $(TOP_BUILD)/$$file ]; then \
+			echo "FAIL $$file: missing"; status=1; \
+		elif cmp -s $(ECO_TOP_CHECK_DIR)/$$file $(TOP_BUILD)/$$file; then \
+			echo "PASS $$file: $$(sha256sum < $(TOP_BUILD)/$$file | cut -c1-16), equal to release 1.0's"; \
+		else \
+			echo "FAIL $$file: differs from release 1.0's"; status=1; \
+		fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "eco-top-unchanged: PASS"; else echo "eco-top-unchanged: FAIL"; fi; \
+	exit $$status
+
+eco-top-unchanged-bad:
+	@rm -rf $(ECO_BUILD)/top_bad && mkdir -p $(ECO_BUILD)/top_bad
+	@cp $(ECO_TOP_BUILD)/final.v $(ECO_TOP_BUILD)/final.spef $(ECO_BUILD)/top_bad/
+	@sed '0,/PLACED/s/PLACED ( \([0-9]*\) /PLACED ( 1\1 /' $(ECO_TOP_BUILD)/final.def > $(ECO_BUILD)/top_bad/final.def
+	@if $(MAKE) --no-print-directory eco-top-unchanged ECO_TOP_CHECK_DIR=$(ECO_BUILD)/top_bad; then \
+		echo "eco-top-unchanged-bad: FAIL, a moved cell was not found"; exit 1; \
+	else echo "eco-top-unchanged-bad: PASS, the moved cell failed the check"; fi

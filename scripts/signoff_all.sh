@@ -78,7 +78,7 @@ own_check() {
 # The checks that read only the routed layouts and netlists run one after another beside the sign-off runs
 layout_checks="scan-sim fourstate-sim mux-sim check-targets clock-targets-head clock-targets-top"
 if [ "$release" = 1.1 ]; then
-  layout_checks="scan-sim fourstate-sim mux-sim check-targets eco-clock-targets-head eco-clock-targets-top"
+  layout_checks="scan-sim fourstate-sim mux-sim check-targets eco-clock-targets-head eco-clock-targets-top eco-top-unchanged"
 fi
 ( for check in $layout_checks; do own_check "$check"; done ) &
 layout_checks_pid=$!

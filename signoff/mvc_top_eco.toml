@@ -12,25 +12,15 @@ gds = "build/eco/mvc_top/final.gds"
 head_views = "build/eco/mvc_head"
 head_signoff = "build/signoff-1.1/mvc_head"
 
-# Release 1.0's routed top, which the ECO leaves as it is: only the head's layout inside its GDS changes
+# Release 1.0's routed top, which the ECO leaves as it is: only the head's layout inside its GDS changes.
+# The command refuses a start that is the final layout itself, which is the case here, so the row of signoff/pending
+# keeps this open and make eco-top-unchanged stands in: the ECO's own target at the top is that its DEF, netlist and
+# parasitics are release 1.0's, byte for byte.
 [frozen]
 start = "build/mvc_top/final.def"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 reason = "the top's own cells, wires and fill are release 1.0's"
-
-# The ECO's own target at the top: nothing of its own layout changes
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
 
 # Modes
 [[mode]]
