@@ -4,6 +4,10 @@ set -euo pipefail
 
 out=${1:-build/eco/src}
 mkdir -p "$out"
+
+# Take the copy's lock, since steps that run side by side write the same copy
+exec 9> "$(dirname "$out")/sources.lock"
+flock 9
 scratch=$(mktemp -d "$(dirname "$out")/src.XXXXXX")
 
 # Copy the frozen sources
