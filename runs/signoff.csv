@@ -16,6 +16,23 @@ mvc_head,setup_slack_ns,0.029593
 mvc_head,synth_cells,43387
 mvc_head,timed_endpoints,84190
 mvc_head,wire_length_um,318028
+mvc_head_eco,bench_label_line_cycles,3901
+mvc_head_eco,bench_line0_cycles,3860
+mvc_head_eco,bench_line_cycles,3882
+mvc_head_eco,bench_unlabelled_line_cycles,3952
+mvc_head_eco,cell_area_um2,8912.26
+mvc_head_eco,core_area_um2,14010.8
+mvc_head_eco,die_area_um2,14646.5
+mvc_head_eco,excepted_endpoints,1426
+mvc_head_eco,exceptions,20
+mvc_head_eco,hold_slack_ns,0.00837
+mvc_head_eco,max_delays_ns,7.734
+mvc_head_eco,period_ns,1
+mvc_head_eco,power_mw,20.0672
+mvc_head_eco,setup_slack_ns,0.006026
+mvc_head_eco,synth_cells,43779
+mvc_head_eco,timed_endpoints,84196
+mvc_head_eco,wire_length_um,341524
 mvc_top,bench_label_line_cycles,3901
 mvc_top,bench_line0_cycles,3860
 mvc_top,bench_line_cycles,3882
