@@ -315,6 +315,57 @@ Exit criteria
        subtracted
      - SO8 (bench, workload and throughput runs)
 
+Undecided points of the head's rtl check
+---------------------------------------
+
+The head's ``rtl`` check passed in SO8 and SO9, but it is not a full proof.
+Its report notes ``not a full proof: 16 of 41911 compare points rest on
+20000 random cycles``: 13,833 of 13,849 registers' next states are proved
+equal to the RTL, and 16 rest on 64 random runs of 20,000 cycles, which
+found no difference. Its ``points.txt`` lists them:
+
+- bits 4 to 9 of ``u_pixel_back.u_overlay.u_font.font_req_addr``;
+- ``u_core_front.u_walker.back_run[0]`` and ``front_run[0]``, four bits
+  each;
+- bits 7 and 6 of ``u_pixel_back.u_overlay.u_fill.label_req_addr``.
+
+Synthesis merged, retimed or re-encoded none of them: ``synth.v`` keeps all
+sixteen under their RTL names as plain flops with an enable, and ``final.v``
+has them as scan flops on the same data nets.
+
+The six font address bits are the glyph number that the label store selects
+for a font read (``head_overlay_store.sv``, the glyph and row select). The
+RTL writes it as an OR of 240 terms inside two loops of ``if`` statements,
+which reads as one long chain, while synthesis built a balanced tree. The
+check's proof command (its ``abc.log.cmd``) stops each point at 3,000 solver
+conflicts, and these six are left open by it. The other ten registers have
+no reset, and every assignment loads zero: ``back_run[0]`` is loaded only for
+run number 0, ``front_run[0]`` copies it, and the label address's top two
+bits are a constant ``2'b00`` in every branch. The check's report does not
+say why it leaves such registers undecided. Bits 7 and 6 of the label
+address are also ignored by the top's font server.
+
+These checks ran in full and cover the sixteen registers:
+
+- the ``equiv`` check of SO8 and SO9 proves 13,833 of 13,833 registers'
+  next states of the final netlist equal to the synthesized netlist, these
+  sixteen included;
+- ``gatesim`` passed 24 of 24 items in SO8 and SO9: every bench run on both
+  netlists from three random starts and from all ones;
+- the twelve bench runs on the RTL;
+- the equivalence checker proves the head's placed netlist equal to the
+  RTL, outputs from reset with registers not paired, in every CI run
+  (``make equiv-head``), and the routed netlist of release 1.1's head in
+  ``make eco-equiv-head`` (record *Release 1.1*).
+
+Not done: a change to make the sixteen points provable by the ``rtl`` check
+itself. The glyph select could be written as masks, slot first, and the ten
+registers could be given a reset, each without a change of function, but
+both are changes to the RTL beyond the review cases of release 1.1, and they
+were left out of its ECO. Release 1.1's head keeps these registers as they
+are. Its ``rtl`` check in SO10 left 15 of the same points undecided, all but
+bit 5 of the font address (record *Release 1.1*).
+
 DRC on other draws
 ------------------
 

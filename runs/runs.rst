@@ -190,3 +190,31 @@ area that the placer reports.
      - 0
      - 79,678 with macros and heads (66%)
      - Frame announcement: layouts and sign-off
+   * - E1
+     - 9553a33 (release 1.1's patched RTL)
+     - mvc_head
+     - ECO of release 1.0's routed head (R9): edits from the patched
+       netlist, new cells placed with the frozen ones locked, repair,
+       incremental routing with three rounds for one short, finishing,
+       views; the top's GDS merged with it; judged by SO10
+     - +9.0 (SS, extracted, finishing stage)
+     - 0
+     - +10.3 (FF)
+     - none (incremental)
+     - 0
+     - 8,987 (64%)
+     - Release 1.1: ECO of the head
+   * - E2
+     - 5d6590f (release 1.1's patched RTL)
+     - mvc_head
+     - E1 with the leaf buffers of the nine clock leaves that routing moved
+       taken to SLVT in place; judged by SO11. A clean checkout of 4a16de3
+       rebuilt release 1.0's layouts and E1 from an empty build folder in
+       50 min, every file equal to the development build's by SHA-256
+     - +9.0 (SS, extracted, finishing stage)
+     - 0
+     - +8.1 (FF)
+     - none (incremental)
+     - 0
+     - 8,987 (64%)
+     - Release 1.1: ECO of the head
