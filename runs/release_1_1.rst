@@ -216,11 +216,16 @@ verdict after its bench, and was started again at 06:56.
    * - sign-off of mvc_head_eco, full, ``--record``
      - SIGNOFF PASS, 28 checks passed (06:31 to 07:37)
    * - sign-off of mvc_top_eco, all checks but power, levels and ir
-     - started 06:56, not complete at the time of this record
+     - started 06:56; every check passed as far as ``constrained``, with
+       ``frozen`` open (the tool row); the machine was shut down with
+       ``drc``, ``mutants``, ``goals`` and ``faults`` still running, so the
+       run has no verdict, and its folder was lost with the machine
    * - sign-off of mvc_top_eco, power, levels and ir
-     - started 07:37, not complete at the time of this record
+     - started 07:37; SIGNOFF PARTIAL with ``power``, ``levels`` and ``ir``
+       passed, power 188.4 mW
    * - flat-timing
-     - started 07:06, not complete at the time of this record
+     - started 07:06; the ``uhd`` and ``hd`` sessions ended with status 0,
+       and the machine was shut down during ``shift``, so no verdict
 
 The head's run, excerpt:
 
@@ -289,3 +294,20 @@ The head's worst setup path in SO11 runs from the input ``list_done_valid``
 to ``u_core_front.u_seq.list_ring_skip_q[70]``, a port path that the ECO did
 not change in logic; its slack fell with the repairs and routing around the
 new cells. The head's die, core and pins are release 1.0's.
+
+Rebuild on a replaced machine (E3)
+----------------------------------
+
+The machine that held SO11's build folder was replaced, and the folder was
+lost with it. On the new machine, at commit 9870897, ``make eco`` rebuilt
+from an empty build folder release 1.0's layouts of both levels, the patched
+sources, the head's ECO and the top's GDS merge (E3), from 07:58 to 09:29.
+Its log gives the same ECO as E2: 225 register pins with new logic, 2 new
+registers, 515 new cells from the netlist comparison, then 599 cells added,
+271 removed, 9 resized, none moved, and no routing violation left. E3's
+files were not compared with E2's by checksum, since E2's were lost. ``make
+eco-top-unchanged`` passed on E3 (the top's final DEF, netlist and
+parasitics equal release 1.0's rebuilt ones). ``signoff run
+signoff/mvc_top_eco.toml --only frozen`` with signoff 1.6d stopped again with
+"frozen.start is the final layout itself", so the tool row stays. No other
+sign-off run or own check was made on E3.

@@ -218,3 +218,18 @@ area that the placer reports.
      - 0
      - 8,987 (64%)
      - Release 1.1: ECO of the head
+   * - E3
+     - 9870897 (release 1.1's patched RTL)
+     - mvc_head
+     - E2 rebuilt with release 1.0's layouts on a replaced machine from an
+       empty build folder by ``make eco`` (07:58 to 09:29); the same ECO
+       counts as E2 (599 added, 271 removed, 9 resized, none moved, no
+       routing violation); not compared with E2 by checksum; judged by no
+       sign-off run
+     - not read
+     - not read
+     - not read
+     - none (incremental)
+     - 0
+     - not read
+     - Release 1.1: ECO of the head
