@@ -50,3 +50,20 @@ mvc_top,setup_slack_ns,0.03359
 mvc_top,synth_cells,26099
 mvc_top,timed_endpoints,63282
 mvc_top,wire_length_um,921980
+mvc_top_eco,bench_label_line_cycles,3901
+mvc_top_eco,bench_line0_cycles,3860
+mvc_top_eco,bench_line_cycles,3882
+mvc_top_eco,bench_unlabelled_line_cycles,3952
+mvc_top_eco,cell_area_um2,5737.43
+mvc_top_eco,core_area_um2,121400
+mvc_top_eco,die_area_um2,124532
+mvc_top_eco,excepted_endpoints,2476
+mvc_top_eco,exceptions,18
+mvc_top_eco,hold_slack_ns,0.009003
+mvc_top_eco,max_delays_ns,3
+mvc_top_eco,period_ns,1
+mvc_top_eco,power_mw,188.402
+mvc_top_eco,setup_slack_ns,0.037073
+mvc_top_eco,synth_cells,26099
+mvc_top_eco,timed_endpoints,63282
+mvc_top_eco,wire_length_um,919158
