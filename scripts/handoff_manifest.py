@@ -41,9 +41,16 @@ def signoff_line(level, folder, source):
     verdict = data.get("verdict", "")
     if verdict == "PASS":
         return True, f"{level}: SIGNOFF PASS, {folder / level}, {date}, on this final.gds and final.def"
-    failed = [name for name, check in data.get("checks", {}).items() if check.get("status") == "fail"]
+    checks = data.get("checks", {})
+    failed = [name for name, check in checks.items() if check.get("status") == "fail"]
+    # An open check stands on the pending list: name it with the reason of its row
+    opened = []
+    for name, check in checks.items():
+        if check.get("status") == "open":
+            reasons = sorted({item.get("pending", "") for item in check.get("items", []) if item.get("pending")})
+            opened.append(f"{name} ({'; '.join(reasons) or 'no pending reason in the report'})")
     return False, (f"{level}: no PASS found; the run in {folder / level} ({date}) judged this layout with verdict "
-            f"{verdict or 'missing'}, failed: {', '.join(failed) or 'none listed'}")
+            f"{verdict or 'missing'}, failed: {', '.join(failed) or 'none listed'}, open: {', '.join(opened) or 'none listed'}")
 
 
 parser = argparse.ArgumentParser()
