@@ -311,3 +311,130 @@ parasitics equal release 1.0's rebuilt ones). ``signoff run
 signoff/mvc_top_eco.toml --only frozen`` with signoff 1.6d stopped again with
 "frozen.start is the final layout itself", so the tool row stays. No other
 sign-off run or own check was made on E3.
+
+Rebuild E4 and run SO12: the head's release run and the top's record
+--------------------------------------------------------------------
+
+The build folder was lost again with the machine. On the next machine, at
+commit ab65aa1, ``make eco`` rebuilt from an empty build folder release
+1.0's layouts of both levels, the patched sources, the head's ECO and the
+top's GDS merge (E4), from 15:12 to 15:27 on 2026-12-22. Its log gives the
+same ECO as E2 and E3 (225 register pins with new logic, 2 new registers,
+515 new cells; 599 cells added, 271 removed, 9 resized, none moved, no
+routing violation left), and ``make eco-picture`` on E4 wrote the committed
+picture of E2 byte for byte.
+
+SO12 judged E4 in the development build, each step by hand so that the own
+checks could run beside the sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - sign-off of mvc_head_eco, full, ``--release`` (commit ab65aa1)
+     - SIGNOFF PASS, 29 checks passed, ``record`` 19 of 19 against the
+       head's rows of SO11 (15:27 to 15:58)
+   * - sign-off of mvc_top_eco, full, ``--record`` (commit ab65aa1; the
+       rows are commit 9393f88)
+     - SIGNOFF OPEN, 29 checks passed, ``frozen`` open (the tool row), 17
+       figures written (15:58 to 16:37)
+   * - scan-sim, fourstate-sim, mux-sim, check-targets
+     - PASS, each (whole design 251,375 cells, four heads of 52,548 and a
+       top of 41,183)
+   * - eco-clock-targets-head
+     - PASS: core_clk 286.1 to 309.8 ps at the head's registers (window 250
+       to 310)
+   * - eco-clock-targets-top, eco-top-unchanged
+     - PASS, each
+   * - flat-timing (on SO12's parasitics)
+     - PASS: worst setup +20.5 ps (``uhd`` and ``hd``, slow, from
+       ``scan_in[7]`` into head 0), worst hold +8.4 ps (fast, inside a
+       head), shift setup +371.6 ps
+   * - ir-split (on SO12's reports)
+     - PASS: VDD top and head together 1.715% (at most 3%), VSS at the top
+       1.197%, in each head 0.280%
+   * - eco-handoff (commit 9393f88)
+     - FAIL as the script must: 26 views written and listed in the
+       manifest, which names the head's SO12 run (SIGNOFF PASS) and finds
+       no SIGNOFF PASS of the top (OPEN, ``frozen``)
+   * - eco-handoff-check, eco-handoff-check-bad
+     - PASS (95 items); the spoiled copy fails as it must
+
+The head's release run, excerpt:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 123 s
+   PASS  slack        54 of 54 items passed, 288 s
+   PASS  drc          3 of 3 items passed, 910 s
+   PASS  rtl          6 of 6 items passed, 1064 s
+   PASS  mutants      2 of 2 items passed, 1856 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mvc_head_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+The top's record run, excerpt:
+
+.. code-block:: text
+
+   OPEN  frozen       0 of 1 items passed, 24 s
+           error run: frozen.start is the final layout itself [open: tool: ...]
+   PASS  slack        63 of 63 items passed, 536 s
+   PASS  macros       23 of 23 items passed, 1010 s
+   PASS  drc          3 of 3 items passed, 2091 s
+   PASS  mutants      2 of 2 items passed, 2302 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN mvc_top_eco (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, faults, record
+
+The head's figures equal SO11's (setup +6.0 ps, hold +8.4 ps, 20.07 mW,
+52,548 cells, mutants 28 of 30 and 18 of 20, lines and branches 99.50% and
+99.07%, 15 undecided ``rtl`` points). The top's: setup +37.1 ps, hold +9.0
+ps, 188.4 mW, 26,099 synthesized cells, wire 919,158 um, mutants 28 of 30
+and 19 of 20 of control, lines and branches 99.52% and 98.86%, DRC on 258
+of the die's 1,288 windows.
+
+The top's ``[frozen]`` check was tried once more in a scratch copy of the
+configuration with release 1.0's routed database (``final.odb``) as the
+start: the command's OpenROAD cannot read the router's database ("incompatible
+database schema revision 0.139 > 0.129"), so the DEF stays the start and the
+tool row stays.
+
+Before and after at the top and across the hierarchy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (SO8)
+     - release 1.1 (SO12)
+   * - top setup slack, SS, uhd and hd
+     - +35.7 ps
+     - +37.1 ps
+   * - top hold slack, FF
+     - +9.0 ps
+     - +9.0 ps
+   * - top power on the workload with its four heads, TT
+     - 188.17 mW
+     - 188.40 mW
+   * - top mutants, all and control
+     - 26 of 30, 18 of 20
+     - 28 of 30, 19 of 20
+   * - top lines and branches
+     - 99.52%, 98.75%
+     - 99.52%, 98.86%
+   * - flat setup, SS, uhd and hd
+     - +20.3 ps
+     - +20.5 ps
+   * - flat hold, SS and FF, uhd and hd
+     - +12.3 ps, +9.0 ps
+     - +12.3 ps, +8.4 ps (inside a head)
+   * - core_clk through the hierarchy, SS
+     - 60,028 sinks, 542.2 to 582.7 ps
+     - 60,036 sinks (two new registers in each head), 543.4 to 582.7 ps
+   * - static IR drop, VDD and VSS, top and heads together
+     - 1.715%, 1.476%
+     - 1.715%, 1.476%
+   * - placed cells of the whole design
+     - 250,063
+     - 251,375

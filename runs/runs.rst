@@ -233,3 +233,18 @@ area that the placer reports.
      - 0
      - not read
      - Release 1.1: ECO of the head
+   * - E4
+     - ab65aa1 (release 1.1's patched RTL)
+     - mvc_head
+     - E2 rebuilt with release 1.0's layouts on the next replaced machine
+       from an empty build folder by ``make eco`` (15:12 to 15:27); the same
+       ECO counts as E2 and E3, and ``make eco-picture`` wrote E2's
+       committed picture byte for byte; judged by SO12 and, rebuilt again in
+       a clean checkout, by SO13
+     - +6.0 (SS, sign-off, SO12)
+     - 0
+     - +8.4 (FF, sign-off, SO12)
+     - none (incremental)
+     - 0
+     - 8,987 (64%)
+     - Release 1.1: ECO of the head
