@@ -22,6 +22,16 @@ views that you receive before you use them (see *Hand-off views*). A figure
 that rests on the head's abstract or timing view, or on the SRAMs'
 typical-only views, is marked as an estimate.
 
+Release 1.1 changes only the head, by an ECO on release 1.0's routed head
+behind the same ports (run record *Release 1.1*). Its views are built by
+``make eco-handoff`` into ``build/handoff-1.1`` and read back by ``make
+eco-handoff-check`` (95 items passed in SO12). Its head has SIGNOFF PASS with
+the release bars (SO12, SO13), and its top's layout is release 1.0's byte for
+byte, but the top has no SIGNOFF PASS: the sign-off command does not judge a
+``[frozen]`` table whose start equals the final layout, so that check stays
+open and the manifest of release 1.1 fails. The timing figures below are
+release 1.0's; release 1.1's stand in the README's section *Release 1.1*.
+
 Clocks
 ------
 

@@ -438,3 +438,74 @@ Before and after at the top and across the hierarchy:
    * - placed cells of the whole design
      - 250,063
      - 251,375
+
+Run SO13: ``make signoff`` with the release bars from a clean checkout
+----------------------------------------------------------------------
+
+A clean checkout of commit 9393f88 (the top's record rows of SO12), with an
+empty build folder of its own, ran ``make signoff SIGNOFF_ARGS=--release``
+from 16:38 to 18:17 (99 minutes, exit 2). It built release 1.0's layouts of
+both levels and release 1.1's ECO; each of the 15 files of ``make
+layout-sums`` equals E4's by SHA-256 (``make layout-sums-check`` with the
+clean build folder passed). Its summary:
+
+.. code-block:: text
+
+   build PASS
+   bump-sources PASS
+   scan-sim PASS
+   fourstate-sim PASS
+   mux-sim PASS
+   check-targets PASS
+   eco-clock-targets-head PASS
+   eco-clock-targets-top PASS
+   eco-top-unchanged PASS
+   signoff:mvc_head_eco PASS
+   signoff:mvc_top_eco FAIL
+   flat-timing PASS
+   ir-split PASS
+
+The head's run with the release bars, as in SO12: ``SIGNOFF PASS
+mvc_head_eco: 29 passed``, every figure equal to SO12's. The top's:
+
+.. code-block:: text
+
+   ERROR frozen       0 of 1 items passed, 22 s
+           error run: frozen.start is the final layout itself [open: tool: ...]
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL mvc_top_eco (not signed off): 30 passed; failed: frozen; not applicable: antenna, rebuilt, faults
+
+Every other check of the top passed, and its ``record`` check found each of
+its 19 figures within the bar of SO12's rows. The release bars fail an open
+item, so the top's ``[frozen]`` tool row fails the run: release 1.1's top
+cannot reach SIGNOFF PASS with the command as it stands, and the target stays
+open. Flat timing and the IR split gave SO12's figures line for line.
+
+Other DRC draws of release 1.1
+------------------------------
+
+The deck checks a sample of the die's windows, drawn by the run's seed. On
+E4, at commit d63a025, ``signoff run signoff/<level>_eco.toml --only drc
+--seed N`` drew other windows of release 1.1's GDS: the head's seeds 3 to 8
+two at a time at ``-j 3``, the top's seeds 3 and 4 side by side at ``-j 3``,
+then 5 to 7 side by side at ``-j 5``. Each passed:
+
+.. code-block:: text
+
+   mvc_head_eco --seed 3    PASS  drc  3 of 3 items passed, 466 s
+   mvc_head_eco --seed 4    PASS  drc  3 of 3 items passed, 470 s
+   mvc_head_eco --seed 5    PASS  drc  3 of 3 items passed, 477 s
+   mvc_head_eco --seed 6    PASS  drc  3 of 3 items passed, 481 s
+   mvc_head_eco --seed 7    PASS  drc  3 of 3 items passed, 479 s
+   mvc_head_eco --seed 8    PASS  drc  3 of 3 items passed, 478 s
+                            note: the deck ran on 36 of the die's 168 windows; --seed draws others
+   mvc_top_eco  --seed 3    PASS  drc  3 of 3 items passed, 2412 s
+   mvc_top_eco  --seed 4    PASS  drc  3 of 3 items passed, 2389 s
+   mvc_top_eco  --seed 5    PASS  drc  3 of 3 items passed, 1571 s
+   mvc_top_eco  --seed 6    PASS  drc  3 of 3 items passed, 1529 s
+   mvc_top_eco  --seed 7    PASS  drc  3 of 3 items passed, 1493 s
+                            note: the deck ran on 258 of the die's 1288 windows; --seed draws others
+
+With the default draw of SO12 and SO13, seven draws of the head and six of
+the top passed on release 1.1's GDS. The draws may overlap, and no run has
+checked every window.
