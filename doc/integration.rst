@@ -155,9 +155,10 @@ periods of the slowest clock that it reaches (vclk_hd for ``core_rst_n`` and
 No order between the resets is required, and you can apply each alone in
 mid-traffic. At power-up assert all three, start the clocks, and release them
 in any order. After release ``ingress_tready`` is 0 for two core cycles and
-then stays 1. APB accesses wait with PREADY low for about 7 APB cycles while
-the register hub reads the window selects back. Each head waits with its
-video outputs at 0 until you set ``raster_enable``.
+then stays 1. APB accesses wait with PREADY low while the register hub reads
+the window selects back, for as long as *snowfall-mvc interface, APB timing*
+gives. Each head waits with its video outputs at 0 until you set
+``raster_enable``.
 
 The table gives what each reset does when you apply it alone.
 *snowfall-mvc interface, Resets* lists every register that it clears.
@@ -234,8 +235,8 @@ scaler array must follow these rules:
   are hidden by a higher layer, dropped by the list builder or clipped at
   ``h_active`` are sent all the same.
 - It sends to ring ``r`` only while ``ingress_ring_ready[r]`` is 1, and sends
-  the ring no beat later than the fifth cycle after the cycle in which the
-  bit falls (*snowfall-mvc interface, Ingress*).
+  the ring no beat later than the fifth cycle after the first cycle in which
+  the bit is 0 (*snowfall-mvc interface, Ingress*).
 - ``tlast`` marks the last beat of each window line as AXI4-Stream expects,
   although the block does not use it. Bits 31 and 30 of every lane are 0.
 - Rings are given to heads by ``RING_ALLOC``. By default head ``H`` owns rings
@@ -284,8 +285,8 @@ the vclk_uhd period) and 6.734 ns in HD (half the vclk_hd period).
      - 666.7 us
 
 The first beat of every ring that line 0 reads must be taken at the port at
-least 30 core cycles before the frame start, or the head restarts. A word of
-line 0 that has not arrived by the first pixel of line 0 is sent as zero
+least 30 core cycles before the frame start, or the head can restart. A word
+of line 0 that has not arrived by the first pixel of line 0 is sent as zero
 pixels. An announcement at a restart exit comes up to 40 core cycles later in
 the raster's frame, which shortens both times by as much. ``V_FRONT`` sets
 the time for the first beats, so a short front porch leaves little. The
@@ -361,9 +362,15 @@ effect at the head's next frame end, and the announcement that follows
 carries the new number, from which the scaler array sends the new layout.
 Wait until the head's pending bit clears before you write to that head's
 descriptors again, because those writes are refused with PSLVERR while it is
-set. The label store and the font are held in one copy each and are read as
-each line's list is loaded, so a change of an attribute, a label or a glyph
-shows from the next line and not from the next frame.
+set.
+
+The label store and the font are held in one copy each, and a change to them
+needs no commit. The head reads a window's attribute and label words as it
+loads the list of the line after the one that it composes, and it composes
+ahead of the raster, so a change of an attribute, a label or a glyph can take
+up to two line periods to show. A change of an attribute or a label made in
+the vertical blanking shows from line 2 of the next frame, because the lists
+of lines 0 and 1 are loaded before the blanking.
 
 Frame-store bus
 ---------------

@@ -232,7 +232,8 @@ Fixed colours
      - out
      - 16
      - core_clk
-     - bit r: ring r has room for at least 8 beats
+     - bit r: ring r has room for at least 8 beats, counting the beats taken
+       up to two cycles before
    * - ingress_frame_start
      - out
      - 4
@@ -360,8 +361,8 @@ length, and is ignored. Every ring is empty after a core reset.
 A ring word is free once the head that owns the ring, given by
 ``RING_ALLOC``, has released it. ``ingress_ring_ready`` is registered. The
 scaler array sends to ring ``r`` while ``ingress_ring_ready[r]`` is 1, and
-sends it no beat later than the fifth cycle after the cycle in which the bit
-falls. A ring then never overflows. A beat that finds the ring full is
+sends it no beat later than the fifth cycle after the first cycle in which
+the bit is 0. A ring then never overflows. A beat that finds the ring full is
 dropped and sets ``STATUS.ring_overflow``. The ingress counts the ring's
 occupancy from a release position that is two cycles old, so a beat sent
 past the rule above can be dropped although the head has just released a
@@ -432,11 +433,12 @@ without a mark.
    * - any other tag
      - written as data, not recorded, ``STATUS`` bit 11 set
 
-A beat dropped at a full ring is not recorded. At each announcement of head
-``H`` the ingress steps the head's latest tag and clears ``ring_sof_valid`` of
-every ring that the head owns, in one cycle, and only then passes the
-announcement to the ports. A mark taken in or after the cycle of the
-``ingress_frame_start[H]`` pulse is therefore compared with the new tag.
+A beat dropped at a full ring is neither recorded nor sets ``STATUS`` bit 11.
+At each announcement of head ``H`` the ingress steps the head's latest tag and
+clears ``ring_sof_valid`` of every ring that the head owns, in one cycle, and
+only then passes the announcement to the ports. A mark taken in or after the
+cycle of the ``ingress_frame_start[H]`` pulse is therefore compared with the
+new tag.
 
 At each wrap to line 0 the head aligns each of its rings to its recorded
 mark and releases every word before the mark unread. If a ring that the
@@ -480,10 +482,17 @@ which the raster sends zero pixels for a word that is missing.
 Here ``H_TOTAL = H_ACTIVE + H_FRONT + H_SYNC + H_BACK``. The raster sends four
 pixels per vclk_uhd clock in UHD and two per vclk_hd clock in HD, so a pixel
 period is 1.6835 ns in UHD (a quarter of 6.734 ns) and 6.734 ns in HD (half
-of 13.468 ns). After a restart the raster already counts its first
-front-porch line when the core side leaves restart, so an announcement at a
-restart exit comes later by the exit delay in the table of cycle figures
-below, and both times are that much shorter.
+of 13.468 ns). These times hold when the words of the frame before arrived in
+time. After an underflow they can be shorter.
+
+After a restart the raster already counts its first front-porch line when the
+core side leaves restart, so an announcement at a restart exit comes later by
+the exit delay in the table of cycle figures below, and both times are that
+much shorter. The release positions hold through the restart (see *Frame
+announcement*), so a ring that filled while the head was stopped takes the
+announced frame's first beat only from the first raster frame start after
+the restart exit. The head aligns its rings at that frame start, waits for
+the ring's mark and does not restart.
 
 .. list-table::
    :header-rows: 1
@@ -513,6 +522,10 @@ bounds.
    * - the head's frame end or restart exit to ``frame_announce`` at its port
        (the announcement delay)
      - 3
+   * - ``commit_open`` to ``frame_announce``, both at the head's ports, from
+       the pulse at a frame end or from the last cycle of a restart's
+       ``commit_open``
+     - 2
    * - ``frame_announce`` at the head's port to the ``ingress_frame_start``
        pulse
      - 2
@@ -848,18 +861,22 @@ An access is decoded in its setup phase. The wait states below hold for a
    * - access
      - wait states
    * - ``ID``, ``WINDOW_VALID``, descriptor words, a ``COMMIT`` write that adds
-       no head, and every access that ends with PSLVERR
+       no head, a ``COMMIT`` read, and every access that ends with PSLVERR
      - 0
    * - ``RING_ALLOC``, ``STATUS``, ``ECC_INJECT``, ``LAYOUT``, a ``COMMIT``
        write that adds a head, head registers, label store and font
-     - 3, or 4 when the access directly follows another one of this row
+     - 3, or 4 when its setup phase comes with no idle cycle after another
+       access of this row
    * - label store or font while the heads keep the store busy
      - one more than above
 
 PREADY is low while the APB side is in reset. After any reset the APB side
 reads the window front-select bits back from the core side, and PREADY stays
 low until it has them. An access that is waiting when both resets are
-released completes about 7 APB cycles later.
+released completes 7 to 8 APB cycles later if it is of the first row (``ID``,
+for example). An access of the second row (``RING_ALLOC``, for example)
+completes 12 to 13 APB cycles later, because it crosses the hub once more
+after the read-back.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -881,14 +898,15 @@ Global registers
      - RING_ALLOC
      - RW
      - 0xFA50FA50
-     - bits 2r+1:2r give the head that owns ring r
+     - bits 2r+1:2r give the head that owns ring r. Write it only while every
+       head is stopped and the scaler array sends nothing.
    * - 0x0008
      - COMMIT
      - WO
      - 0
      - bit H requests a commit of head H's written windows and sets its
        pending bit at once. A bit for a head whose commit is pending is
-       ignored.
+       ignored. A read returns zero.
    * - 0x000C
      - STATUS
      - RO/W1C
@@ -982,7 +1000,10 @@ Head ``H`` has its block at ``0x1000 + 0x100 H``, word address ``n`` at
      - 0
      - bit 0 raster_enable; bit 1 hd (select vclk_hd); bit 2 fifo_bypass
        (the core side's words are discarded and the FIFO is never full). The
-       mux takes a new hd value once the previous switch has settled.
+       raster then sends the words that the FIFO held when the bit was set,
+       and after them zero words, each of which sets
+       ``HEAD_STATUS.underflow``. The mux takes a new hd value once the
+       previous switch has settled.
    * - 0x04
      - H_ACTIVE
      - RW
@@ -1027,12 +1048,16 @@ Head ``H`` has its block at ``0x1000 + 0x100 H``, word address ``n`` at
      - BACKGROUND
      - RW
      - 0
-     - pixel shown where no window covers
+     - pixel shown where no window covers.
+       A write applies to the pixels that the head composes after it. These
+       reach the outputs up to 20 words later, so a write in the vertical
+       blanking shows in line 0 from its 20th word at the latest.
    * - 0x28
      - BORDER_COLOR
      - RW
      - 0x3FFFFFFF
-     - border colour of windows without a tally
+     - border colour of windows without a tally.
+       A write takes effect as a write of ``BACKGROUND`` does.
    * - 0x2C
      - HEAD_STATUS
      - RO/W1C
@@ -1133,8 +1158,9 @@ Requests that meet
      - ingress: tready is 0 for two cycles, then beats are accepted, and
        marks on a head's rings are discarded until that head announces. APB: the
        access waits with PREADY low until the register hub is synchronised,
-       and completes about 7 APB cycles after both resets are released.
-       Heads: register accesses complete normally.
+       and completes as given in *APB timing*. Heads: a head takes register
+       requests from the third core cycle after ``core_rst_n`` rises at its
+       pin, and the hub sends none earlier.
 
 Resets
 ------

@@ -192,7 +192,7 @@ decision. A late ``R`` can only make the ingress drop a beat that had room,
 and never lets it overwrite an unreleased word. A dropped beat sets
 ``STATUS.ring_overflow``.
 
-``ingress_ring_ready[r]`` is registered. It is 1 in cycle ``k + 1`` when 128
+``ingress_ring_ready[r]`` is registered. It is 1 in cycle ``k + 2`` when 128
 less the occupancy, less the beats accepted and not yet written, less a beat
 taken for the ring in cycle ``k``, is at least 8. A release position reaches
 this decision three cycles after it leaves the head. The time that the
@@ -319,8 +319,8 @@ when it is done. For each ring of the head:
    * - ``ring_sof_valid[r]`` is 0
      - the ring goes out of step
 
-While a ring is out of step, ``R`` is set to ``W`` on each visit of the
-scanner, so every word before the mark is released unread. When
+While a ring is out of step and its head runs, ``R`` is set to ``W`` on each
+visit of the scanner, so every word before the mark is released unread. When
 ``ring_sof_valid[r]`` rises, ``C`` and ``R`` move to ``S`` and the ring is in
 step. The walker holds at the first column of a run while the ring of any
 entry in the run is out of step. No read is outstanding at a frame end, and
@@ -734,11 +734,11 @@ The raster runs on the head's muxed video clock at 4 pixels per clock in UHD
 and 2 in HD. A line has ``h_active`` active pixels, then ``h_front``,
 ``h_sync`` and ``h_back`` blanking pixels. A frame has ``v_active`` active
 lines, then ``v_front``, ``v_sync`` and ``v_back`` blanking lines. ``de`` is 1
-on active pixels of active lines. ``hs`` is 1 during the horizontal sync
-pixels, and ``vs`` is 1 for the whole of every vertical sync line. ``data``,
-``de``, ``hs`` and ``vs`` leave from one set of output registers and are
-aligned with each other. Outputs are 0 while the raster is disabled or in
-reset.
+on active pixels of active lines. ``data`` is 0 whenever ``de`` is 0. ``hs``
+is 1 during the horizontal sync pixels, and ``vs`` is 1 for the whole of
+every vertical sync line. ``data``, ``de``, ``hs`` and ``vs`` leave from one
+set of output registers and are aligned with each other. Outputs are 0 while
+the raster is disabled or in reset.
 
 The frame start is the first clock of the first vertical sync line. It is
 passed to the core side through a pulse synchroniser. After a restart the
@@ -974,26 +974,27 @@ finished word waited at a full FIFO. A line starts in the walker before the
 last word of the line before it reaches the FIFO, so the head keeps the
 count of held cycles at each line start in a queue of four lines, which a
 restart empties. The head keeps the figure in ``LINE_CYCLES`` and its maximum
-in ``LINE_CYCLES_MAX``. Without contention the figure is about
-``h_active + 19`` (3,859 for a UHD line).
+in ``LINE_CYCLES_MAX``. The figure is about ``h_active + 42`` on lines 1 and
+later (3,882 for a UHD line). A 1,920-pixel HD line reads 2,447 to 2,448,
+because the FIFO paces every word.
 
 The testbench prints ``FIGURE line_cycles N``, the largest
 ``LINE_CYCLES_MAX`` of the four heads over the measured lines, and N must be
-at most 4,096. The sustained workload runs every head in UHD with one
-full-screen window (3840 pixels wide) on its first default ring, with the
-scaler model sending at full rate round-robin over the rings that are ready.
-At full rate four such windows need 3.75 pixels per cycle of the 4 that
-ingress carries. A second throughput run sets ``fifo_bypass`` so that no cycle
-is subtracted.
+at most 4,096. This bound applies to the UHD line. The sustained workload
+runs every head in UHD with one full-screen window (3840 pixels wide) on its
+first default ring, with the scaler model sending at full rate round-robin
+over the rings that are ready. At full rate four such windows need 3.75
+pixels per cycle of the 4 that ingress carries. A second throughput run sets
+``fifo_bypass`` so that no cycle is subtracted.
 
 The scaler array sends a frame only after its announcement, so every ring of
-a head is empty at the frame end. In normal running the rings fill in the
-vertical blanking, and line 0 starts as full as any other line, so the bound
-of 4,096 holds for every line. With ``fifo_bypass`` set, the core side runs
-its frames back to back with no blanking, and its lines wait while rings
-refill after each announcement. With four heads in lockstep only line 0
-waits, and the bypass run of the sustained workload judges lines 1 and later
-and prints line 0's figure beside them. With many rings, and heads whose
+a head is empty at the frame end. Line 0 starts while its rings refill after
+the announcement and reads up to about 130 cycles more than ``h_active``,
+which is within the bound in normal running. With ``fifo_bypass`` set, the
+core side runs its frames back to back with no blanking, and its lines wait
+while rings refill after each announcement. With four heads in lockstep only
+line 0 waits, and the bypass run of the sustained workload judges lines 1 and
+later and prints line 0's figure beside them. With many rings, and heads whose
 frames drift apart, a head's later lines can fall in another head's refill.
 The labelled-mosaic run (16 rings) read 5,338 cycles on line 0 and up to
 4,110 on a later line in bypass mode (bench on the RTL of commit 088dc6f), so
