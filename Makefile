@@ -29,7 +29,7 @@ TOP_WORDS := blackbox=mvc_head $(addprefix lib=,$(TOP_MACRO_LIBS))
 HEAD_SYNTH = $(call synthesize,mvc_head,$(BUILD)/mvc_head,$(HEAD_WORDS),$(HEAD_SOURCES))
 TOP_SYNTH = $(call synthesize,mvc_top,$(BUILD)/mvc_top,$(TOP_WORDS),$(TOP_SOURCES))
 
-.PHONY: help synth-head synth-top synth bench equiv-head check-tools ci signoff signoff-1.0 FORCE
+.PHONY: help synth-head synth-top synth bench equiv-head check-tools ci signoff FORCE
 
 help:
 	@echo "Targets:"
@@ -40,10 +40,7 @@ help:
 	@echo "  equiv-head   prove the placed mvc_head netlist equal to the RTL"
 	@echo "  ci           the checks of every landing, each step timed (logs in build/ci)"
 	@echo "  finish-head, finish-top  a level (the top with its heads) from synthesis to GDS"
-	@echo "  signoff      release 1.1: every level to GDS with the head's ECO, the sign-off command on each, and the own checks (outside CI)"
-	@echo "  signoff-1.0  the same for release 1.0, without the ECO"
-	@echo "  eco          the head's ECO on release 1.0's routed head, and the top's GDS with it (build/eco)"
-	@echo "  eco-bench, eco-confirm  the bench on the patched sources; the new cases on release 1.0's RTL, where they must fail"
+	@echo "  signoff      every level to GDS, the sign-off command on each, and the own checks (outside CI)"
 	@echo "  scan-sim, fourstate-sim, mux-sim  the own netlist simulations (NETSIM_HEAD, NETSIM_TOP name the netlists)"
 	@echo "  flat-timing, check-targets, ir-split, clock-targets-head, clock-targets-top  the own target checks"
 	@echo "  targets-bad-inputs  each target check on a spoiled input, where it must fail"
@@ -116,7 +113,7 @@ SIGNOFF_JOBS := 4
 # The mutants take most of a landing: 38 minutes on 3 cores
 MUTANT_JOBS := 8
 CI_DIR := $(BUILD)/ci
-CI_STEPS := tools function-top function-head eco-confirm flow-head equiv-head early-head early-top floorplan-head
+CI_STEPS := tools function-top function-head flow-head equiv-head early-head early-top floorplan-head
 
 # Run every step, even after a failure, in two lanes: the RTL's function, and the placed head with what reads it
 ci:
@@ -126,17 +123,14 @@ ci:
 
 ci-tools: check-tools
 
-# Function of the shipped RTL (release 1.1, the patched sources) with line and branch coverage, mutants at the top
-ci-function-top: eco-sources
-	$(SIGNOFF) run signoff/mvc_top_eco.toml --only lock,design,bench,mutants,coverage -j $(MUTANT_JOBS) --out $(CI_DIR)/mvc_top.function
+# Function of the RTL with line and branch coverage, mutants at the top
+ci-function-top:
+	$(SIGNOFF) run signoff/mvc_top.toml --only lock,design,bench,mutants,coverage -j $(MUTANT_JOBS) --out $(CI_DIR)/mvc_top.function
 
-ci-function-head: eco-sources
-	$(SIGNOFF) run signoff/mvc_head_eco.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(CI_DIR)/mvc_head.function
+ci-function-head:
+	$(SIGNOFF) run signoff/mvc_head.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(CI_DIR)/mvc_head.function
 
 # Head through placement, whose stage fails on open constraints, illegal macros and open supplies
-# The ECO's new bench cases on release 1.0's RTL, where each must fail with its message
-ci-eco-confirm: eco-confirm
-
 ci-flow-head:
 	$(MAKE) --no-print-directory synth-head place-head
 
@@ -155,13 +149,9 @@ ci-floorplan-head:
 	python3 scripts/check_floorplan.py mvc_head --floorplan $(BUILD)/mvc_head/floorplan.def --placed $(BUILD)/mvc_head/place.def
 
 # Every level from its sources to GDS, the sign-off command on each, and the project's own checks; outside CI.
-# signoff takes release 1.1, the ECO'd design that ships, into build/signoff-1.1; signoff-1.0 the frozen release 1.0
-# into build/signoff. SIGNOFF_ARGS="--release" applies the release bars to both sign-off runs.
+# SIGNOFF_ARGS="--release" applies the release bars, and "--record" writes the figures into runs/signoff.csv.
 signoff:
-	@RELEASE=1.1 MAKE="$(MAKE)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff_all.sh
-
-signoff-1.0:
-	@RELEASE=1.0 MAKE="$(MAKE)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff_all.sh
+	@MAKE="$(MAKE)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff_all.sh
 
 FORCE:
 

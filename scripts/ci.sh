@@ -37,7 +37,6 @@ run_step tools
 (
   run_step function-top &
   run_step function-head &
-  run_step eco-confirm &
   wait
 ) &
 

@@ -3,29 +3,11 @@
 # SIGNOFF_ARGS adds arguments to both sign-off runs, such as --release or --record
 set -uo pipefail
 
-# RELEASE=1.1 (the default) signs off the ECO'd design that ships, RELEASE=1.0 the frozen release
-release=${RELEASE:-1.1}
 make_command=${MAKE:-make}
-case $release in
-  1.0)
-    out=${SIGNOFF_OUT:-build/signoff}
-    configs="mvc_head mvc_top"
-    build_target=finish-top
-    head_dir=build/mvc_head
-    top_dir=build/mvc_top
-    ;;
-  1.1)
-    out=${SIGNOFF_OUT:-build/signoff-1.1}
-    configs="mvc_head_eco mvc_top_eco"
-    build_target=eco
-    head_dir=build/eco/mvc_head
-    top_dir=build/eco/mvc_top
-    ;;
-  *)
-    echo "signoff-all: no release $release"
-    exit 2
-    ;;
-esac
+out=${SIGNOFF_OUT:-build/signoff}
+configs="mvc_head mvc_top"
+head_dir=build/mvc_head
+top_dir=build/mvc_top
 check_vars="NETSIM_HEAD=$head_dir/final.v NETSIM_TOP=$top_dir/final.v NETSIM_LAYOUTS= \
   NETSIM_BUILD=$out/netsim TARGETS_BUILD=$out/targets TARGETS_HEAD_DEF=$head_dir/final.def \
   TARGETS_TOP_DEF=$top_dir/final.def TARGETS_HEAD_NETLIST=$head_dir/final.v TARGETS_TOP_NETLIST=$top_dir/final.v \
@@ -44,8 +26,8 @@ record() {
 }
 
 # Build every level to GDS
-echo "signoff-all: release $release, building both levels to GDS"
-if $make_command --no-print-directory "$build_target"; then
+echo "signoff-all: building both levels to GDS"
+if $make_command --no-print-directory finish-top; then
   record build PASS
 else
   record build FAIL
@@ -66,7 +48,7 @@ own_check() {
   if $make_command --no-print-directory "$check" $check_vars > "$out/$check.log" 2>&1; then
     record "$check" PASS
   else
-    key=$(echo "${check#eco-}" | tr '-' '_')
+    key=$(echo "$check" | tr '-' '_')
     if echo "$pending_keys" | grep -qx "$key"; then
       record "$check" OPEN
     else
@@ -77,15 +59,12 @@ own_check() {
 
 # The checks that read only the routed layouts and netlists run one after another beside the sign-off runs
 layout_checks="scan-sim fourstate-sim mux-sim check-targets clock-targets-head clock-targets-top"
-if [ "$release" = 1.1 ]; then
-  layout_checks="scan-sim fourstate-sim mux-sim check-targets eco-clock-targets-head eco-clock-targets-top eco-top-unchanged"
-fi
 ( for check in $layout_checks; do own_check "$check"; done ) &
 layout_checks_pid=$!
 
 # Run the sign-off command on each level, the head first, each into the folder of its level
 for config in $configs; do
-  level=${config%_eco}
+  level=$config
   echo "signoff-all: signoff run on $config"
   # shellcheck disable=SC2086
   if signoff run "signoff/$config.toml" -j "${SIGNOFF_JOBS:-8}" --out "$out/$level" ${SIGNOFF_ARGS:-} > "$out/$level.log" 2>&1; then

@@ -1463,6 +1463,7 @@
 
     // Commits in mid-frame and in the wait after a restart, on head 0 with a small window on ring 0
     task test_commit();
+      clipped_frame_end_case();
       state.late_ready = 1'b1;
       small_window_head(0);
       bring_up(4'b0001);
@@ -1479,6 +1480,7 @@
     task stream_fault(string name);
       int applied;
       $display("%t: case %s", $realtime, name);
+      check_watchdog_bit(name, 1'b0);
       wait_line(0, state.frame[0], 2, 100);
       disarm(0);
       applied = state.faults_done;
@@ -1489,6 +1491,7 @@
       endcase
       wait_fault(applied, name, 50);
       expect_recovery(0, name);
+      check_watchdog_bit(name, 1'b1);
     endtask
 
     task test_faults();
@@ -1498,6 +1501,7 @@
       stream_fault("drop_mark");
       stream_fault("drop_beat");
       stream_fault("short_frame");
+      clipped_restarts();
     endtask
 
     // Restart head 0 at line 3, while ring 0 holds the unread mark of the frame being shown, and check the frame after (R22)
@@ -1624,6 +1628,10 @@
     endtask
 
     task run_test(string test);
+      if ($test$plusargs("case=")) begin
+        run_case_alone();
+        return;
+      end
       case (test)
         "workload": test_workload(1'b0);
         "throughput": test_workload(1'b1);
@@ -1641,3 +1649,5 @@
       endcase
       check_status(test == "throughput" || test == "faults" || test == "marks");
     endtask
+
+    `include "mvc_tb_clipped_cases.svh"

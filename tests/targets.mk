@@ -9,7 +9,7 @@ SIGNOFF_BUILD := $(BUILD)/signoff
 FLAT_SDC_DIR ?= constraints/mvc_top
 FLAT_JOBS ?= 3
 
-# Routed levels that the checks read: release 1.0's unless the ECO's are named
+# Routed levels that the checks read
 CHECK_HEAD_BUILD ?= $(HEAD_BUILD)
 CHECK_TOP_BUILD ?= $(TOP_BUILD)
 

@@ -190,6 +190,7 @@ module head_core_front #(
     .clk               (core_clk),
     .rst               (core_rst),
     .flush             (flush),
+    .restart           (core_restart),
     .scan_run          (scan_run),
     .resync_start      (resync_start),
     .resync_done       (resync_done),

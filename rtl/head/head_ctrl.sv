@@ -356,6 +356,22 @@ module head_ctrl (
     end
   end
 
+  // Keep each watchdog restart until written with a one; a restart in the cycle of the clear wins
+  logic watchdog_seen;
+  logic clear_watchdog;
+
+  assign clear_watchdog = write_now && req_addr == ADDR_HEAD_STATUS && req_wdata[3];
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      watchdog_seen <= 1'b0;
+    end else if (watchdog) begin
+      watchdog_seen <= 1'b1;
+    end else if (clear_watchdog) begin
+      watchdog_seen <= 1'b0;
+    end
+  end
+
   // Answer the access
   logic [31:0] read_data;
 
@@ -373,7 +389,7 @@ module head_ctrl (
       ADDR_V_BACK:          read_data = {20'd0, v_back};
       ADDR_BACKGROUND:      read_data = {2'd0, background};
       ADDR_BORDER_COLOR:    read_data = {2'd0, border_color};
-      ADDR_HEAD_STATUS:     read_data = {29'd0, switching, running, underflow_seen};
+      ADDR_HEAD_STATUS:     read_data = {28'd0, watchdog_seen, switching, running, underflow_seen};
       ADDR_LINE_CYCLES:     read_data = {8'd0, line_cycles};
       ADDR_LINE_CYCLES_MAX: read_data = {8'd0, line_cycles_max};
       ADDR_FRAME_COUNT:     read_data = frame_count;

@@ -6,6 +6,7 @@ module head_fetch #(
   input  logic                        clk,
   input  logic                        rst,
   input  logic                        flush,
+  input  logic                        restart,
   input  logic                        scan_run,
   input  logic                        resync_start,
   output logic                        resync_done,
@@ -745,13 +746,15 @@ module head_fetch #(
 
   assign resync_done = s3_valid && s3_resync && s3_ring == 4'd15;
 
-  // Note each in-step ring whose release position leads its write position.
+  // Note each in-step ring whose release target leads its write position.
   // Hidden and clipped windows release words before they arrive, so the frame end waits until
-  // the scaler array has written up to every release position.
+  // the scaler array has written up to every release position. The target is taken, not the
+  // bounded release, because a read still outstanding holds the release back and would hide
+  // the clipped words behind it until the next visit.
   logic [15:0] lagging;
   logic signed [11:0] s3_gap;
 
-  assign s3_gap       = s3_write - s3_release;
+  assign s3_gap       = s3_write - s3_target;
   assign rings_behind = |lagging;
 
   always_ff @(posedge clk) begin
@@ -770,6 +773,25 @@ module head_fetch #(
       stale_lock <= s3_valid && s3_resync && s3_mark && !s3_in_range;
     end
   end
+
+  // Note the restart's first cycle
+  logic restart_q;
+  logic restart_release;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      restart_q <= 1'b0;
+    end else begin
+      restart_q <= restart;
+    end
+  end
+
+  // A restart releases every ring up to its write position and takes it out of step, so that the
+  // first mark after the restart is never behind a release position left from before. This is done
+  // in the restart's first cycle and again while the scanner's last sample leaves its pipeline, which
+  // would otherwise write an older release position. The release then holds for the rest of the
+  // restart, so a stopped head's rings still fill and hold back the scaler array.
+  assign restart_release = restart && (!restart_q || s3_valid);
 
   // Update release positions, bases and start-of-frame lock.
   // The alignment pass takes a valid mark at or ahead of the release position; any other ring
@@ -814,6 +836,13 @@ module head_fetch #(
         end else begin
           release_pos[s3_ring] <= s3_release;
         end
+      end
+
+      if (restart_release) begin
+        for (int r = 0; r < 16; r++) begin
+          release_pos[r] <= write_pos[r];
+        end
+        in_step <= '0;
       end
     end
   end
