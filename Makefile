@@ -41,6 +41,7 @@ help:
 	@echo "  ci           the checks of every landing, each step timed (logs in build/ci)"
 	@echo "  finish-head, finish-top  a level (the top with its heads) from synthesis to GDS"
 	@echo "  signoff      every level to GDS, the sign-off command on each, and the own checks (outside CI)"
+	@echo "  bench-confirm  the frame-end cases on the RTL with the fix taken out, where each must fail"
 	@echo "  scan-sim, fourstate-sim, mux-sim  the own netlist simulations (NETSIM_HEAD, NETSIM_TOP name the netlists)"
 	@echo "  flat-timing, check-targets, ir-split, clock-targets-head, clock-targets-top  the own target checks"
 	@echo "  targets-bad-inputs  each target check on a spoiled input, where it must fail"
@@ -113,7 +114,7 @@ SIGNOFF_JOBS := 4
 # The mutants take most of a landing: 38 minutes on 3 cores
 MUTANT_JOBS := 8
 CI_DIR := $(BUILD)/ci
-CI_STEPS := tools function-top function-head flow-head equiv-head early-head early-top floorplan-head
+CI_STEPS := tools function-top function-head bench-confirm flow-head equiv-head early-head early-top floorplan-head
 
 # Run every step, even after a failure, in two lanes: the RTL's function, and the placed head with what reads it
 ci:
@@ -129,6 +130,9 @@ ci-function-top:
 
 ci-function-head:
 	$(SIGNOFF) run signoff/mvc_head.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(CI_DIR)/mvc_head.function
+
+# The frame-end cases on the RTL without the fix, where each must fail with its message
+ci-bench-confirm: bench-confirm
 
 # Head through placement, whose stage fails on open constraints, illegal macros and open supplies
 ci-flow-head:

@@ -261,14 +261,24 @@ decisions that no earlier review had seen, and release 1.1 takes their fixes.
        mark landed behind the release position and the watchdog restarted
        the head, with two frames lost.
      - serious
-     - The lagging bit compares the write position with the release target,
-       which no outstanding read holds back. Release 1.1, in the head alone.
-     - bench case of the ECO ``clipped_frame_end`` in the ``commit`` run,
-       the failing case on the bench's short raster (a window 2,048 pixels
-       wide on a 256-pixel screen, on ring 9 of head 0, its last read late
-       behind a burst to ring 8 of head 1 at 16 offsets): fails on release
-       1.0's RTL (``make eco-confirm``) and passes on release 1.1's (SO10;
-       record *Release 1.1*)
+     - The frame end does not wait for words that the head never reads. At
+       the frame end each in-step ring whose release target leads its write
+       position has its release position set to the write position, and the
+       release positions hold until the alignment pass. The lagging bit
+       compares the write position with the release target, which no
+       outstanding read holds back. The announcement timing then holds
+       however many words lie past ``h_active``.
+     - ``clipped_frame_end`` in the ``commit`` run, on the bench's short
+       raster (a window 2,048 pixels wide on a 256-pixel screen, on ring 9
+       of head 0, its last read late behind a burst to ring 8 of head 1 at
+       16 offsets), with no restart, every announcement on time and clean
+       video. ``clipped_lead``, ``clipped_overrun`` and
+       ``clipped_overrun_small`` in the ``clipped`` run and
+       ``clipped_drop_beat`` in the ``faults`` run check the announcement
+       lead on every frame and that no restart comes, with up to 8,192
+       words past ``h_active``. Each of these four fails with the frame end's
+       wait for those words put back (``make bench-confirm``; record
+       *Release 1.2*).
    * - R26
      - A restart kept each ring's release position. After a dropped beat or
        a short frame on a ring with clipped words, or a video reset with
@@ -279,12 +289,12 @@ decisions that no earlier review had seen, and release 1.1 takes their fixes.
      - When a restart begins, each ring's release position is set to its
        write position and the ring goes out of step; the positions then hold
        for the rest of the restart, so a stopped head still holds back the
-       scaler array. Release 1.1, in the head alone.
-     - bench cases of the ECO in the ``faults`` run: a dropped beat on a
-       ring with clipped words (``clipped_drop_beat``) and a video reset
-       with clipped words unsent (``clipped_video_reset``), each with the
-       picture clean within two frames: both fail on release 1.0's RTL
-       (``make eco-confirm``) and pass on release 1.1's (SO10)
+       scaler array. In the head alone.
+     - bench cases in the ``faults`` run: a lost mark on a ring with
+       clipped words (``clipped_drop_mark``), with exactly one restart, and
+       a video reset with clipped words unsent (``clipped_video_reset``),
+       each with the picture clean within two frames (record *Release
+       1.1* for their runs on release 1.0's RTL)
    * - R27
      - The integration notes asked for scan_clk held low in every mode but
        shift, while a capture cycle has ``test_mode`` high and takes its
@@ -301,8 +311,8 @@ decisions that no earlier review had seen, and release 1.1 takes their fixes.
      - minor
      - ``HEAD_STATUS`` bit 3, set by each watchdog restart and cleared by
        writing 1, read through the head's register path, so no port
-       changes. Release 1.1.
-     - bench checks of the ECO in the ``faults`` run: each fault case sets
-       the bit, a ``raster_enable`` toggle and a video reset do not, a write
-       of 1 clears it, and a watchdog restart in the cycle of the clear wins
-       (SO10)
+       changes.
+     - bench checks in the ``faults`` run: each fault case that restarts the
+       head sets the bit, a ``raster_enable`` toggle, a video reset and a
+       dropped beat on a ring with clipped words do not, a write of 1 clears
+       it, and a watchdog restart in the cycle of the clear wins

@@ -800,8 +800,8 @@ of the design. These concern you:
 - A lost or misplaced mark, a dropped beat, a short frame, or a wait for a
   word that the scaler array will not send leaves the output wrong or blank
   up to the next raster frame start and through the frame that the restart
-  takes. From release 1.1 ``HEAD_STATUS`` bit 3 records each watchdog
-  restart until you write it with a 1; release 1.0 has no such bit.
+  takes. ``HEAD_STATUS`` bit 3 records each watchdog restart until you write
+  it with a 1.
 - The tag has two bits, so a mark sent for the fourth announcement before the
   latest one carries the latest tag and is taken as current.
 - A scaler array that sends past ``ingress_ring_ready`` can see a beat

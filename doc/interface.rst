@@ -407,14 +407,12 @@ the previous frame, so in normal running the scaler array has by then sent
 every word of that frame that the head reads. Abandoning a frame matters
 after a restart or a fault.
 
-The head also waits until each of its rings that is in step has been written
-up to the ring's release target, the position that the head releases it up to
-once every read on it has returned, whether or not a read is still
-outstanding. The words of clipped and hidden windows at the end of each ring's
-last line are therefore sent before the announcement, although the head never
-reads them. This applies from release 1.1. Release 1.0 compared the write
-position with the release position, which an outstanding read holds back, so a
-late read could let the frame end pass with clipped words still unsent.
+The head does not wait for the words of clipped and hidden windows at the
+end of each ring's last line, which it never reads. Their number has no
+limit other than the window descriptor's. At the frame end the head sets the
+release position of each ring whose release has passed its write position
+back to that write position, so the first mark after the announcement never
+lies behind the release position.
 
 The ingress treats a mark on ring ``r``, whose owning head ``H`` is given by
 ``RING_ALLOC``, as follows. Bits 2:1 of ``tuser`` are ignored on a beat
@@ -450,13 +448,8 @@ When a restart begins, whatever its cause, the head sets the release
 position of each of its rings to the ring's write position and takes the ring
 out of step. The release positions then hold until the head aligns its rings
 after the restart exit, so the rings of a stopped head still fill and
-``ingress_ring_ready`` falls as before. The first mark that the scaler array
-sends after the announcement never lies behind a release position. This
-applies from release 1.1. Release
-1.0 kept each release position through a restart, so a ring whose write
-position had fallen behind it, after a dropped beat on a ring with clipped
-words for example, took the next mark as stale and the head restarted a
-second time.
+``ingress_ring_ready`` falls. The first mark that the scaler array
+sends after the announcement never lies behind a release position.
 
 Announcement timing
 ~~~~~~~~~~~~~~~~~~~
@@ -1067,8 +1060,7 @@ Head ``H`` has its block at ``0x1000 + 0x100 H``, word address ``n`` at
        restart; bit 2 switching (RO); bit 3 watchdog (W1C), set by each
        watchdog restart. No other restart sets it (a ``raster_enable``
        toggle, a mux switch, a core or video reset), and a watchdog restart
-       in the cycle of a clear wins over the clear. Bit 3 is there from
-       release 1.1, and in release 1.0 it reads zero.
+       in the cycle of a clear wins over the clear.
    * - 0x30
      - LINE_CYCLES
      - RO
@@ -1134,7 +1126,7 @@ Requests that meet
      - a watchdog restart of the head and a write of 1 to the bit, in one
        cycle
      - the restart wins and the bit stays set, so no watchdog restart goes
-       unseen. From release 1.1.
+       unseen.
    * - a head's tag and valid bits
      - announcement and the recording of a mark on one of its rings, in one
        cycle

@@ -243,15 +243,9 @@ with the head's layout number and tag on ``ingress_frame_start``,
 interface, Frame announcement*).
 
 The frame end of a head comes when the walker's last column of line
-``v_active - 1`` has passed the fetch unit's issue stage, no line-buffer
-read of the head is outstanding, and on every ring of the head that is in
-step the write position has reached the release target. Every word of the
-frame that the head reads has then been asked for and has returned. The last
-condition is needed because the head releases the words of hidden and
-clipped windows without reading them, so at the end of the walk a release
-position can lead the write position. An announcement then would let the
-scaler array abandon words that the head has already passed, and the next
-mark would land behind the release position. The frame end is not taken earlier,
+``v_active - 1`` has passed the fetch unit's issue stage and no line-buffer
+read of the head is outstanding. Every word of the frame that the head reads
+has then been asked for and has returned. The frame end is not taken earlier,
 when the builder sends the list of the last active line, because the walker
 has then not yet read the last one or two lines, whose words are still
 arriving (a ring holds 512 pixels). An announcement at that point would let
@@ -259,15 +253,19 @@ the scaler array abandon words that the head still has to read. The head
 therefore asks for the list of line 0 only after the announcement, which
 costs one list build in the vertical blanking and nothing on an active line.
 
-The scanner notes on each visit whether an in-step ring lags, and it compares
-the write position with the release target, not with the release position.
-A visit made while a read on the ring is still outstanding sees the release
-held at that read, and the frame end could then be taken two cycles after
-the last return, before the next visit saw the clipped words behind it. This
-applies from release 1.1. Release 1.0 compared with the release position, so
-a late last read could let the frame end pass with clipped words unsent, the
-scaler array abandoned them, and the next frame's mark landed behind the
-release position.
+The frame end does not wait for words that the head never reads. Because the
+head releases the words of hidden and clipped windows without reading them, a
+release position can lead the write position at the end of the walk, by up to
+the words of every window line on the ring that lies past ``h_active`` or
+behind a higher layer. The scanner notes on each visit whether an in-step
+ring lags in this way, comparing the write position with the release target
+and not with the release position, which an outstanding read holds back. At
+the frame end the fetch unit sets the release position of each lagging ring
+to its write position. From the frame end to the end of the alignment pass
+the scanner leaves the release positions of in-step rings as they are. The
+scaler array abandons the rest of the frame at the announcement, so the
+next frame's mark never lands behind the release position, and the
+announcement timing does not depend on how many words lie past ``h_active``.
 
 The restart exit comes when the core side leaves restart, at step 3 of the
 restart sequence, once no read or list request of the head is outstanding
@@ -869,11 +867,7 @@ It does so in the restart's first cycle and again while the release
 scanner's last sample leaves its three-stage pipeline, which would otherwise
 write an older position back. The release positions then hold for the rest
 of the restart, so a stopped head's rings fill and hold back the scaler
-array as in release 1.0. This applies from release 1.1. Release 1.0 kept the release
-positions through a restart, so a ring whose write position was behind its
-release position (a dropped beat or a short frame on a ring with clipped
-words, or a video reset with clipped words unsent) took its next mark as
-stale, and a second watchdog restart followed.
+array.
 
 During a restart the head drops returned words and absorbs list entries of an
 earlier request. A font or label request already raised is held until its
@@ -906,11 +900,10 @@ fires and the one that the restart takes. With ``fifo_bypass`` set the core
 side runs free and passes its frame ends faster than the raster, so only the
 other two causes can fire.
 
-From release 1.1 each watchdog restart sets ``HEAD_STATUS.watchdog`` (bit 3),
-which stays set until the host writes 1 to it. A watchdog restart in the
-cycle of the clear wins, and no other restart sets the bit, so it tells a
-fault on the link from the scaler array from a restart that the host asked
-for. In release 1.0 no status bit recorded a watchdog restart.
+Each watchdog restart sets ``HEAD_STATUS.watchdog`` (bit 3), which stays set
+until the host writes 1 to it. A watchdog restart in the cycle of the clear
+wins, and no other restart sets the bit, so it tells a fault on the link from
+the scaler array from a restart that the host asked for.
 
 Resets
 ~~~~~~
@@ -1432,8 +1425,7 @@ Known limitations
   short, the output is wrong or blank up to the next raster frame start and
   through the frame that the restart takes. The restart takes the raster back
   to its first front-porch line, so the sink also sees one frame of irregular
-  sync timing. From release 1.1 ``HEAD_STATUS.watchdog`` records the
-  restart, and in release 1.0 no status bit did.
+  sync timing. ``HEAD_STATUS.watchdog`` records the restart.
 - The tag has two bits, so a mark sent for the fourth announcement before the
   latest one carries the latest tag and is taken as current.
 - With ``fifo_bypass`` set, frames follow each other with no blanking and

@@ -37,6 +37,7 @@ run_step tools
 (
   run_step function-top &
   run_step function-head &
+  run_step bench-confirm &
   wait
 ) &
 

@@ -43,6 +43,10 @@ package mvc_bench_pkg;
     realtime hs_shortest[HEADS];
     realtime hs_longest[HEADS];
 
+    // Vertical sync rises, the raster frame starts as the output ports show them
+    int vs_rises[HEADS];
+    realtime vs_rise[HEADS];
+
     // Frame-store pass-through
     longint xbus_checked;
 
@@ -110,6 +114,8 @@ package mvc_bench_pkg;
         hs_rise[h] = 0;
         hs_shortest[h] = 0;
         hs_longest[h] = 0;
+        vs_rises[h] = 0;
+        vs_rise[h] = 0;
       end
       for (int r = 0; r < RINGS; r++) begin
         ring_on[r] = 1'b0;

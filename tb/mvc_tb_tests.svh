@@ -1645,6 +1645,7 @@
         "commit": test_commit();
         "faults": test_faults();
         "marks": test_marks();
+        "clipped": test_clipped();
         default: state.fail($sformatf("unknown test %s", test));
       endcase
       check_status(test == "throughput" || test == "faults" || test == "marks");

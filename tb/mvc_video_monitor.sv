@@ -222,6 +222,14 @@ module mvc_video_monitor #(
     end
   end
 
+  // Time each frame start
+  always @(posedge vs) begin
+    if (state != null && state.active) begin
+      state.vs_rise[HEAD] = $realtime;
+      state.vs_rises[HEAD]++;
+    end
+  end
+
   // No output pulse may be narrower than half a UHD clock
   always @(data or de or hs or vs) begin
     if (state != null && state.active && $realtime > last_change && $realtime - last_change < NARROWEST) begin

@@ -75,7 +75,7 @@ module head_core_front #(
   logic                stale_lock;
   logic                reads_pending;
   logic                walk_hold;
-  logic                rings_behind;
+  logic                frame_end;
   logic [4:0]          list_done_count_q;
   logic [191:0]        list_ring_skip_q;
 
@@ -135,7 +135,7 @@ module head_core_front #(
     .reads_pending     (reads_pending),
     .walk_hold         (walk_hold),
     .stale_lock        (stale_lock),
-    .rings_behind      (rings_behind),
+    .frame_end         (frame_end),
     .core_quiet        (core_quiet)
   );
 
@@ -195,7 +195,7 @@ module head_core_front #(
     .resync_start      (resync_start),
     .resync_done       (resync_done),
     .stale_lock        (stale_lock),
-    .rings_behind      (rings_behind),
+    .frame_end         (frame_end),
     .reads_pending     (reads_pending),
     .col_valid         (col_valid),
     .col_first         (col_first),

@@ -11,7 +11,7 @@ module head_fetch #(
   input  logic                        resync_start,
   output logic                        resync_done,
   output logic                        stale_lock,
-  output logic                        rings_behind,
+  input  logic                        frame_end,
   output logic                        reads_pending,
 
   input  logic                        col_valid,
@@ -747,21 +747,34 @@ module head_fetch #(
   assign resync_done = s3_valid && s3_resync && s3_ring == 4'd15;
 
   // Note each in-step ring whose release target leads its write position.
-  // Hidden and clipped windows release words before they arrive, so the frame end waits until
-  // the scaler array has written up to every release position. The target is taken, not the
-  // bounded release, because a read still outstanding holds the release back and would hide
-  // the clipped words behind it until the next visit.
+  // Hidden and clipped windows release words before they arrive. The target is taken, not the
+  // bounded release, because a read still outstanding holds the release back.
   logic [15:0] lagging;
   logic signed [11:0] s3_gap;
 
-  assign s3_gap       = s3_write - s3_target;
-  assign rings_behind = |lagging;
+  assign s3_gap = s3_write - s3_target;
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       lagging <= '0;
     end else if (s3_valid) begin
       lagging[s3_ring] <= s3_in_step && !s3_resync && (s3_gap < 12'sd0);
+    end
+  end
+
+  // Hold the release positions from the frame end to the end of the alignment pass.
+  // At the frame end a lagging ring's release comes back to its write position, since the head
+  // reads none of the words still missing and the scaler array abandons them at the announcement.
+  // The next frame's mark then never lands behind the release position.
+  logic release_hold;
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      release_hold <= 1'b0;
+    end else if (frame_end) begin
+      release_hold <= 1'b1;
+    end else if (resync_done) begin
+      release_hold <= 1'b0;
     end
   end
 
@@ -833,8 +846,16 @@ module head_fetch #(
           end else begin
             release_pos[s3_ring] <= s3_write;
           end
-        end else begin
+        end else if (!release_hold) begin
           release_pos[s3_ring] <= s3_release;
+        end
+      end
+
+      if (frame_end) begin
+        for (int r = 0; r < 16; r++) begin
+          if (lagging[r]) begin
+            release_pos[r] <= write_pos[r];
+          end
         end
       end
 

@@ -39,7 +39,7 @@ module head_seq (
   input  logic         reads_pending,
   input  logic         walk_hold,
   input  logic         stale_lock,
-  input  logic         rings_behind,
+  output logic         frame_end,
   output logic         core_quiet
 );
 
@@ -72,7 +72,6 @@ module head_seq (
   logic        request;
   logic        start;
   logic        drain_done;
-  logic        frame_end;
   logic        end_wait;
   logic        list_last;
   logic        line_last;
@@ -132,12 +131,11 @@ module head_seq (
                    && back_ready_q && !resyncing;
 
   // The core side leaves restart once its reads and its list are done. Its frame ends once the
-  // last column of the last active line has passed the issue stage, no read is outstanding and
-  // every in-step ring has been written up to its release position. core_quiet is a cycle late,
-  // and end_wait is set a cycle after that column, so the quiet flag already counts the column's
-  // own read.
+  // last column of the last active line has passed the issue stage and no read is outstanding.
+  // core_quiet is a cycle late, and end_wait is set a cycle after that column, so the quiet flag
+  // already counts the column's own read.
   assign drain_done = (state == DRAIN) && !core_restart && !reads_pending && !list_pending;
-  assign frame_end  = (state == RUN) && !core_restart && end_wait && end_age[5] && core_quiet && !rings_behind;
+  assign frame_end  = (state == RUN) && !core_restart && end_wait && end_age[5] && core_quiet;
   assign settled    = (announce_line == '0) && (settle_count == 4'd0);
 
   // Give the release scanner two passes over the rings after the last line before the frame end
