@@ -112,6 +112,34 @@ hang_clock_pins $sram_clock_pins BUFx12f_ASAP7_75t_SL
 detailed_placement
 retune_hung_clock_pins {core_clk apb_clk} slow 8.0
 detailed_placement
+
+# Check each SRAM clock pin again from its buffer's legal site. A buffer set down on the macro can be legalized to the
+# far side of it, and then drives a wire across the whole macro, so such a buffer is tried beside its pin instead.
+foreach copy_name [lsort -dictionary [array names ::macro_clock_candidates]] {
+  set copy [[ord::get_db_block] findInst $copy_name]
+  estimate_parasitics -placement
+  lassign [hung_gap $copy {core_clk apb_clk} slow] pin gap
+  if {$gap eq "" || abs($gap) <= 8.0} {
+    continue
+  }
+  set location [$copy getLocation]
+  foreach iterm [[[$copy findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] ne $copy} {
+      set box [$iterm getBBox]
+    }
+  }
+  $copy setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  detailed_placement
+  estimate_parasitics -placement
+  set trial [lindex [hung_gap $copy {core_clk apb_clk} slow] 1]
+  if {abs($trial) < abs($gap)} {
+    puts [format "clock: %s buffer moved beside its pin, %.1f ps from the registers beside it, %.1f before" $pin $trial $gap]
+  } else {
+    $copy setLocation {*}$location
+    detailed_placement
+    puts [format "clock: %s buffer kept, %.1f ps from the registers beside it, %.1f beside its pin" $pin $gap $trial]
+  }
+}
 report_cts
 puts [format "clock: tuned, core_clk %.1f ps at the heads' pins and %.1f ps at the registers, xbus_clk %.1f ps" \
   [clock_mean_arrival core_clk $head_clock_pins slow] [clock_mean_arrival core_clk $core_registers slow] \
