@@ -116,7 +116,8 @@
       "+test=registers",
       "+test=commit +limit_us=400",
       "+test=faults +limit_us=400",
-      "+test=marks +limit_us=500"
+      "+test=marks +limit_us=500",
+      "+test=clipped +limit_us=1000"
     ],
     "instance": "dut.u_head0"
   },
