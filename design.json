@@ -127,9 +127,8 @@
       "+test=modes",
       "+test=registers",
       "+test=commit +limit_us=400",
-      "+test=faults +limit_us=400",
-      "+test=marks +limit_us=500",
-      "+test=clipped +limit_us=1000"
+      "+test=faults +limit_us=1400",
+      "+test=marks +limit_us=500"
     ]
   },
   "spec": "doc/plan.rst",

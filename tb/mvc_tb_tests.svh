@@ -1502,6 +1502,8 @@
       stream_fault("drop_beat");
       stream_fault("short_frame");
       clipped_restarts();
+      stop_chosen_heads(4'b0001);
+      test_clipped();
     endtask
 
     // Restart head 0 at line 3, while ring 0 holds the unread mark of the frame being shown, and check the frame after (R22)
@@ -1645,7 +1647,6 @@
         "commit": test_commit();
         "faults": test_faults();
         "marks": test_marks();
-        "clipped": test_clipped();
         default: state.fail($sformatf("unknown test %s", test));
       endcase
       check_status(test == "throughput" || test == "faults" || test == "marks");

@@ -23,7 +23,7 @@ status=0
 while IFS='|' read -r name message; do
   log="$folder/case.$name.log"
   echo "bench-confirm: $name on the old frame end"
-  "$folder/bench/obj/bench" +test=clipped +case="$name" +limit_us=600 +period_ns=1.0 > "$log" 2>&1 || true
+  "$folder/bench/obj/bench" +test=faults +case="$name" +limit_us=600 +period_ns=1.0 > "$log" 2>&1 || true
   found=$(grep -m 1 -E "^ERROR: .* $name: $message" "$log" || true)
   if [ -n "$found" ] && grep -q "^BENCH FAIL" "$log"; then
     echo "bench-confirm: $name failed as expected: $found"
