@@ -11,26 +11,13 @@ The behaviour at the ports is specified in *snowfall-mvc interface*, and the
 design in *snowfall-mvc specification*.
 
 The figures below name the runs that made them, and the run record *Runs*
-lists every run. The released layouts are those of run R9 (the head of R8
-and the top rebuilt from its clock tree, RTL of 088dc6f), which the sign-off
-run SO8 built from a clean checkout of commit 0f890fd and signed off, and
-which ``signoff run --release`` signed off again on each level in SO9 (run
-record *Release 1.0*). Where R9 has no figure on record, the figure comes
-from the frozen RTL's layouts (R4, and R5, which rebuilt R4 byte for byte)
-or from the sign-off runs SO3 to SO5 on them. Check the manifest of the
-views that you receive before you use them (see *Hand-off views*). A figure
-that rests on the head's abstract or timing view, or on the SRAMs'
-typical-only views, is marked as an estimate.
-
-Release 1.1 changes only the head, by an ECO on release 1.0's routed head
-behind the same ports (run record *Release 1.1*). Its views are built by
-``make eco-handoff`` into ``build/handoff-1.1`` and read back by ``make
-eco-handoff-check`` (95 items passed in SO12). Its head has SIGNOFF PASS with
-the release bars (SO12, SO13), and its top's layout is release 1.0's byte for
-byte, but the top has no SIGNOFF PASS: the sign-off command does not judge a
-``[frozen]`` table whose start equals the final layout, so that check stays
-open and the manifest of release 1.1 fails. The timing figures below are
-release 1.0's; release 1.1's stand in the README's section *Release 1.1*.
+lists every run. The released layouts are those of release 1.2: the head of
+run R10 and the top of run R11, which the sign-off run SO15 built from a
+clean checkout of commit 284d4bc and signed off with the release bars
+(run record *Release 1.2*). SO14 judged the same layouts in the development
+build. Check the manifest of the views that you receive before you use them
+(see *Hand-off views*). A figure that rests on the head's abstract or timing
+view, or on the SRAMs' typical-only views, is marked as an estimate.
 
 Clocks
 ------
@@ -106,21 +93,21 @@ these arrivals (see *Port budgets, drivers and loads*).
    * - core_clk
      - the top's registers
      - 550 ps within 40 ps
-     - 551.9 to 575.9 ps at SS, SRAM clock pins 551.9 to 576.4 ps (R9,
-       in SO8)
+     - 527.3 to 562.8 ps at SS, SRAM clock pins 530.6 to 563.3 ps (R11,
+       in SO14)
    * - core_clk
      - each head's core_clk pin
      - 270 ps within 10 ps
-     - 268.2 to 275.1 ps at SS (R9, in SO8)
+     - 264.3 to 273.5 ps at SS (R11, in SO14)
    * - xbus_clk
      - the pass-through flops
      - 350 ps within 25 ps
-     - 352.6 to 357.7 ps at SS (R9, in SO8)
+     - 350.7 to 357.4 ps at SS (R11, in SO14)
    * - muxed video clock
      - a head's flops
      - insertion at most 700 ps, skew at most 80 ps
-     - insertion at most 403.9 ps and skew at most 39.1 ps in any head,
-       mode and corner (flat timing in SO8)
+     - insertion at most 459.2 ps and skew at most 30.2 ps in any head,
+       mode and corner (flat timing in SO14)
 
 Video clock mux per head
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -506,8 +493,8 @@ scan_clk edge at the block's registers. Your tester must therefore change
 each data input between 1 ns and 4 ns after that edge, and sample each
 output in the last 4 ns before the next edge there. Outputs settle within
 6 ns of an edge and hold until the next. scan_clk reached the registers of
-both levels 391.4 to 488.4 ps after the port, 468.4 ps on average, at FF
-(flat timing in SO8). At the port, wait at least 1 ns plus that insertion
+both levels 366.3 to 475.2 ps after the port, 420.8 ps on average, at FF
+(flat timing in SO14). At the port, wait at least 1 ns plus that insertion
 after each edge before you change an input. The insertion grows at slower
 corners.
 
@@ -525,7 +512,7 @@ the routed netlists.
    * - chains
      - top ports
      - flops
-     - length on R9
+     - length on R10 and R11
    * - 0 to 2
      - bits 0 to 2 of ``scan_in`` and ``scan_out``
      - the top's flops, starting and ending on core_clk's root
@@ -538,11 +525,10 @@ the routed netlists.
      - bits ``4H + 4`` to ``4H + 7`` of ``scan_in`` and ``scan_out`` (head
        ``H``'s chains 0 to 3)
      - head ``H``'s flops, starting and ending on core_clk's root
-     - 3,453 on chains 0 to 2 and 3,454 on chain 3, four lockup latches on
-       the head's chain 1
+     - 3,454 each, four lockup latches on the head's chain 1
 
-The 20 chains of R9 hold 62,771 scan flops, and every chain shifts
-(``make scan-sim`` in SO8).
+The 20 chains of R10 and R11 hold 62,783 scan flops, and every chain shifts
+(``make scan-sim`` in SO14).
 
 Power and IR drop
 -----------------
@@ -553,7 +539,7 @@ drops add. The sign-off's drop analysis feeds the top only at a bump array on
 M9, and your package's bump map must match it. The feed points are in
 ``signoff/mvc_top_bumps.toml``, which ``make bump-sources`` (the script
 ``scripts/bump_sources.py``) writes from the M9 straps of the routed top.
-``make signoff`` writes the file again on every run, and in SO8 it came out
+``make signoff`` writes the file again on every run, and in SO15 it came out
 equal to the committed file.
 
 Each rail's M9 straps are 1.6 um wide and stand every 50 um, and the two
@@ -571,20 +557,20 @@ centres in um from the die's south-west corner.
      - bumps
    * - VDD
      - 39.66 + 50k, k = 0 to 4
-     - 28.15 + 50j, j = 0 to 8
+     - 28.69 + 50j, j = 0 to 8
      - 45
    * - VSS
      - 14.66 + 50k, k = 0 to 5
-     - 28.15 + 50j, j = 0 to 8
+     - 28.69 + 50j, j = 0 to 8
      - 54
 
 Each bump is taken as a 16 um pad that touches its strap along 16 um, so it
 feeds the strap at five points 4 um apart. The analysis runs in uhd mode. It
 takes the SRAMs at 6 mW per line-buffer bank (eight banks), 4 mW for the font
 and 2 mW each for the label store and the descriptor table, 56 mW in all, as
-estimated in the requirements. In SO8 on R9 it counts each head at
-20.01 mW, the power of the head's sign-off run, and the top with its heads
-draws an estimated 188.17 mW. The drops below (SO8 on R9, ``make ir-split``)
+estimated in the requirements. In SO14 on R10 and R11 it counts each head
+at 20.14 mW, the power of the head's sign-off run, and the top with its heads
+draws an estimated 189.51 mW. The drops below (SO14, ``make ir-split``)
 are estimates, since they rest on the SRAM powers and on the heads'
 figures.
 
@@ -596,13 +582,13 @@ figures.
      - in a head (at most 1%)
      - in all (at most 3%)
    * - VDD
-     - 1.472%
-     - 0.244%
-     - 1.715%
+     - 1.515%
+     - 0.234%
+     - 1.749%
    * - VSS
-     - 1.197%
-     - 0.280%
-     - 1.476%
+     - 1.474%
+     - 0.208%
+     - 1.682%
 
 Floorplan and pins
 ------------------
@@ -611,14 +597,13 @@ Floorplan and pins
    :width: 240
    :alt: routed mvc_top with the four heads along the south edge
 
-   The routed top of run R9. Drawn again from R9 by ``make
-   layout-pictures``, it came out equal to the picture of R4 at this size.
+   The routed top of run R11, drawn by ``make layout-pictures``.
 
-The block is a rectangle of 272.916 x 456.300 um (124,532 um2), with its
-core 2.16 um inside each edge. The four heads, 62.640 x 233.820 um each, stand
+The block is a rectangle of 272.916 x 457.380 um (124,826 um2), with its
+core 2.16 um inside each edge. The four heads, 62.640 x 234.900 um each, stand
 side by side along the south edge, the eight line-buffer banks in a row under
 the 30 um north strip, and the font, label store and descriptor table in the
-west column (R9, see *snowfall-mvc specification, Floorplan*).
+west column (R11, see *snowfall-mvc specification, Floorplan*).
 
 The heads stand 6.48 um above the core's south edge. The band under them
 holds the heads' 5 um halo and, below it, five rows of cells with the buffers
@@ -632,8 +617,8 @@ supply pins (``VDD`` and ``VSS``). The top's abstract blocks every layer that
 the block uses, M1 to M9, over the whole outline, so route your signals
 around the block and put nothing over it but the bumps on its M9 straps.
 
-The routed top of R9 has 1,857 signal pins, and ``make handoff-check`` in
-SO8 found the same 1,857 in its netlist, LEF and GDS.
+The routed top of R11 has 1,857 signal pins, and ``make handoff-check`` in
+SO14 found the same 1,857 in its netlist, LEF and GDS.
 
 .. list-table::
    :header-rows: 1

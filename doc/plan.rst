@@ -1208,8 +1208,9 @@ flop counted at the area of its scan twin, because the flops are swapped for
 scan flops right after the floorplan. The netlist at 10 entries gives
 8,127 um2 with scan flops. At a core width of 60.48 um this is a core height
 of 231.93 um and a head of 62.64 x 234.09 um (run P1). The netlists of the
-frozen RTL (R4) and of the announcement RTL (R7) give a head of
-62.64 x 233.82 um, which the die outline below takes.
+frozen RTL (R4) and of the announcement RTL (R7) gave a head of
+62.64 x 233.82 um, and the netlist of release 1.2 (R10) gives
+62.64 x 234.90 um, which the die outline below takes.
 
 Die outline
 ~~~~~~~~~~~
@@ -1226,7 +1227,7 @@ M1 to M4 blocked) cannot pass under the north strip:
        heads' 5 um halo
      - 6.48
    * - head
-     - 233.82
+     - 234.90
    * - gap above the heads
      - 5.00
    * - two font halos
@@ -1236,9 +1237,9 @@ M1 to M4 blocked) cannot pass under the north strip:
    * - north strip
      - 30.00
    * - core
-     - 451.98 (on the row grid)
+     - 453.06 (on the row grid)
 
-The core is 268.60 x 451.98 um and the die 272.92 x 456.30 um. Every top
+The core is 268.60 x 453.06 um and the die 272.92 x 457.38 um. Every top
 port that switches needs a buffer of its own, and a head's video outputs
 leave its south edge, so the heads stand 6.48 um above the core's south edge
 (a multiple of both the row pitch and the M4 pitch) and the five rows under
@@ -1328,7 +1329,7 @@ The drop analysis feeds the top only at its bumps. Each rail's bumps stand
 every 50 um on its own M9 straps. The rails' straps alternate every 25 um,
 so the VSS array stands half a pitch from the VDD array in x, and both share
 rows that are centred on the die's height (45 VDD and 54 VSS bumps on the
-272.92 x 456.30 um die).
+272.92 x 457.38 um die).
 Each bump is taken as a 16 um pad that touches its 1.6 um strap along 16 um,
 so it feeds the strap at five points 4 um apart. The points are generated from
 the routed DEF into the sign-off configuration (``make bump-sources``).

@@ -75,3 +75,27 @@ runs*.
 The weakness of a ring that re-aligns only on a restart is gone: a head now
 aligns every ring at each wrap to line 0. The others listed above stand,
 except R15, which the change closes.
+
+Changes after release 1.0
+-------------------------
+
+Two more changes touch ``rtl/``, each in the head alone and behind the same
+ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - review cases
+     - change
+   * - 7fa8f8e
+     - R25, R26, R28
+     - release 1.1's ECO patch becomes the sources: the lagging bit compares
+       with the release target, a restart releases every ring to its write
+       position, and ``HEAD_STATUS`` bit 3 keeps each watchdog restart
+   * - ba9b41f
+     - R25
+     - the frame end no longer waits for ring words that the head never
+       reads; lagging rings are released to their write positions at the
+       frame end and the release positions hold until the alignment pass
+       (record *Release 1.2*)

@@ -248,3 +248,31 @@ area that the placer reports.
      - 0
      - 8,987 (64%)
      - Release 1.1: ECO of the head
+   * - R10
+     - ba9b41f (release 1.2's RTL)
+     - both
+     - a new run of the whole flow from an empty build folder by ``make
+       finish-top`` (7 min 48 s): both levels from synthesis to GDS; the
+       head is release 1.2's; the top failed its clock target on bank 7's
+       SRAM (31.5 ps from its registers, against 20) and was rebuilt from
+       its clock tree as R11
+     - head +27.8 (SS, sign-off, SO14); top +13.8 (SS, finishing stage)
+     - 0
+     - head +7.5 (FF, sign-off, SO14)
+     - none over real capacity (head: 9 gcell edges over the reserve)
+     - 0
+     - head 9,064 (65%)
+     - Release 1.2: frame end without the wait, by a new run
+   * - R11
+     - cd13d24 (release 1.2's RTL)
+     - mvc_top
+     - R10's top rebuilt from its clock tree with each SRAM clock buffer
+       judged again at its legal site (4 min 57 s); routed, ECO, GDS merged
+       with R10's heads; every SRAM clock pin within 20 ps of its registers
+     - +68.2 (SS, sign-off, SO14)
+     - 0
+     - +12.0 (FF, sign-off, SO14)
+     - none over real capacity (351 gcell edges over the reserve)
+     - 0
+     - 80,108 with macros and heads (66%)
+     - Release 1.2: frame end without the wait, by a new run
