@@ -49,7 +49,7 @@ help:
 	@echo "  layout-pictures  the pictures of the routed top and head under doc/images (layout-picture-head: the head's alone)"
 	@echo "  path-records the ten worst setup and hold paths of each routed level and their cells by flow stage (build/records)"
 	@echo "  handoff      every hand-off view of both finished levels into build/handoff, with a manifest"
-	@echo "  layout-sums, layout-sums-check, layout-sums-check-bad  SHA-256 of both releases' finished layouts and views (runs/layout_sha256.txt); a build folder compared with it; a spoiled list, where it must fail"
+	@echo "  layout-sums, layout-sums-check, layout-sums-check-bad  SHA-256 of both levels' finished layouts and views (runs/layout_sha256.txt); a build folder compared with it; a spoiled list, where it must fail"
 	@echo "  handoff-check, handoff-check-bad  both levels' hand-off views read back as an integrator reads them; the same on spoiled views, where it must fail"
 	@echo "Variables:"
 	@echo "  SPAN_ENTRIES=N  head size trial at another span table size"
