@@ -272,9 +272,9 @@ decisions that no earlier review had seen, and release 1.1 takes their fixes.
        raster (a window 2,048 pixels wide on a 256-pixel screen, on ring 9
        of head 0, its last read late behind a burst to ring 8 of head 1 at
        16 offsets), with no restart, every announcement on time and clean
-       video. ``clipped_lead``, ``clipped_overrun`` and
-       ``clipped_overrun_small`` in the ``clipped`` run and
-       ``clipped_drop_beat`` in the ``faults`` run check the announcement
+       video. ``clipped_lead``, ``clipped_overrun``,
+       ``clipped_overrun_small`` and ``clipped_drop_beat`` in the
+       ``faults`` run check the announcement
        lead on every frame and that no restart comes, with up to 8,192
        words past ``h_active``. Each of these four fails with the frame end's
        wait for those words put back (``make bench-confirm``; record

@@ -40,7 +40,7 @@ back to the target, ahead of the write position.
 Bench
 -----
 
-Three new cases in the ``clipped`` run time each frame start at the video
+Three new cases at the end of the ``faults`` run time each frame start at the video
 port and check that every announcement after a frame end leads the next
 frame start by at least ``V_FRONT x H_TOTAL`` pixel periods, and that no
 restart comes. ``clipped_frame_end`` (R25) now checks that the words that
@@ -89,7 +89,9 @@ alone:
      - announcement on time (1,884 ns lead), no restart, the next frame
        clean
 
-The bench's 13 runs pass in 39.0 s (``make bench``).
+The bench's 12 runs pass (``make bench``). The sign-off command's bench
+check counts 43 s for them in SO15. The cases first stood in a thirteenth
+run, which the design check refused (see SO14).
 
 Weaknesses of the new cases: ``clipped_overrun`` leads its due time by only
 154 ns, a margin that comes from the core side running ahead of the raster
