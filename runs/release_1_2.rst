@@ -236,7 +236,8 @@ same as in SO14 (27 of 30 and 18 of 20, with the same survivors).
 
 Other DRC draws: on R10's head, ``signoff run signoff/mvc_head.toml --only
 drc --seed N`` passed for seeds 2, 3, 4 and 5 (each 36 of the 168 windows,
-possibly overlapping). No other draw of the top was run.
+possibly overlapping). On R11's top, seeds 2 and 3 passed (each 258 of the
+1,288 windows, 1,835 s and 1,818 s).
 
 Release 1.1 against release 1.2
 -------------------------------
@@ -285,8 +286,8 @@ What was not run or not checked
 -------------------------------
 
 - No review of the plan's kind was made of the frame-end change.
-- DRC was sampled: the default draw at both levels and four more of the
-  head.
+- DRC was sampled: the default draw at both levels, four more of the head
+  and two more of the top.
 - The gate-level check ran inside the sign-off runs only. No own
   gate-level run of the frame-end cases was made.
 - ``.ci/run`` with an empty home folder was not run here. ``make ci`` passed
