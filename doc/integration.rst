@@ -353,11 +353,15 @@ set.
 
 The label store and the font are held in one copy each, and a change to them
 needs no commit. The head reads a window's attribute and label words as it
-loads the list of the line after the one that it composes, and it composes
-ahead of the raster, so a change of an attribute, a label or a glyph can take
-up to two line periods to show. A change of an attribute or a label made in
-the vertical blanking shows from line 2 of the next frame, because the lists
-of lines 0 and 1 are loaded before the blanking.
+loads the list of the line after the one that it composes. A change of an
+attribute or a label shows from the second line after the one that the head
+composes when you make it, and a change of a glyph by then at the latest,
+since the head fetches font rows as it composes. The head composes up to 20
+words ahead of the raster (*snowfall-mvc interface*, ``BACKGROUND``), so on
+lines of 20 words or more a change can take up to two line periods to show,
+and a change of an attribute or a label made in the vertical blanking shows
+from line 2 of the next frame, because the lists of lines 0 and 1 are loaded
+before the blanking.
 
 Frame-store bus
 ---------------
@@ -794,8 +798,10 @@ of the design. These concern you:
   that is two cycles old.
 - With ``fifo_bypass`` set, lines wait while the rings refill after each
   announcement, up to 5,338 cycles on line 0 with 16 rings (run A3, RTL of
-  088dc6f). In normal running every line stays within the bound of 4,096
-  cycles.
+  088dc6f). In normal running the sustained workload stays within the bound
+  of 4,096 cycles. Line 0 of a layout on many rings can read more, by how
+  many rings refill at once and the order in which the scaler array serves
+  them (*snowfall-mvc specification*, *Line figure*).
 - A watchdog restart also follows an underflow whose missing words arrive
   after the next raster frame start. After a long underflow, or
   ``fifo_bypass`` held and then cleared, the picture can stay moved until the

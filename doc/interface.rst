@@ -407,12 +407,13 @@ the previous frame, so in normal running the scaler array has by then sent
 every word of that frame that the head reads. Abandoning a frame matters
 after a restart or a fault.
 
-The head does not wait for the words of clipped and hidden windows at the
-end of each ring's last line, which it never reads. Their number has no
+The head does not wait for the words of a ring that it never reads after the
+last word of the ring that it reads: words past ``h_active`` and words of
+windows hidden by a higher layer, on any number of lines. Their number has no
 limit other than the window descriptor's. At the frame end the head sets the
-release position of each ring whose release has passed its write position
-back to that write position, so the first mark after the announcement never
-lies behind the release position.
+release position of each ring whose release has passed its write position back
+to that write position, so the first mark after the announcement never lies
+behind the release position.
 
 The ingress treats a mark on ring ``r``, whose owning head ``H`` is given by
 ``RING_ALLOC``, as follows. Bits 2:1 of ``tuser`` are ignored on a beat

@@ -980,19 +980,24 @@ over the rings that are ready. At full rate four such windows need 3.75
 pixels per cycle of the 4 that ingress carries. A second throughput run sets
 ``fifo_bypass`` so that no cycle is subtracted.
 
-The scaler array sends a frame only after its announcement, so every ring of
-a head is empty at the frame end. Line 0 starts while its rings refill after
-the announcement and reads up to about 130 cycles more than ``h_active``,
-which is within the bound in normal running. With ``fifo_bypass`` set, the
-core side runs its frames back to back with no blanking, and its lines wait
-while rings refill after each announcement. With four heads in lockstep only
-line 0 waits, and the bypass run of the sustained workload judges lines 1 and
-later and prints line 0's figure beside them. With many rings, and heads whose
-frames drift apart, a head's later lines can fall in another head's refill.
-The labelled-mosaic run (16 rings) read 5,338 cycles on line 0 and up to
-4,110 on a later line in bypass mode (bench on the RTL of commit 088dc6f), so
-it takes its figure in normal running, where the refill falls in the
-blanking. A bypass figure measures the refill and not the head, and the
+The scaler array sends a frame only after its announcement, so every ring of a
+head is empty at the frame end. Line 0 starts while its rings refill after the
+announcement. Its figure depends on how many rings refill at once and on the
+order in which the scaler array serves them. In run P1 (``make
+probe-line0-order``, RTL of commit 361b78a), with the ready rings served in a
+fixed order, lowest-numbered first, line 0 read up to ``h_active + 128``
+(3,968) with one window a head, the sustained workload, and up to ``h_active +
+259`` (4,099) with four windows a head on 16 rings. Served round-robin, it
+read up to 3,882 and 3,972. The sustained workload stays within 4,096 with
+either order. With ``fifo_bypass`` set, the core side runs its frames back to
+back with no blanking, and its lines wait while rings refill after each
+announcement. With four heads in lockstep only line 0 waits, and the bypass
+run of the sustained workload judges lines 1 and later and prints line 0's
+figure beside them. With many rings, and heads whose frames drift apart, a
+head's later lines can fall in another head's refill. The labelled-mosaic run
+(16 rings) read 5,338 cycles on line 0 and up to 4,110 on a later line in
+bypass mode (bench on the RTL of commit 088dc6f), so it takes its figure in
+normal running. A bypass figure measures the refill and not the head, and the
 specification sets no bound on it beyond the sustained workload's. The run
 then restarts the heads with ``label_en`` clear in every window, keeping the
 windows, rings and raster, and fails when the labelled figure exceeds that
@@ -1431,9 +1436,9 @@ Known limitations
   latest one carries the latest tag and is taken as current.
 - With ``fifo_bypass`` set, frames follow each other with no blanking and
   the scaler array may not send ahead, so lines wait while the rings refill
-  after each announcement. With 16 rings busy a line took up to 5,338 cycles,
-  over the bound of 4,096 that holds for every line in normal running (see
-  *Line figure*).
+  after each announcement. With 16 rings busy a line took up to 5,338 cycles.
+  The bound of 4,096 is the sustained workload's. In normal running line 0
+  of a layout on many rings can read more (see *Line figure*).
 - A watchdog restart also follows an underflow whose missing words arrive
   after the next raster frame start, however short the underflow was.
 - The output FIFO's read side stops after a lead of 1,024 words. A watchdog
