@@ -42,6 +42,7 @@ help:
 	@echo "  finish-head, finish-top  a level (the top with its heads) from synthesis to GDS"
 	@echo "  signoff      every level to GDS, the sign-off command on each, and the own checks (outside CI)"
 	@echo "  bench-confirm  the frame-end cases on the RTL with the fix taken out, where each must fail"
+	@echo "  bench-confirm-front  the layout run on the RTL with the APB side's front selects retired from the wrong slots, where it must fail"
 	@echo "  probe-line0-order  line figures of four windows a head on 16 rings, with the ready rings served round-robin or lowest first"
 	@echo "  scan-sim, fourstate-sim, mux-sim  the own netlist simulations (NETSIM_HEAD, NETSIM_TOP name the netlists)"
 	@echo "  flat-timing, check-targets, ir-split, clock-targets-head, clock-targets-top  the own target checks"
@@ -132,8 +133,8 @@ ci-function-top:
 ci-function-head:
 	$(SIGNOFF) run signoff/mvc_head.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(CI_DIR)/mvc_head.function
 
-# The frame-end cases on the RTL without the fix, where each must fail with its message
-ci-bench-confirm: bench-confirm
+# Bench cases on the RTL with a known fault put in, where each must fail with its message
+ci-bench-confirm: bench-confirm bench-confirm-front
 
 # Head through placement, whose stage fails on open constraints, illegal macros and open supplies
 ci-flow-head:

@@ -528,7 +528,35 @@
       take_commit(2, frame + 1);
       wait_commit_clear(4'b0101, 30000);
       $display("%t: head 0 window 9 moved, head 2 committed with nothing written", $realtime);
+
+      // One window of each of heads 1 to 3 moved twice, at a different slot of each head
+      repeat_updates();
       wait_frames(4'hF, 2, 100);
+    endtask
+
+    // Move one window of each of heads 1 to 3 in two commits running, each checked from the frame that it names (R3).
+    // The second write must go to the copy that the first commit left spare, which needs the APB side's record of
+    // each head's front selects to follow that head's commit.
+    task repeat_updates();
+      window_t window;
+      int slots[4];
+      int frame;
+      slots = '{0, 0, 15, 3};
+      for (int n = 1; n <= 2; n++) begin
+        for (int head = 1; head < 4; head++) begin
+          safe_point(head, frame);
+          window = written[head].windows[slots[head]];
+          window.x0 += window.x0 >= 16 ? -8 : 8;
+          window.layer = 7;
+          write_window(head, slots[head], window);
+          apb_write(COMMIT, 32'(1 << head));
+          check_in_time(head, frame);
+          take_commit(head, frame + 1);
+          $display("%t: head %0d window %0d at x0 %0d for frame %0d, update %0d of 2", $realtime, head, slots[head],
+                   window.x0, frame + 1, n);
+        end
+        wait_commit_clear(4'b1110, 30000);
+      end
     endtask
 
     // Shared start columns, zero-width, hidden and clipped windows, and two busy windows in one bank
