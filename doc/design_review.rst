@@ -45,8 +45,8 @@ decisions that no earlier review had seen, and release 1.1 takes their fixes.
      - serious
      - A front-select bit and a valid bit per window. APB writes the spare
        copy of a window and the commit flips only written windows.
-     - ``layout``: two partial updates of one window, checked against the
-       model
+     - ``layout``: two partial updates of head 0, and one window of each of
+       heads 1 to 3 moved in two commits running, checked against the model
    * - R4
      - The builder prepares line 0 of the next frame from the old layout, so
        after a commit every new window is one line late.

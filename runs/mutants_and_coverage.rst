@@ -556,3 +556,63 @@ What this run leaves open
   remain over the 40 s that the sign-off command asks for.
 - The gate-level check was not run with this bench.
 - The test-mode case holds ``scan_en`` at 0 and checks no scan chain.
+
+Front selects of the APB side
+-----------------------------
+
+The APB side keeps its own copy of every window's front select, so that it
+writes a descriptor to the spare copy. At each commit that takes effect it
+flips the selects of the head's written windows. A fault that takes the
+written bits of head ``h`` from ``written[15*h +: 16]`` in place of
+``written[16*h +: 16]`` flips the wrong selects on heads 1 to 3 and leaves
+head 0 as it is. The next descriptor write to such a window then goes to
+the live copy, which tears the frame being shown, and the commit after it
+brings back the window's older descriptor. The twelve runs of commit
+5503ec7 passed with the fault, because no run wrote a window of heads 1 to
+3 again after a commit of that window. Every earlier commit of those heads
+either wrote all sixteen windows, whose selects the fault flips to the
+right value, or was the last write to its windows.
+
+The layout run now ends with a case that moves one window of each of heads
+1 to 3 (slots 0, 15 and 3) in two commits running, each written in active
+line 1 or 2 and checked by the video monitor from the frame that it names.
+``make bench-confirm-front`` applies the fault to a copy of the sources
+(``tests/confirm/front-select.patch``) and expects the layout run to fail
+with a picture error on heads 1 to 3. CI's ``bench-confirm`` step runs it.
+With no fault put in, the same script failed, as it must:
+
+.. code-block:: text
+
+   bench-confirm-front: layout failed as expected: ERROR: 56464.590 ns: head 2: frame 3 line 6 column 176: expected 3fffffff got 183bd3c1 (window 14, ring -1)
+   bench-confirm-front: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bench of commit 5503ec7
+     - bench of commit 55d206f
+   * - layout run with the fault
+     - passes
+     - fails at 56.5 us, head 2's frame 3 torn by the second write
+   * - layout run on the RTL (``tests/run_bench.sh``)
+     - 0.8 s
+     - 1.2 to 1.4 s
+   * - all 12 runs on the RTL (``tests/run_bench.sh``)
+     - 40.5 s
+     - 40.8 s
+
+The run stops at its first errors, so the failing run shows the fault on
+head 2 only. Two copies of the case edited by hand to move the window of
+one head alone also failed with the fault: head 1 alone at 61.6 us (``head
+1: frame 4 line 0 column 0: expected 00000000 got 05306877``, the window
+back at its first position) and head 3 alone at 44.1 us (``head 3: frame 4
+line 3 column 80: expected 21d39b87 got 388d7ac8``). These copies are not
+committed.
+
+What this case leaves open
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The case moves one window a head. A fault that flips the right select of
+  that slot and a wrong one elsewhere is seen only where a later write
+  reaches the wrong slot.
