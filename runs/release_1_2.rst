@@ -239,6 +239,40 @@ drc --seed N`` passed for seeds 2, 3, 4 and 5 (each 36 of the 168 windows,
 possibly overlapping). On R11's top, seeds 2 and 3 passed (each 258 of the
 1,288 windows, 1,835 s and 1,818 s).
 
+Run SO16: make signoff at commit 55d206f
+----------------------------------------
+
+Commit 55d206f adds a case to the bench's layout run (record *Mutants and
+coverage*, *Front selects of the APB side*) and changes no RTL, constraints
+or flow. A fresh clone of it, whose ``build/`` was a link to an empty
+folder, ran ``make signoff SIGNOFF_ARGS=--release`` from 07:57 to 09:30
+(93 min 48 s) and exited with status 0. CI's run on the same commit shared
+the machine for the first 14 minutes. ``make layout-sums-check`` on the
+clone's build folder found every finished layout and view equal to the
+list, and the clone's tracked files were unchanged. Every step of the
+summary passed, as in SO15.
+
+.. code-block:: text
+
+   PASS  bench        18 of 18 items passed, 743 s
+           note: the runs took 49 s in all; over 40 s makes gatesim and mutants slow
+   PASS  mutants      2 of 2 items passed, 1780 s
+   SIGNOFF PASS mvc_head: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+   PASS  bench        20 of 20 items passed, 105 s
+           note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mvc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Coverage and mutants came out as in SO15: lines and branches 99.51% and
+99.09% at the head and 99.53% and 98.87% at the top, mutants 27 of 30 and
+18 of 20 of control at the head and 28 of 30 and 19 of 20 at the top, with
+the same survivors. The ``record`` check of each level found its 19
+recorded figures again. No other figure of the two reports was compared with
+SO15's. The head's bench took 49 s against 43 s in SO15, measured while
+CI's mutants ran beside it. The bench alone took 40.8 s on the same
+machine (``tests/run_bench.sh``).
+
 Release 1.1 against release 1.2
 -------------------------------
 
