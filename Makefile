@@ -43,7 +43,7 @@ help:
 	@echo "  signoff      every level to GDS, the sign-off command on each, and the own checks (outside CI)"
 	@echo "  bench-confirm  the frame-end cases on the RTL with the fix taken out, where each must fail"
 	@echo "  bench-confirm-front  the layout run on the RTL with the APB side's front selects retired from the wrong slots, where it must fail"
-	@echo "  probe-line0-order  line figures of four windows a head on 16 rings, with the ready rings served round-robin or lowest first"
+	@echo "  probe-line0-order  line figures of four windows a head on 16 rings, and of the sustained workload in bypass, with the ready rings served round-robin or lowest first"
 	@echo "  scan-sim, fourstate-sim, mux-sim  the own netlist simulations (NETSIM_HEAD, NETSIM_TOP name the netlists)"
 	@echo "  flat-timing, check-targets, ir-split, clock-targets-head, clock-targets-top  the own target checks"
 	@echo "  targets-bad-inputs  each target check on a spoiled input, where it must fail"

@@ -1,4 +1,5 @@
-# Line 0's figure when many rings refill at once, with the scaler model's two serving orders
+# Line 0's figure when many rings refill at once, and the line figures in bypass, with the scaler model's two serving
+# orders
 
 PROBE_LINE0_DIR := $(BUILD)/probe-line0-order
 
