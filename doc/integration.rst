@@ -798,10 +798,12 @@ of the design. These concern you:
   that is two cycles old.
 - With ``fifo_bypass`` set, lines wait while the rings refill after each
   announcement, up to 5,338 cycles on line 0 with 16 rings (run A3, RTL of
-  088dc6f). In normal running the sustained workload stays within the bound
-  of 4,096 cycles. Line 0 of a layout on many rings can read more, by how
-  many rings refill at once and the order in which the scaler array serves
-  them (*snowfall-mvc specification*, *Line figure*).
+  088dc6f). In normal running the sustained workload stays within the bound of
+  4,096 cycles. In bypass, its lines 1 and later stay within it with the ready
+  rings served round-robin, and not with every order. Line 0 of a layout on
+  many rings can read more, by how many rings refill at once and the order in
+  which the scaler array serves them (*snowfall-mvc specification*,
+  *Line figure*).
 - A watchdog restart also follows an underflow whose missing words arrive
   after the next raster frame start. After a long underflow, or
   ``fifo_bypass`` held and then cleared, the picture can stay moved until the

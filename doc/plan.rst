@@ -988,20 +988,28 @@ probe-line0-order``, RTL of commit 361b78a), with the ready rings served in a
 fixed order, lowest-numbered first, line 0 read up to ``h_active + 128``
 (3,968) with one window a head, the sustained workload, and up to ``h_active +
 259`` (4,099) with four windows a head on 16 rings. Served round-robin, it
-read up to 3,882 and 3,972. The sustained workload stays within 4,096 with
-either order. With ``fifo_bypass`` set, the core side runs its frames back to
-back with no blanking, and its lines wait while rings refill after each
-announcement. With four heads in lockstep only line 0 waits, and the bypass
-run of the sustained workload judges lines 1 and later and prints line 0's
-figure beside them. With many rings, and heads whose frames drift apart, a
-head's later lines can fall in another head's refill. The labelled-mosaic run
-(16 rings) read 5,338 cycles on line 0 and up to 4,110 on a later line in
-bypass mode (bench on the RTL of commit 088dc6f), so it takes its figure in
-normal running. A bypass figure measures the refill and not the head, and the
-specification sets no bound on it beyond the sustained workload's. The run
-then restarts the heads with ``label_en`` clear in every window, keeping the
-windows, rings and raster, and fails when the labelled figure exceeds that
-unlabelled figure by more than 40 cycles.
+read up to 3,882 and 3,972. In normal running the sustained workload stays
+within 4,096 with either order. With ``fifo_bypass`` set, the core side runs
+its frames back to back with no blanking, and its lines wait while rings
+refill after each announcement. With four heads in lockstep only line 0 waits,
+and the bypass run of the sustained workload judges lines 1 and later and
+prints line 0's figure beside them. With many rings, and heads whose frames
+drift apart, a head's later lines can fall in another head's refill. The
+bypass run has the scaler array serve the ready rings round-robin, and its
+bound on lines 1 and later is met with that order, not with every order. In
+run P2 (``make probe-line0-order`` at commit 3eb1f75), with the sustained
+workload's windows on four active lines in bypass and the ready rings served
+round-robin, one head at a time fell behind the others by about 0.07 us a
+frame, and lines 1 and later read at most 3,941 over 300 frames. Served
+lowest-numbered first, the last-served head fell behind by about 0.27 us every
+frame, its later lines fell in the others' refill, and they read up to 4,195.
+The labelled-mosaic run (16 rings) read 5,338 cycles on line 0 and up to 4,110
+on a later line in bypass mode (bench on the RTL of commit 088dc6f), so it
+takes its figure in normal running. A bypass figure measures the refill and
+not the head, and the specification sets no bound on it beyond the sustained
+workload's. The run then restarts the heads with ``label_en`` clear in every
+window, keeping the windows, rings and raster, and fails when the labelled
+figure exceeds that unlabelled figure by more than 40 cycles.
 
 Timing budgets
 --------------
@@ -1437,7 +1445,8 @@ Known limitations
 - With ``fifo_bypass`` set, frames follow each other with no blanking and
   the scaler array may not send ahead, so lines wait while the rings refill
   after each announcement. With 16 rings busy a line took up to 5,338 cycles.
-  The bound of 4,096 is the sustained workload's. In normal running line 0
+  The bound of 4,096 is the sustained workload's, with the ready rings served
+  round-robin. In normal running line 0
   of a layout on many rings can read more (see *Line figure*).
 - A watchdog restart also follows an underflow whose missing words arrive
   after the next raster frame start, however short the underflow was.
